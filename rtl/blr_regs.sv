@@ -1,0 +1,213 @@
+// Register file
+module blr_regs
+  import blr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        reg_side_rst_n,
+  input  logic        req_level,
+  input  logic        req_write,
+  input  logic [5:0]  req_addr,
+  input  logic [31:0] req_wdata,
+  input  logic        sof_capture,
+  input  logic        out_frame_start,
+  input  logic        drop_valid,
+  input  logic [3:0]  drop_count,
+  input  logic [4:0]  status_set,
+  output logic        ack_level,
+  output logic [31:0] read_data,
+  output logic [8:0]  in_width,
+  output logic [10:0] in_lines,
+  output logic [8:0]  out_width,
+  output logic [10:0] out_lines,
+  output logic        edge_left,
+  output logic        edge_right,
+  output logic [7:0]  depth_gain
+);
+
+  logic request;
+  logic link_run;
+  logic start;
+  logic write_start;
+  logic settings_write;
+  logic settings_enable;
+  logic settings_clk;
+
+  logic [8:0] width;
+  logic [10:0] lines;
+  logic [1:0] edges;
+  logic [7:0] gain;
+  logic [31:0] drops;
+  logic [STATUS_BITS-1:0] status;
+
+  logic [8:0] width_clamped;
+  logic [10:0] lines_clamped;
+  logic [32:0] drops_sum;
+  logic [31:0] read_value;
+
+  logic [1:0] frame_edges;
+  logic [7:0] frame_gain;
+
+  // synchronize the request level
+  blr_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_level),
+    .q     (request)
+  );
+
+  // The reg_clk reset arrives with an asynchronous assertion. Pass it through two
+  // more flops and use it only as a synchronous clear, so a write already enabled
+  // completes and no later one starts.
+  blr_sync u_link_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reg_side_rst_n),
+    .q     (link_run)
+  );
+
+  // start one access per request level
+  assign start = request & ~ack_level & link_run;
+  assign write_start = start & req_write;
+
+  // acknowledge level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_level <= 1'b0;
+    end else begin
+      ack_level <= link_run & (start | (ack_level & request));
+    end
+  end
+
+  // clamp written geometry
+  always_comb begin
+    if (req_wdata[8:0] > 9'(MAX_WIDTH)) begin
+      width_clamped = 9'(MAX_WIDTH);
+    end else if (req_wdata[8:0] < 9'(MIN_WIDTH)) begin
+      width_clamped = 9'(MIN_WIDTH);
+    end else begin
+      width_clamped = req_wdata[8:0];
+    end
+  end
+
+  assign lines_clamped = (req_wdata[10:0] < 11'(MIN_LINES)) ? 11'(MIN_LINES) : req_wdata[10:0];
+
+  // gate the live settings clock to write accesses
+  assign settings_write = write_start & (req_addr >= REG_WIDTH) & (req_addr <= REG_DEPTH_GAIN);
+
+  // Also open the gate during reset. A reset held from time zero has no edge in a
+  // two-state simulation, so the settings would otherwise miss their reset values.
+  assign settings_enable = settings_write | ~rst_n;
+
+  blr_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  // live settings
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width <= 9'(MAX_WIDTH);
+      lines <= 11'(DEFAULT_LINES);
+      edges <= 2'b00;
+      gain <= 8'(DEFAULT_DEPTH_GAIN);
+    end else begin
+      if (req_addr == REG_WIDTH) begin
+        width <= width_clamped;
+      end
+      if (req_addr == REG_LINES) begin
+        lines <= lines_clamped;
+      end
+      if (req_addr == REG_EDGES) begin
+        edges <= req_wdata[1:0];
+      end
+      if (req_addr == REG_DEPTH_GAIN) begin
+        gain <= req_wdata[7:0];
+      end
+    end
+  end
+
+  // count dropped taps, saturating
+  assign drops_sum = {1'b0, drops} + {29'd0, drop_count};
+
+  // A drop in the cycle of the clearing write is counted after the clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else if (write_start && req_addr == REG_DROPS) begin
+      drops <= drop_valid ? {28'd0, drop_count} : 32'd0;
+    end else if (drop_valid) begin
+      drops <= drops_sum[32] ? '1 : drops_sum[31:0];
+    end
+  end
+
+  // Keep status sticky and clear it by writing ones. An event in the cycle of
+  // the clearing write stays set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (write_start && req_addr == REG_STATUS) begin
+      status <= (status & ~req_wdata[STATUS_BITS-1:0]) | status_set;
+    end else begin
+      status <= status | status_set;
+    end
+  end
+
+  // select the read value
+  always_comb begin
+    case (req_addr)
+      REG_ID:         read_value = BLOCK_ID;
+      REG_WIDTH:      read_value = {23'd0, width};
+      REG_LINES:      read_value = {21'd0, lines};
+      REG_EDGES:      read_value = {30'd0, edges};
+      REG_DEPTH_GAIN: read_value = {24'd0, gain};
+      REG_DROPS:      read_value = drops;
+      REG_STATUS:     read_value = {{(32 - STATUS_BITS){1'b0}}, status};
+      default:        read_value = 32'd0;
+    endcase
+  end
+
+  // hold the read value for the reg_clk side
+  always_ff @(posedge clk) begin
+    if (start && !req_write) begin
+      read_data <= read_value;
+    end
+  end
+
+  // capture the frame set at the input start of frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_width <= 9'(MAX_WIDTH);
+      in_lines <= 11'(DEFAULT_LINES);
+      frame_edges <= 2'b00;
+      frame_gain <= 8'(DEFAULT_DEPTH_GAIN);
+    end else if (sof_capture) begin
+      in_width <= width;
+      in_lines <= lines;
+      frame_edges <= edges;
+      frame_gain <= gain;
+    end
+  end
+
+  // Load the output side from the frame set, not from the live settings, so a
+  // write during the first seven lines of a frame cannot split it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_width <= 9'(MAX_WIDTH);
+      out_lines <= 11'(DEFAULT_LINES);
+      edge_left <= 1'b0;
+      edge_right <= 1'b0;
+      depth_gain <= 8'(DEFAULT_DEPTH_GAIN);
+    end else if (out_frame_start) begin
+      out_width <= in_width;
+      out_lines <= in_lines;
+      edge_left <= frame_edges[0];
+      edge_right <= frame_edges[1];
+      depth_gain <= frame_gain;
+    end
+  end
+
+endmodule
