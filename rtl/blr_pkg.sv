@@ -62,4 +62,36 @@ package blr_pkg;
   localparam logic TAP_NEG [TAP_SLOTS] = (LANES == 3) ? TAP_NEG_3 : (LANES == 4) ? TAP_NEG_4 : TAP_NEG_5;
   localparam int CHECKER_TAP = (LANES == 4) ? 11 : 0;
 
+  // fetch path sizes
+  localparam int FETCH_TAPS = TAPS - 1;
+  localparam int TAP_INDEX_BITS = 4;
+  localparam int BANK_ADDR_BITS = 10;
+  localparam int BANK_COUNT_BITS = 4;
+  localparam int DIST_BITS = 3;
+  localparam int WORD_BITS = 64;
+
+  // line timing
+  localparam int PERIOD_BITS = 16;
+  localparam int FETCH_LEAD = 6;
+
+  // register addresses
+  localparam logic [5:0] REG_ID = 6'h00;
+  localparam logic [5:0] REG_WIDTH = 6'h01;
+  localparam logic [5:0] REG_LINES = 6'h02;
+  localparam logic [5:0] REG_EDGES = 6'h03;
+  localparam logic [5:0] REG_DEPTH_GAIN = 6'h04;
+  localparam logic [5:0] REG_DROPS = 6'h05;
+  localparam logic [5:0] REG_STATUS = 6'h06;
+
+  // STATUS bits
+  localparam int STATUS_BITS = 5;
+  localparam int STATUS_CADENCE = 0;
+  localparam int STATUS_LINE_LENGTH = 1;
+  localparam int STATUS_SHORT_FRAME = 2;
+  localparam int STATUS_LONG_FRAME = 3;
+  localparam int STATUS_LINE_PERIOD = 4;
+
+  // weighting lane
+  localparam int WEIGHT_STAGES = 2;
+
 endpackage
