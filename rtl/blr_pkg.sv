@@ -30,7 +30,7 @@ package blr_pkg;
   localparam int COC_LSB = 60;
 
   // bank skew, indexed by line slot mod 8
-  localparam logic [2:0] BANK_SKEW [8] = '{3'd0, 3'd1, 3'd3, 3'd2, 3'd6, 3'd7, 3'd5, 3'd4};
+  localparam logic [2:0] BANK_SKEW [8] = '{3'd0, 3'd2, 3'd1, 3'd3, 3'd6, 3'd4, 3'd7, 3'd5};
 
   // direction unit vectors, Q4, indexed by direction bin
   localparam logic signed [5:0] DIR_X [8] = '{6'sd16, 6'sd15, 6'sd11, 6'sd6, 6'sd0, -6'sd6, -6'sd11, -6'sd15};

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# Reference model self-check
+
+import argparse
+import sys
+
+import numpy as np
+
+import blr_model as bm
+import enumerate as en
+
+failures = []
+passes = 0
+
+
+def expect(name, got, want):
+    if got != want:
+        failures.append(f"{name}: got {got}, expected {want}")
+        print(f"FAIL {name}: got {got}, expected {want}")
+    else:
+        global passes
+        passes += 1
+        print(f"pass {name}")
+
+
+# Check direction bins
+def check_direction_bins(broken):
+    cases = {
+        (0, 0): 0, (5, 1): 0, (3, 2): 1, (3, -2): 7, (1, 1): 2, (-1, 1): 6, (2, 3): 2,
+        (1, 3): 3, (-1, -3): 3, (0, 5): 4, (-16, 15): 6, (-16, 0): 0,
+    }
+    if broken:
+        cases[(3, 2)] = 2
+    for (vx, vy), want in cases.items():
+        expect(f"direction bin of ({vx}, {vy})", bm.direction_bin(vx, vy), want)
+
+
+# Check tap offsets worked by hand
+def check_tap_offsets():
+    expect("taps of v (5,-5) coc 0, LANES 4, even", bm.kernel_offsets(5, -5, 0, 4, 0, 0),
+           [(-1, 1), (1, -1), (0, 0), (0, 0), (-1, 1), (1, -1), (0, 0), (0, 0), (-2, 2), (2, -2), (-1, 1)])
+    expect("taps of v (12,0) coc 3, LANES 4, odd", bm.kernel_offsets(12, 0, 3, 4, 1, 0),
+           [(2, 0), (-2, 0), (0, 2), (0, -2), (4, 0), (-4, 0), (0, 3), (0, -3), (6, 0), (-6, 0), (-3, 0)])
+    classes = bm.classify_taps(bm.kernel_offsets(5, -5, 0, 4, 0, 0), 10, 10, 480, 1080, 0)
+    expect("fetched taps of v (5,-5) coc 0", [i + 1 for i, c in enumerate(classes) if c == bm.TAP_FETCH],
+           [1, 2, 9, 10])
+    classes = bm.classify_taps(bm.kernel_offsets(12, 0, 3, 4, 1, 0), 0, 1, 480, 1080, 1)
+    expect("tap classes at x 0, y 1, left edge", classes[3:10],
+           [bm.TAP_OUT_OF_FRAME, bm.TAP_FETCH, bm.TAP_OUT_OF_PICTURE, bm.TAP_FETCH, bm.TAP_OUT_OF_FRAME,
+            bm.TAP_FETCH, bm.TAP_OUT_OF_PICTURE])
+
+
+# Check Booth products
+def check_booth():
+    expect("booth(200, 100; 9, 9, 8) worked by hand", bm.booth(200, 100, 9, 9, 8), 79)
+    expect("booth(100, 200; 10, 8, 4) worked by hand", bm.booth(100, 200, 10, 8, 4), 1250)
+    expect("booth(0, 42; 9, 9, 8) clamps to 0", bm.booth(0, 42, 9, 9, 8), 0)
+
+    # error bound against the exact product, every operand pair
+    for na, nb, drop, bound in ((10, 8, 4, 1.0), (9, 9, 8, 2.0)):
+        worst = 0.0
+        for a in range(1 << na):
+            for b in range(1 << nb):
+                worst = max(worst, abs(bm.booth(a, b, na, nb, drop) - a * b / (1 << drop)))
+        expect(f"booth {na}x{nb} drop {drop}, error within {bound}", worst <= bound, True)
+
+
+# Check a flat area and a static picture through the whole model
+def flat_stream(word, lines=8, width=16, period=60):
+    records = [bm.reg_write(10, bm.REG_WIDTH, width), bm.reg_write(50, bm.REG_LINES, lines)]
+    start = 500
+    for n in range(lines):
+        for column in range(width + 14):
+            records.append(bm.beat(start + 2 * column, word, int(n == 0 and column == 0),
+                                   int(column == width + 13)))
+        start += period
+    records.append(bm.checkpoint(start + 2000, is_end=True))
+    return bm.BlockModel().run(records)
+
+
+def check_flat():
+    word = bm.pack_pixel(2, 1023, 511, 7, 300, 4, -3, 5)
+    result = flat_stream(word)
+    colours = bm.pixel_colours(word)
+    exact = all(p.sums == [p.weight_sum * c for c in colours] for p in result.pixels)
+    expect("flat area: N = D * colour on every pixel", exact, True)
+    expect("flat area: D above 256", min(p.weight_sum for p in result.pixels) > 256, True)
+    expect("flat area: pixel count", len(result.pixels), 8 * 16)
+    first = result.pixels[0]
+    expect("flat area: first output cycle", first.output_cycle, 500 + 7 * 60 + bm.LATENCY)
+
+    word = bm.pack_pixel(513, 2, 1000, 64, 800, 0, 0, 0)
+    result = flat_stream(word)
+    same = all(p.weight_sum == 256 and p.sums == [256 * c for c in bm.pixel_colours(word)]
+               for p in result.pixels)
+    expect("static picture: output equals input", same, True)
+    expect("static picture: no drops", result.summary[-1], (0, 0))
+
+
+# Check the vectorized grant rules against the scalar ones
+def check_grant_rules():
+    rng = np.random.default_rng(7)
+    mismatches = 0
+    for rule in en.RULES:
+        for lanes in (3, 4, 5):
+            taps = 3 * lanes - 1
+            for kind in ("none", "one", "two"):
+                count = 300
+                bank = rng.integers(0, 8, size=(count, taps))
+                bank[rng.random((count, taps)) < 0.3] = en.NO_BANK
+                centre = rng.integers(0, 8, size=count)
+                writer = int(rng.integers(0, 8))
+                vector = en.drops_for(bank, centre, kind, writer, lanes, rule)
+                busy = en.busy_masks(kind, writer, centre)
+                for i in range(count):
+                    pending = [(t + 1, int(b)) for t, b in enumerate(bank[i]) if b != en.NO_BANK]
+                    busy_lists = [list(np.flatnonzero(busy[i, k])) for k in range(3)]
+                    _, dropped = bm.grant_slot(pending, busy_lists, lanes, rule)
+                    mismatches += len(dropped) != vector[i]
+    expect("vectorized grant rules agree with the scalar model", mismatches, 0)
+
+
+# Check the stimulus format round trip
+def check_formats():
+    records = [bm.reg_write(3, bm.REG_GAIN, 17), bm.beat(10, 0x123456789ABCDEF0, 1, 0),
+               bm.reset(20, bm.RESET_REG, 9), bm.checkpoint(40, is_end=True)]
+    lines = bm.stim_lines(records)
+    expect("stim record of a beat", lines[1], "20007000123456789abcdef0")
+    parsed = bm.parse_stim_lines(lines)
+    expect("stim round trip", [(r.cycle, r.kind, r.tuser, r.tlast, r.addr, r.data) for r in parsed],
+           [(r.cycle, r.kind, r.tuser, r.tlast, r.addr, r.data) for r in records])
+    expect("stim record width", {len(line) for line in lines}, {24})
+
+
+def main():
+    parser = argparse.ArgumentParser(description="self-check of the reference model")
+    parser.add_argument("--break-expected", action="store_true",
+                        help="pass one wrong expected value to show that the check can fail")
+    args = parser.parse_args()
+    check_direction_bins(args.break_expected)
+    check_tap_offsets()
+    check_booth()
+    check_flat()
+    check_grant_rules()
+    check_formats()
+    print(f"{passes} passed, {len(failures)} failed")
+    if failures:
+        print(f"model check failed: {len(failures)} failures")
+        return 1
+    print("model check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

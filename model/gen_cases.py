@@ -1,0 +1,626 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+import blr_model as bm
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+REGISTER_GUARD = 400
+LEAD_IN = 64
+
+
+# Pixel arrays
+
+def pack_array(y, cb, cr, key, depth, vx, vy, coc):
+    fields = [np.asarray(a, dtype=np.int64) for a in (y, cb, cr, key, depth, vx, vy, coc)]
+    y, cb, cr, key, depth, vx, vy, coc = np.broadcast_arrays(*fields)
+    word = (y & 0x3FF) | (cb & 0x3FF) << 10 | (cr & 0x3FF) << 20 | (key & 0x3FF) << 30
+    word = word.astype(np.uint64)
+    word |= (depth & 0x3FF).astype(np.uint64) << np.uint64(40)
+    word |= (vx & 0x1F).astype(np.uint64) << np.uint64(50)
+    word |= (vy & 0x1F).astype(np.uint64) << np.uint64(55)
+    word |= (coc & 0xF).astype(np.uint64) << np.uint64(60)
+    return word
+
+
+def random_words(rng, shape, depth_range=(0, 1023), speed=16, coc_max=15):
+    colours = rng.integers(0, 1024, size=(4,) + shape)
+    depth = rng.integers(depth_range[0], depth_range[1] + 1, size=shape)
+    vx = rng.integers(-min(speed, 16), min(speed, 15) + 1, size=shape)
+    vy = rng.integers(-min(speed, 16), min(speed, 15) + 1, size=shape)
+    coc = rng.integers(0, coc_max + 1, size=shape)
+    return pack_array(*colours, depth, vx, vy, coc)
+
+
+# Case assembly
+
+class Case:
+    def __init__(self, name, seed, lanes, skew):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.records = []
+        self.lanes = lanes
+        self.skew = skew
+
+    def write(self, cycle, addr, value):
+        self.records.append(bm.reg_write(cycle, addr, value))
+
+    def settings(self, cycle, width=None, lines=None, edges=None, gain=None):
+        for addr, value in ((bm.REG_WIDTH, width), (bm.REG_LINES, lines), (bm.REG_EDGES, edges),
+                            (bm.REG_GAIN, gain)):
+            if value is not None:
+                self.write(cycle, addr, value)
+                cycle += 40
+        return cycle
+
+    def checkpoint(self, cycle):
+        self.records.append(bm.checkpoint(cycle))
+
+    def reset(self, cycle, which, length):
+        self.records.append(bm.reset(cycle, which, length))
+
+    def line(self, start, words, tuser=False, tlast=True, spacing=2):
+        for column, word in enumerate(words):
+            last = tlast and column == len(words) - 1
+            self.records.append(bm.beat(start + spacing * column, int(word), int(tuser and column == 0), int(last)))
+        return start + spacing * (len(words) - 1)
+
+    def frame(self, start, words, periods, tuser=True):
+        starts = []
+        cycle = start
+        for n, row in enumerate(words):
+            starts.append(cycle)
+            self.line(cycle, row, tuser=tuser and n == 0)
+            cycle += periods[n % len(periods)]
+        return starts, cycle
+
+    def end(self):
+        last = max(r.cycle for r in self.records)
+        self.records.append(bm.checkpoint(last + 10, is_end=True))
+
+
+# Guard checks
+
+def guard_violations(case, result):
+    problems = []
+    sof = [r.cycle for r in case.records if r.kind == bm.KIND_BEAT and r.tuser]
+    drop_cycles = [c for c, n in result.drop_events]
+    status_cycles = [c for c, bits in result.status_events]
+    resets = [(r.cycle, r.cycle + r.reset_length) for r in case.records if r.kind == bm.KIND_RESET]
+    beats = sorted(r.cycle for r in case.records if r.kind == bm.KIND_BEAT)
+    outputs = set(p.output_cycle for p in result.pixels)
+
+    def near(cycle, others):
+        return [o for o in others if abs(o - cycle) < REGISTER_GUARD]
+
+    for record in case.records:
+        if record.kind == bm.KIND_WRITE:
+            if near(record.cycle, sof):
+                problems.append(f"write at {record.cycle} near SOF")
+            if record.addr == bm.REG_DROPS and near(record.cycle, drop_cycles):
+                problems.append(f"DROPS clear at {record.cycle} near drops")
+            if record.addr == bm.REG_STATUS and near(record.cycle, status_cycles):
+                problems.append(f"STATUS clear at {record.cycle} near status change")
+            for low, high in resets:
+                if low <= record.cycle < high:
+                    problems.append(f"write at {record.cycle} inside a reset")
+        if record.kind == bm.KIND_CHECK and not record.is_end:
+            if near(record.cycle, drop_cycles) or near(record.cycle, status_cycles):
+                problems.append(f"checkpoint at {record.cycle} near a drop or status change")
+            for low, high in resets:
+                if low - REGISTER_GUARD < record.cycle < high + REGISTER_GUARD:
+                    problems.append(f"checkpoint at {record.cycle} near a reset")
+    for record in case.records:
+        if record.kind == bm.KIND_RESET and record.reset_which == bm.RESET_CLK:
+            cycle = record.cycle
+            index = np.searchsorted(beats, cycle - 4)
+            if index < len(beats) and beats[index] < cycle:
+                problems.append(f"beat within 4 cycles before reset at {cycle}")
+            if cycle - 1 in outputs or cycle in outputs:
+                problems.append(f"output pixel next to reset at {cycle}")
+    if result.unpredictable:
+        problems.append(f"{len(result.unpredictable)} pixels read a centre that was never written")
+    return problems
+
+
+def write_case(case):
+    start = time.time()
+    model = bm.BlockModel(case.lanes, case.skew)
+    result = model.run(case.records)
+    problems = guard_violations(case, result)
+    if problems:
+        for problem in problems[:20]:
+            print(f"  {case.name}: {problem}")
+        raise SystemExit(f"case {case.name} breaks the generator's guards")
+
+    folder = os.path.join(CASES_DIR, case.name)
+    os.makedirs(folder, exist_ok=True)
+    files = {
+        "stim.hex": bm.stim_lines(case.records),
+        "expect.hex": bm.expect_lines(result.pixels),
+        "summary.hex": bm.summary_lines(result.summary),
+    }
+    size = 0
+    for name, lines in files.items():
+        path = os.path.join(folder, name)
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        size += os.path.getsize(path)
+    last_pixel = max((p.output_cycle for p in result.pixels), default=0)
+    last_record = max(r.cycle for r in case.records)
+    cycles = max(last_pixel, last_record) + 100
+    dont_care = sum(p.dont_care for p in result.pixels)
+    drops, status = result.summary[-1]
+    print(f"  {case.name:12s} pixels {len(result.pixels):6d} dont_care {dont_care:5d} "
+          f"cycles {cycles:6d} drops {drops:6d} status 0x{status:02x} "
+          f"checkpoints {len(result.summary) - 1} size {size / 1024:7.1f} KiB "
+          f"({time.time() - start:.1f} s)", flush=True)
+    return case.name, len(result.pixels), dont_care, cycles, drops, status, size, result
+
+
+# Content
+
+def natural_frame(rng, lines, columns, frame_index, line_offset=0):
+    y_grid, x_grid = np.mgrid[0:lines, 0:columns]
+    y_grid = y_grid + line_offset
+
+    # far background
+    luma = 180 + 520 * x_grid / columns + 60 * np.sin(x_grid / 7.0 + y_grid / 3.0)
+    luma = luma + rng.normal(0, 6, size=luma.shape)
+    cb = 512 + 120 * np.sin(x_grid / 60.0) + 4 * rng.normal(size=luma.shape)
+    cr = 480 + 90 * np.cos(x_grid / 45.0 + y_grid / 9.0)
+    key = np.full(luma.shape, 1023.0)
+    depth = np.full(luma.shape, 900)
+    vx = np.full(luma.shape, -1)
+    vy = np.zeros(luma.shape, dtype=int)
+    coc = np.full(luma.shape, 4)
+
+    # in-focus wall with brick texture
+    wall = x_grid < columns * 0.35
+    brick = ((x_grid // 12 + (y_grid // 4) % 2) % 2) * 140 + ((y_grid % 4) == 0) * -120
+    luma = np.where(wall, 420 + brick, luma)
+    cb = np.where(wall, 440, cb)
+    cr = np.where(wall, 600, cr)
+    depth = np.where(wall, 500, depth)
+    vx = np.where(wall, 0, vx)
+    coc = np.where(wall, 0, coc)
+
+    # moving objects at several depths
+    objects = (
+        # centre x, centre y, radius x, radius y, vx, vy, depth, coc, luma, cb, cr
+        (0.30, 4, 40, 5, 12, -1, 300, 1, 850, 300, 700),
+        (0.55, 10, 26, 6, -5, 7, 150, 6, 300, 700, 350),
+        (0.75, 6, 18, 4, 9, 9, 60, 11, 950, 520, 520),
+        (0.15, 12, 14, 8, 0, -14, 700, 2, 100, 600, 400),
+        (0.90, 3, 30, 3, -15, 3, 420, 0, 640, 380, 620),
+    )
+    for cx, cy, rx, ry, ovx, ovy, odepth, ococ, oy, ocb, ocr in objects:
+        centre_x = cx * columns + ovx * frame_index
+        centre_y = cy + ovy * frame_index / 4.0
+        inside = ((x_grid - centre_x) / rx) ** 2 + ((y_grid - centre_y) / ry) ** 2 <= 1.0
+        shade = oy + 40 * np.sin(x_grid / 3.0)
+        luma = np.where(inside, shade, luma)
+        cb = np.where(inside, ocb, cb)
+        cr = np.where(inside, ocr, cr)
+        key = np.where(inside, 900, key)
+        depth = np.where(inside, odepth, depth)
+        vx = np.where(inside, ovx, vx)
+        vy = np.where(inside, ovy, vy)
+        coc = np.where(inside, ococ, coc)
+
+    clip = lambda a: np.clip(np.rint(a), 0, 1023).astype(np.int64)
+    return pack_array(clip(luma), clip(cb), clip(cr), clip(key), depth, vx, vy, coc)
+
+
+def shape_reach(vx, vy, coc, lanes):
+    reach = 0
+    for parity in (0, 1):
+        for dx, dy in bm.kernel_offsets(vx, vy, coc, lanes, parity, 0):
+            reach = max(reach, -dy)
+    return reach
+
+
+# Cases
+
+def case_workload(lanes, skew):
+    case = Case("workload", 101, lanes, skew)
+    width, lines = 480, 16
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    start = cycle + REGISTER_GUARD
+    for frame_index in range(2):
+        words = natural_frame(case.rng, lines, width + 14, frame_index)
+        _, start = case.frame(start, words, (1481, 1482))
+    case.end()
+    return case
+
+
+def case_shapes(lanes, skew):
+    case = Case("shapes", 102, lanes, skew)
+    width, input_lines = 480, 43
+    output_lines = input_lines - 7
+    shapes = [(vx, vy, coc) for vx in range(-16, 16) for vy in range(-16, 16) for coc in range(16)]
+    reach = {shape: shape_reach(*shape, lanes) for shape in shapes}
+    shapes.sort(key=lambda shape: -reach[shape])
+
+    # give the lines far from the top to the shapes that reach furthest up
+    allowance = [(min(7, y), y) for y in range(output_lines)]
+    allowance.sort(key=lambda item: -item[0])
+    slots = [(y, x) for _, y in allowance for x in case.rng.permutation(width)]
+    words = random_words(case.rng, (input_lines, width + 14), speed=16)
+    for (vx, vy, coc), (y, x) in zip(shapes, slots):
+        if reach[(vx, vy, coc)] > y:
+            raise SystemExit("shapes: no room for every kernel inside the frame")
+        colours = case.rng.integers(0, 1024, size=4)
+        words[y, x + bm.APRON] = bm.pack_pixel(*[int(c) for c in colours], int(case.rng.integers(0, 1024)),
+                                               vx, vy, coc)
+
+    cycle = case.settings(LEAD_IN, width=width, lines=bm.DEFAULT_LINES, edges=0, gain=64)
+    case.frame(cycle + REGISTER_GUARD, words, (1440,))
+    case.end()
+    return case
+
+
+def case_random(lanes, skew):
+    case = Case("random", 103, lanes, skew)
+    cycle = LEAD_IN
+    for width, lines, edges, gain in ((64, 16, 1, 200), (37, 12, 2, 7), (16, 10, 3, 255)):
+        cycle = case.settings(cycle, width=width, lines=lines, edges=edges, gain=gain)
+        start = cycle + REGISTER_GUARD
+        words = random_words(case.rng, (lines, width + 14))
+        period = max(3 * width, 2 * (width + 14)) + 8
+        starts, _ = case.frame(start, words, (period,))
+        cycle = starts[-1] + 8 * period + REGISTER_GUARD
+    case.end()
+    return case
+
+
+def case_flat(lanes, skew):
+    case = Case("flat", 104, lanes, skew)
+    width, lines = 64, 16
+    columns = width + 14
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    start = cycle + REGISTER_GUARD
+    period = 200
+    blocks = (
+        # luma, cb, cr, key, depth, vx, vy, coc
+        (2, 2, 2, 2, 400, 0, 0, 3),
+        (1023, 1023, 1023, 1023, 400, 0, 0, 7),
+        (1, 1022, 511, 512, 100, 5, 0, 1),
+        (777, 3, 1020, 0, 900, 3, -3, 2),
+        (0, 1023, 1, 1022, 600, -7, 2, 5),
+        (513, 511, 2, 1021, 300, 0, 9, 0),
+    )
+    for frame_index in range(2):
+        words = np.zeros((lines, columns), dtype=np.uint64)
+        for n in range(lines):
+            for column in range(columns):
+                band = (column // 13 + n // 4 + frame_index) % len(blocks)
+                words[n, column] = bm.pack_pixel(*blocks[band])
+        if frame_index == 1:
+            # blurred centres among nearer sharp pixels keep only their own weight
+            for n in range(2, lines, 3):
+                for column in range(3, columns, 5):
+                    words[n, column] = bm.pack_pixel(300 + column, 200 + n, 700, 1000, 800, 2, 1, 7)
+            for n in range(lines):
+                for column in range(columns):
+                    if not (n % 3 == 2 and column % 5 == 3):
+                        colour = 2 + (n * columns + column) % 5
+                        words[n, column] = bm.pack_pixel(colour, 1023 - colour, colour, 512, 40, 0, 0, 0)
+        _, start = case.frame(start, words, (period,))
+    case.end()
+    return case
+
+
+def case_depth_edge(lanes, skew):
+    case = Case("depth_edge", 105, lanes, skew)
+    width, lines = 64, 16
+    columns = width + 14
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=48)
+    words = np.zeros((lines, columns), dtype=np.uint64)
+    for n in range(lines):
+        for column in range(columns):
+            stripe = (column // (1 + n % 4)) % 2
+            if stripe:
+                words[n, column] = bm.pack_pixel(900, 300, 650, 1000, 80 + 10 * (n % 3), 4, -2, 7)
+            else:
+                words[n, column] = bm.pack_pixel(120 + 5 * column, 600, 400, 700, 850, -3, 0, column % 3)
+    case.frame(cycle + REGISTER_GUARD, words, (200,))
+    case.end()
+    return case
+
+
+def case_diagonal(lanes, skew):
+    case = Case("diagonal", 106, lanes, skew)
+    width, lines = 128, 16
+    columns = width + 14
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    start = cycle + REGISTER_GUARD
+    period = 3 * width + 8
+    for sign in (-1, 1):
+        words = np.zeros((lines, columns), dtype=np.uint64)
+        for n in range(lines):
+            for column in range(columns):
+                k = (column // 8) % 15 + 1
+                vx, vy = (k, sign * k) if n % 4 != 3 else (-k, -sign * k)
+                coc = (n // 4) * 2 if n % 2 else 0
+                luma = (column * 7 + n * 13) % 1024
+                words[n, column] = bm.pack_pixel(luma, 512, 512, 1023, 500, vx, vy, coc)
+        _, start = case.frame(start, words, (period,))
+    case.end()
+    return case
+
+
+def case_static(lanes, skew):
+    case = Case("static", 107, lanes, skew)
+    width, lines = 200, 10
+    columns = width + 14
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    colours = case.rng.integers(0, 1024, size=(4, lines, columns))
+    depth = case.rng.integers(0, 1024, size=(lines, columns))
+    words = pack_array(*colours, depth, 0, 0, 0)
+    case.frame(cycle + REGISTER_GUARD, words, (3 * width + 1,))
+    case.end()
+    return case
+
+
+def case_min_period(lanes, skew):
+    case = Case("min_period", 108, lanes, skew)
+    width, lines = 480, 10
+    columns = width + 14
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    words = random_words(case.rng, (lines, columns), speed=4, coc_max=3)
+    for n in range(lines):
+        for column in range(columns - 60, columns):
+            k = 3 + (column + n) % 12
+            sign = -1 if (column // 10) % 2 else 1
+            words[n, column] = bm.pack_pixel((column * 11) % 1024, 400, 600, 1023, 300, k, sign * k, n % 3)
+    case.frame(cycle + REGISTER_GUARD, words, (1440,))
+    case.end()
+    return case
+
+
+def case_frames(lanes, skew):
+    case = Case("frames", 109, lanes, skew)
+    period = 200
+    blur = lambda lines, columns: random_words(case.rng, (lines, columns), speed=10, coc_max=7)
+
+    # frame A with both picture edges, then zero blanking into frame B with new settings
+    cycle = case.settings(LEAD_IN, width=64, lines=12, edges=3, gain=64)
+    start = cycle + REGISTER_GUARD
+    starts_a, start = case.frame(start, blur(12, 78), (period,))
+    case.settings(starts_a[9] + 10, width=48, lines=10, edges=0, gain=255)
+
+    # frame B gets a settings write during its input line 3
+    starts_b, start = case.frame(start, blur(10, 62), (period,))
+    case.settings(starts_b[3] + 10, width=64, lines=12, edges=1, gain=20)
+
+    # frame C is short (9 of 12 lines), so only output lines 0 and 1 appear
+    start += 2 * period
+    starts_c, start = case.frame(start, blur(9, 78)[:9], (period,))
+
+    # frame D is complete, frame E has 3 lines only, frame F is complete
+    case.settings(start - period + 420, edges=2)
+    start += 4 * period
+    starts_d, start = case.frame(start, blur(12, 78), (period,))
+    case.checkpoint(starts_d[0] + 500)
+    case.settings(starts_d[-1] + 4 * period, edges=0)
+    start = starts_d[-1] + 12 * period
+    starts_e, start = case.frame(start, blur(3, 78), (period,))
+    start += 5 * period
+    case.frame(start, blur(12, 78), (period,))
+    case.end()
+    return case
+
+
+def case_resets(lanes, skew):
+    case = Case("resets", 110, lanes, skew)
+    period = 200
+    width, lines = 64, 16
+    blur = lambda n: random_words(case.rng, (n, width + 14), speed=8, coc_max=5)
+
+    def program(cycle):
+        return case.settings(cycle, width=width, lines=lines, edges=1, gain=100)
+
+    # frame 1 with a reg_rst_n pulse and a write right after it
+    cycle = program(LEAD_IN)
+    starts_1, start = case.frame(cycle + REGISTER_GUARD, blur(lines), (period,))
+    reg_reset = starts_1[4] + 100
+    case.reset(reg_reset, bm.RESET_REG, 30)
+    case.write(reg_reset + 30, bm.REG_GAIN, 30)
+
+    # frame 2 is cut by rst_n between two input lines
+    starts_2, _ = case.frame(start, blur(lines), (period,))
+    line_end = starts_2[9] + 2 * (width + 13)
+    reset_cycle = line_end + 20
+    while reset_cycle % 3 != (starts_2[0] + bm.LATENCY + 2) % 3:
+        reset_cycle += 1
+    reset_length = 16
+    case.records = [r for r in case.records if not (r.kind == bm.KIND_BEAT and r.cycle >= reset_cycle)]
+    rise = reset_cycle + reset_length
+    case.reset(reset_cycle, bm.RESET_CLK, reset_length)
+
+    # SOF in the first cycle after rst_n rises is ignored
+    case.line(rise, blur(1)[0], tuser=True)
+    case.checkpoint(rise + 2 * period + REGISTER_GUARD)
+    cycle = program(rise + 3 * period + REGISTER_GUARD)
+    starts_3, _ = case.frame(cycle + REGISTER_GUARD, blur(lines), (period,))
+
+    # rst_n again, with a register write in the first cycle after it
+    reset_cycle = starts_3[12] + 2 * (width + 13) + 20
+    while reset_cycle % 3 != (starts_3[0] + bm.LATENCY + 2) % 3:
+        reset_cycle += 1
+    case.records = [r for r in case.records if not (r.kind == bm.KIND_BEAT and r.cycle >= reset_cycle)]
+    case.reset(reset_cycle, bm.RESET_CLK, reset_length)
+    cycle = program(reset_cycle + reset_length)
+    case.frame(cycle + REGISTER_GUARD, blur(lines), (period,))
+    case.end()
+    return case
+
+
+def case_registers(lanes, skew):
+    case = Case("registers", 111, lanes, skew)
+    width, lines, period = 64, 12, 200
+    columns = width + 14
+
+    # a steep fast blur drops taps on most pixels
+    words = np.zeros((lines, columns), dtype=np.uint64)
+    for n in range(lines):
+        for column in range(columns):
+            words[n, column] = bm.pack_pixel((column * 5 + n) % 1024, 500, 500, 1000, 500, -16, -10, 7)
+    cycle = case.settings(LEAD_IN, width=5, lines=lines, edges=0, gain=64)
+    case.write(cycle, bm.REG_ID, 0x12345678)
+    case.write(cycle + 40, 0x17, 0xFFFFFFFF)
+    cycle = case.settings(cycle + 80, width=width)
+    start = cycle + REGISTER_GUARD
+
+    # frame 1 also has a short line period on line 5 and a cadence gap on line 8
+    starts = []
+    for n in range(lines):
+        starts.append(start)
+        row = words[n]
+        if n == 8:
+            case.line(start, row[:20], tuser=False, tlast=False)
+            case.line(start + 2 * 19 + 3, row[20:])
+        else:
+            case.line(start, row, tuser=n == 0)
+        start += period if n != 4 else 3 * width - 10
+    quiet = starts[-1] + 10 * period + REGISTER_GUARD
+    case.checkpoint(quiet)
+    case.write(quiet + 100, bm.REG_DROPS, 0)
+    case.write(quiet + 140, bm.REG_STATUS, 0x1F)
+    case.checkpoint(quiet + 300)
+
+    # frame 2 sets CADENCE and LINE_LENGTH, then only CADENCE is cleared
+    start = quiet + 300 + REGISTER_GUARD
+    starts_2 = []
+    for n in range(lines):
+        starts_2.append(start)
+        if n == 3:
+            case.line(start, words[n][:30], tlast=False)
+            case.line(start + 2 * 29 + 4, words[n][30:])
+        elif n == 6:
+            case.line(start, list(words[n]) + list(words[n][:5]))
+        else:
+            case.line(start, words[n], tuser=n == 0)
+        start += period
+    quiet = starts_2[-1] + 10 * period + REGISTER_GUARD
+    case.checkpoint(quiet)
+    case.write(quiet + 100, bm.REG_STATUS, bm.STATUS_CADENCE)
+    case.checkpoint(quiet + 300)
+    case.end()
+    return case
+
+
+def case_errors(lanes, skew):
+    case = Case("errors", 112, lanes, skew)
+    width, lines, period = 64, 16, 200
+    columns = width + 14
+    small = lambda n: random_words(case.rng, (n, columns), speed=2, coc_max=1)
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    start = cycle + REGISTER_GUARD
+
+    def check_and_clear(cycle):
+        case.checkpoint(cycle)
+        case.write(cycle + 100, bm.REG_STATUS, 0x1F)
+        case.checkpoint(cycle + 300)
+
+    # frame 1: a rejected beat on line 3 and a three-cycle gap on line 10
+    words = small(lines)
+    starts = []
+    for n in range(lines):
+        starts.append(start)
+        if n == 3:
+            case.line(start, words[n])
+            case.records.append(bm.beat(start + 2 * 30 + 1, int(words[n][30])))
+        elif n == 10:
+            case.line(start, words[n][:40], tlast=False)
+            case.line(start + 2 * 39 + 3, words[n][40:])
+        else:
+            case.line(start, words[n], tuser=n == 0)
+        start += period
+    check_and_clear(starts[5] + 120)
+    check_and_clear(starts[10] + 500)
+
+    # frame 2: an early TLAST on line 3 and a late TLAST on line 10
+    start += 3 * period
+    words = small(lines)
+    starts = []
+    for n in range(lines):
+        starts.append(start)
+        if n == 3:
+            case.line(start, words[n][:41])
+        elif n == 10:
+            extra = small(1)[0][:12]
+            case.line(start, list(words[n]) + list(extra))
+        else:
+            case.line(start, words[n], tuser=n == 0)
+        start += period
+    check_and_clear(starts[3] + 82 + 450)
+    check_and_clear(starts[10] + 2 * 90 + 450)
+
+    # frame 3: a missing TLAST on line 3 merges line 4 into it; 17 lines keep the frame whole
+    start += 3 * period
+    words = small(lines + 1)
+    starts = []
+    for n in range(lines + 1):
+        starts.append(start)
+        case.line(start, words[n], tuser=n == 0, tlast=n != 3)
+        start += period
+    check_and_clear(starts[5] + 450)
+
+    # frame 4: two lines beyond LINES
+    start += 3 * period
+    words = small(lines + 2)
+    starts, start = case.frame(start, words, (period,))
+    check_and_clear(starts[16] + 450)
+    start += 3 * period
+    case.frame(start, small(lines), (period,))
+    case.end()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "shapes": case_shapes,
+    "random": case_random,
+    "flat": case_flat,
+    "depth_edge": case_depth_edge,
+    "diagonal": case_diagonal,
+    "static": case_static,
+    "min_period": case_min_period,
+    "frames": case_frames,
+    "resets": case_resets,
+    "registers": case_registers,
+    "errors": case_errors,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("names", nargs="*", help="cases to write (all when empty)")
+    parser.add_argument("--lanes", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--skew", default=",".join(str(v) for v in bm.BANK_SKEW),
+                        help="bank skew F as eight comma-separated values")
+    args = parser.parse_args()
+    skew = tuple(int(v) for v in args.skew.split(","))
+    if sorted(skew) != list(range(8)):
+        raise SystemExit("the bank skew must be a permutation of 0 .. 7")
+    names = args.names or list(CASES)
+    print(f"writing {len(names)} cases to {CASES_DIR} with LANES = {args.lanes}, skew {skew}", flush=True)
+    total = 0
+    for name in names:
+        print(f"case {name}", flush=True)
+        outcome = write_case(CASES[name](args.lanes, skew))
+        total += outcome[6]
+    print(f"done, {total / 1024 / 1024:.2f} MiB written")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
