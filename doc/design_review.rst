@@ -1,0 +1,139 @@
+===========================
+Ponderosa-BLR design review
+===========================
+
+Reviewers with no part in the plan examined the requirements and the plan
+before design work, and their findings are DR-1 to DR-11 from the first
+review and R2-1 to R2-3 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With bank = (s + c) mod 8 every tap at (-k, +k) falls into the
+       centre's own bank. Velocity (+5, -5) with coc 0 drops 8 of 11 taps on
+       every pixel, and blur to the upper right reaches about 2 pixels.
+     - high
+     - Non-linear skew F = [0, 1, 3, 2, 6, 7, 5, 4], which puts at most two
+       taps of a diagonal arm into one bank. F, tap tables and tap order
+       were checked together by enumeration.
+     - model/enumerate.py, diagonal
+   * - DR-2
+     - A pixel written in the cycle after it arrives takes a bank that the
+       scheduler had to avoid in the arrival cycle. At a 1,450-cycle line
+       period a tap under the previous line's last slot reads a stale word
+       and no drop is counted.
+     - high
+     - The writer writes in the second cycle after arrival, so its bank
+       comes from a register. S0 moved to 30 and L to 46, within 48.
+     - min_period
+   * - DR-3
+     - Truncated weight-times-colour products in a flat area. With weight
+       256 and Y = 2 each 10-bit product is 0 or 1,024, and the output is 0
+       or 4 against 2.
+     - high
+     - Colour products and sums are exact. Fixed-width Booth products form
+       only the weight, which the model reproduces bit for bit. The
+       normalizer keeps 0.5 code for the reciprocal and products and 0.5
+       for rounding.
+     - flat
+   * - DR-4
+     - Seven copies of one measured period of 1,482 cycles start the last
+       lines of a frame 48.6 cycles beyond seven periods, unlike other lines
+       and over the bound.
+     - high
+     - The last seven lines start from the measured span D7 = T(H - 1) -
+       T(H - 8).
+     - workload (starts 1,481 and 1,482 cycles apart, latency of every line)
+   * - DR-5
+     - Nearest-first grants with a cross kernel drop a tap on 380 of 480
+       pixels where the best placement drops on 60, in a pattern repeating
+       every 16 columns.
+     - medium
+     - Most loaded bank first, in a rank form that closes in one cycle.
+     - model/enumerate.py, shapes, random (DROPS against the model)
+   * - DR-6
+     - With velocity 0 and coc 0 every tap repeats the centre. Each copy
+       costs a bank access, 8 or 9 taps drop on every pixel, and DROPS
+       saturates in about 17 s.
+     - medium
+     - A tap that repeats the centre or an earlier tap is not fetched, takes
+       weight 0 and is not a drop.
+     - static (output equals input, DROPS 0)
+   * - DR-7
+     - The next pixel's centre reaches the centre register before the lanes
+       compare the taps that arrive in S0 + 3 to S0 + 5.
+     - medium
+     - A centre pipeline aligned with the lanes (about 190 flops).
+     - depth_edge
+   * - DR-8
+     - An acknowledge already in the reg_clk synchronizer reaches reg_ack
+       20 to 40 ns after rst_n falls. In the mirror case reg_rst_n clears
+       the request, and the clk side still acts on it for up to three
+       cycles.
+     - medium
+     - Each reset is carried into the other domain and clears that side's
+       handshake. Address, data and read-hold registers have no reset.
+     - resets (each reset alone in each handshake phase, in traffic, and an
+       access in the first cycle after it)
+   * - DR-9
+     - With vertical blanking under 8 lines the last seven output lines of
+       frame N run after frame N + 1 has begun, and new settings for N + 1
+       would apply to them.
+     - medium
+     - A frame set loads at the accepted TUSER beat, and an output-side copy
+       loads at output line 0.
+     - frames (zero vertical blanking with new settings)
+   * - DR-10
+     - With no full-adder cell in the kit, four 22 x 14 products, the
+       reciprocal and the cross-lane sums come to about 6,400 cells against
+       3,500, which moves the sizing to LANES = 3.
+     - medium
+     - The four products share two multipliers over the slot, the
+       reciprocal starts from the weight sum, and the estimate is 33,900
+       cells at LANES = 4. LANES is set from the first synthesis.
+     - first synthesis's cell count per unit in runs/
+   * - DR-11
+     - A 520-pixel line writes pixels 512 to 519 over columns 0 to 7, which
+       14 output lines still read.
+     - low
+     - The writer stores columns 0 to W + 13 and discards later beats until
+       TLAST, setting STATUS.LINE_LENGTH.
+     - errors (late, early and missing TLAST)
+   * - R2-1
+     - A setting written during input lines 0 to 6 reaches the output side
+       when output line 0 starts, while the input side counted the frame
+       with the old W and H. One frame is then split between the old and
+       the new geometry.
+     - medium
+     - The output-side copy loads from the frame set taken at the TUSER
+       beat, never from the live registers.
+     - frames (a write during input line 3)
+   * - R2-2
+     - reg_rst_n alone clears the request while the clk side is writing. If
+       the clear or the captured address and data changed inside that clk
+       cycle, part of a clk-domain register would take the new value.
+     - medium
+     - reg_rst_n reaches the clk side through a reset synchronizer and two
+       more flops, as a synchronous clear of the handshake only. The
+       captured access has no reset and stays stable, so a write is done
+       completely or not at all.
+     - resets (reg_rst_n swept across a write, LINES reads the old or the
+       new value only)
+   * - R2-3
+     - After a reset of clk alone the clk side sees the request level
+       already high, so no rising edge starts the access and the request
+       hangs. Or an acknowledge level left from the previous request
+       answers the new one.
+     - medium
+     - rst_n carried into reg_clk withdraws the request and clears the
+       acknowledge synchronizer. The front end waits for the synchronizer
+       to refill and sends a request that is still high again, and it is
+       performed once. reg_ack falls only with reg_req or reg_rst_n.
+     - resets (rst_n swept across a request, one acknowledge per request)

@@ -1,0 +1,561 @@
+==========================
+Ponderosa-BLR interface
+==========================
+
+The block takes one strip of pixels on its west port, renders motion and
+defocus blur, and sends one output pixel every 3 cycles on its east port. A
+register port on its own clock, on the south edge, sets the strip geometry and
+the depth softness and reads the dropped-tap count and the error status. This
+document holds what is seen at the ports, and the specification derives
+the timing and arithmetic behind it.
+
+Cycles are numbered as in the specification. A port value in cycle t is the
+value sampled at the clk edge that ends cycle t. W, H and the other settings
+are register values (see Registers).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 9 9 50
+
+   * - Name
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget (func)
+   * - clk
+     - 1
+     - in
+     - south
+     -
+     - 10 ns period
+   * - rst_n
+     - 1
+     - in
+     - south
+     - async
+     - at most 10 ns to the reset synchronizers
+   * - reg_clk
+     - 1
+     - in
+     - south
+     -
+     - 20 ns period
+   * - reg_rst_n
+     - 1
+     - in
+     - south
+     - async
+     - at most 10 ns to the reset synchronizers
+   * - s_axis_tvalid
+     - 1
+     - in
+     - west
+     - clk
+     - input delay 4.0 ns
+   * - s_axis_tdata
+     - 64
+     - in
+     - west
+     - clk
+     - input delay 4.0 ns
+   * - s_axis_tuser
+     - 1
+     - in
+     - west
+     - clk
+     - input delay 4.0 ns
+   * - s_axis_tlast
+     - 1
+     - in
+     - west
+     - clk
+     - input delay 4.0 ns
+   * - m_axis_tvalid
+     - 1
+     - out
+     - east
+     - clk
+     - output delay 5.0 ns, 50 fF
+   * - m_axis_tdata
+     - 40
+     - out
+     - east
+     - clk
+     - output delay 5.0 ns, 50 fF
+   * - m_axis_tuser
+     - 1
+     - out
+     - east
+     - clk
+     - output delay 5.0 ns, 50 fF
+   * - m_axis_tlast
+     - 1
+     - out
+     - east
+     - clk
+     - output delay 5.0 ns, 50 fF
+   * - reg_req
+     - 1
+     - in
+     - south
+     - reg_clk
+     - input delay 9.0 ns
+   * - reg_write
+     - 1
+     - in
+     - south
+     - reg_clk
+     - input delay 9.0 ns
+   * - reg_addr
+     - 6
+     - in
+     - south
+     - reg_clk
+     - input delay 9.0 ns
+   * - reg_wdata
+     - 32
+     - in
+     - south
+     - reg_clk
+     - input delay 9.0 ns
+   * - reg_ack
+     - 1
+     - out
+     - south
+     - reg_clk
+     - output delay 9.0 ns
+   * - reg_rdata
+     - 32
+     - out
+     - south
+     - reg_clk
+     - output delay 9.0 ns
+   * - scan_en
+     - 1
+     - in
+     - south
+     -
+     - 0 in func
+   * - test_mode
+     - 1
+     - in
+     - south
+     -
+     - 0 in func
+   * - scan_in
+     - 8
+     - in
+     - south
+     - both
+     - 2.0 ns, no data in func
+   * - scan_out
+     - 8
+     - out
+     - south
+     - both
+     - 2.0 ns, no data in func
+
+Every input is driven by sg13g2_buf_4, and every output other than m_axis_*
+drives 20 fF. In the shift mode (scan_en = 1, test_mode = 1, both clocks at
+40 ns from the same tester edge) every port has 10 ns in and out. The register
+port's inputs are captured in reg_clk flops and its outputs come from reg_clk
+flops. scan_out is tied low in the RTL and connected when the chains are
+stitched in the layout. The south pins enter the die through the gap in the
+middle of the south macro row, the west pins at mid-height of the west edge
+and the east pins at mid-height of the east edge.
+
+Pixel formats
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Input bits
+     - Output bits
+     - Meaning
+   * - Y
+     - [9:0]
+     - [9:0]
+     - luma
+   * - Cb
+     - [19:10]
+     - [19:10]
+     - blue difference
+   * - Cr
+     - [29:20]
+     - [29:20]
+     - red difference
+   * - key
+     - [39:30]
+     - [39:30]
+     - key (alpha)
+   * - depth
+     - [49:40]
+     -
+     - unsigned, 0 is nearest
+   * - vx
+     - [54:50]
+     -
+     - two's complement, -16 to 15 pixels per frame, positive to the right
+   * - vy
+     - [59:55]
+     -
+     - two's complement, -16 to 15 pixels per frame, positive downwards
+   * - coc
+     - [63:60]
+     -
+     - circle of confusion radius, 0 to 15 pixels
+
+Pixel input
+===========
+
+The input is an AXI4-Stream link without TREADY, TKEEP, TSTRB, TID or TDEST.
+The block cannot stall the sender, so it takes every beat that keeps the rules
+below and handles every other beat as the error table says.
+
+A conforming stream has these properties:
+
+* A frame begins with a beat that has TUSER high. That beat is column 0 of
+  line 0.
+* A line has W + 14 beats, columns 0 to W + 13, and TLAST is high on
+  the last of them only. Output pixel x is centred on input column x + 7.
+* Within a line the beats come exactly every second cycle, so column c of
+  line n is at the port in cycle T(n) + 2c.
+* The gap between the last beat of a line and the first beat of the next is
+  free, but not shorter than 2 cycles. The first beat of each line is at
+  least 3W cycles after the first beat of the previous line (1,440 cycles at
+  W = 480, against 1,481 or 1,482 cycles in a 1080p60 stream).
+* A frame has H lines. The next frame may follow the last line
+  directly, without vertical blanking.
+* Among the last eight lines of a frame, line starts are at most 65,535
+  cycles apart (655 us), because the block measures the span D7 with 16-bit
+  counters.
+
+Acceptance
+----------
+
+A beat is a cycle with s_axis_tvalid high. The block takes no beat while
+rst_n is low or in the first four cycles in which rst_n is high again, and it
+discards every beat before the first accepted TUSER beat after reset. A beat
+is accepted unless it comes exactly one cycle after the previous accepted
+beat. An accepted beat with TUSER high starts a frame. Any other accepted beat
+takes the next column of the open line, or starts the next line at column 0
+if the previous accepted beat carried TLAST. The frame's line index counts
+line starts from 0, and T(n) is the cycle of the first accepted beat of line
+n. Beats that are discarded, before the first TUSER beat after reset or in
+the discarded lines of a long frame, get no cadence or line-length check.
+Such a beat is still rejected, and sets CADENCE, when it comes one cycle
+after the previous accepted beat, and a TUSER beat that ends a discarded line
+sets no LINE_LENGTH.
+
+Input errors
+------------
+
+Each error sets a sticky bit in STATUS, and the block keeps its schedule
+without stalling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - What the block does
+     - STATUS bit
+   * - A beat one cycle after the previous accepted beat
+     - Rejects the beat entirely, flags included
+     - CADENCE
+   * - A beat of a line, other than its first, more than 2 cycles after the
+       previous accepted beat
+     - Accepts it as the next column
+     - CADENCE
+   * - TUSER while a line is open (no TLAST yet)
+     - Ends the open line and starts a new frame with this beat as column 0
+       of line 0
+     - LINE_LENGTH
+   * - TUSER before the previous frame delivered H lines (not at the first
+       frame after reset)
+     - Starts the new frame. Of the old frame only the output lines whose
+       anchor line arrived are sent, and its last seven lines are not
+     - SHORT_FRAME
+   * - TLAST on a column before W + 13
+     - Ends the line. Its missing columns keep the words of an earlier line
+     - LINE_LENGTH
+   * - A line that reaches column W + 14 (late or missing TLAST)
+     - Stores columns 0 to W + 13 and discards later beats until TLAST. A
+       missing TLAST therefore merges the next line into this one, and the
+       frame has one line fewer
+     - LINE_LENGTH, and CADENCE when the merged line's next beat comes more
+       than 2 cycles later
+   * - A line start whose index would be H or more
+     - Does not store the line and starts no output line. Discards it and
+       every later line of the frame until the next TUSER beat
+     - LONG_FRAME
+   * - A line start fewer than 3W cycles after the previous line's start
+     - Stores the line as usual. Output lines may collide (see Pixel output)
+     - LINE_PERIOD
+
+The W and H of these checks are the input side's frame set (see Registers).
+A STATUS bit is set no later than 8 cycles after the port cycle of the beat
+that causes it. LINE_PERIOD for a cut output line (see Pixel output) is set
+at the latest in the first slot of the new line, 30 cycles after its anchor
+line's first beat.
+
+After an error some words in the line buffer can be missing or late. A tap
+or centre then reads whatever word its bank holds at the read, which may be
+a word of an earlier line. The value of an output pixel whose centre or any
+granted tap reads a word other than the one of its own frame, line and column
+is not specified. Its cycle and flags are as specified below.
+
+Pixel output
+============
+
+Timing
+------
+
+Output line y is anchored on input line y + 7, and its pixel x (0 to W - 1)
+is on the port with m_axis_tvalid high in cycle::
+
+    T(y + 7) + 46 + 3x              for y = 0 to H - 8
+    T(y) + D7 + 46 + 3x             for y = H - 7 to H - 1
+
+where D7 = T(H - 1) - T(H - 8) is the frame's last measured seven-line span.
+Within a line the pixels are exactly 3 cycles apart. m_axis_tuser is high
+with pixel 0 of output line 0 of a frame, and m_axis_tlast with pixel W - 1
+of every output line. In every cycle in which m_axis_tvalid is low,
+m_axis_tdata, m_axis_tuser and m_axis_tlast are 0.
+
+An output line is sent only when its anchor line has arrived. A frame with n
+stored lines (n < H) sends lines 0 to n - 8, and the last seven lines of a
+frame are sent only when its line H - 1 was stored. W here is the output-side
+copy of the frame's settings.
+
+If the first slot of an output line begins before the last slot of an
+earlier line has ended, the earlier line is cut. It sends the pixels
+whose slot ended before the new line's first slot, that is those whose cycle
+is at least 3 cycles before the new line's pixel 0, and it carries no TLAST.
+The new line proceeds normally, and STATUS.LINE_PERIOD is set.
+
+The output is not specified when the next frame's line H - 1 starts before
+output line H - 1 of the previous frame has started, or when line 7 of two
+frames starts within 22 cycles. Both need lines much shorter than those of
+the frame before, as from a width change to W = 16 or from line length
+errors.
+
+When rst_n is asserted, every m_axis output falls to 0 at once, and no pixel
+of a frame that began before the reset is sent afterwards.
+
+Values
+------
+
+For each component the output code lies within one code of N / D, where N
+and D are the weighted colour sum and the weight sum of the specification's
+integer weights over the centre and the granted taps. A pixel that reads a
+word other than its own (see Input errors) is excepted.
+
+Registers
+=========
+
+The registers live in the clk domain and are reached through the register
+port. Addresses are word addresses on reg_addr, and data is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 12 52
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - 0x424C5201
+     - Block identifier
+   * - 0x01
+     - WIDTH
+     - RW
+     - 480
+     - [8:0] output width W. A write stores min(480, max(16, value[8:0]))
+   * - 0x02
+     - LINES
+     - RW
+     - 1080
+     - [10:0] frame lines H. A write stores max(8, value[10:0])
+   * - 0x03
+     - EDGES
+     - RW
+     - 0
+     - [0] LEFT, [1] RIGHT. The strip's left or right apron lies outside the
+       picture, so taps there are not fetched
+   * - 0x04
+     - DEPTH_GAIN
+     - RW
+     - 64
+     - [7:0] G, depth softness gain
+   * - 0x05
+     - DROPS
+     - RO, write clears
+     - 0
+     - Count of dropped taps, saturating at 0xFFFFFFFF
+   * - 0x06
+     - STATUS
+     - RW1C
+     - 0
+     - Sticky error bits: [0] CADENCE, [1] LINE_LENGTH, [2] SHORT_FRAME,
+       [3] LONG_FRAME, [4] LINE_PERIOD
+
+Other addresses read 0 and ignore writes, and writes to ID are ignored. Every
+access is acknowledged. Unused bits read 0. A read returns the live register
+value, which for WIDTH and LINES is the stored, clamped value. rst_n returns
+every register, the frame set and the output-side copy to their reset values.
+reg_rst_n alone leaves them unchanged.
+
+Settings take effect per frame
+------------------------------
+
+WIDTH, LINES, EDGES and DEPTH_GAIN are live registers, and the block works
+from two copies of them:
+
+* The frame set is loaded from the live registers at every accepted TUSER
+  beat. The input side counts columns and lines and makes its checks with
+  the frame set's W and H.
+* The output-side copy is loaded from the frame set when output line 0 of
+  that frame starts. The tap tests, the output width and the weighting use
+  it, so the last lines of a frame keep their settings while the next frame
+  is already arriving.
+
+A write during a frame therefore never changes that frame. It applies to the
+next frame whose TUSER beat is accepted after the write has been performed.
+
+DROPS and STATUS
+----------------
+
+The drops of output pixel x are added to DROPS no later than cycle
+S0(x) + 8 of the specification, that is 8 cycles before the pixel is on the
+port. A write of any value to DROPS clears it. A write to STATUS clears every
+bit that is 1 in the written value.
+
+Register port
+=============
+
+The port is a four-phase request and acknowledge handshake on reg_clk. Only
+one access is in flight at a time.
+
+1. Request. You raise reg_req with reg_write, reg_addr and reg_wdata, and
+   hold all four stable until reg_ack is high. The front end starts the
+   access at the first reg_clk edge at which it samples reg_req high while it
+   is idle, and captures reg_write, reg_addr and reg_wdata at that edge.
+2. Acknowledge. The request crosses into clk through a two-flop
+   synchronizer. On its rising edge the clk side performs the access in one
+   clk cycle, loads a read-hold register for a read, and raises its
+   acknowledge level, which crosses back through a two-flop synchronizer.
+   reg_ack rises 4 or 5 reg_clk cycles after the starting edge, with
+   reg_rdata holding the read value for a read and 0 for a write.
+3. Release. You lower reg_req once reg_ack is high.
+4. End. reg_ack and reg_rdata fall at the first reg_clk edge that samples
+   reg_req low. You may raise the next request once reg_ack is low. The front
+   end starts it once the clk side's acknowledge level has fallen back, at
+   the earliest 4 or 5 reg_clk cycles after reg_ack rose, and until then
+   reg_req simply waits.
+
+reg_rdata is 0 whenever reg_ack is low. Lowering reg_req before reg_ack rises
+is a protocol error. The access is then still performed, but whether it is
+acknowledged, and how a request raised again soon after is answered, is not
+specified.
+
+Resets
+------
+
+Each reset acts on its own domain and is carried into the other domain, where
+it only clears that side's half of the handshake. While either domain is in
+reset the port never acknowledges, and it starts no access until both
+domains are out of reset. The phases below are those of the handshake above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Phase
+     - rst_n alone
+     - reg_rst_n alone
+   * - 1, reg_req high, reg_ack low
+     - The request is withdrawn, and the acknowledge synchronizer is cleared.
+       After the reset it is sent again and performed once, on registers
+       that hold their reset values. A write that the clk side had already
+       performed is undone by the reset and performed again
+     - The front end resets. The access is performed completely or not at
+       all, and which one is free. If reg_req is still high after the reset,
+       it is taken as a new request and performed once more
+   * - 2, reg_req high, reg_ack high
+     - reg_ack stays high until reg_req falls. The access was performed, but
+       a write is undone by the reset
+     - reg_ack falls at once. The access was performed. If reg_req is
+       still high after the reset, it is taken as a new request and
+       performed once more
+   * - 3, reg_req low, reg_ack high
+     - reg_ack falls normally at the next reg_clk edge
+     - reg_ack falls at once
+   * - 4, both low, before the next request can start
+     - The acknowledge synchronizer is cleared. Nothing is seen at the port
+     - Nothing is seen at the port
+
+A request raised during a reset waits, with reg_ack low, until the reset has
+ended, and is then performed once. When a request is raised in the first
+reg_clk cycle after a reset ends, the front end starts it at the fifth or
+sixth reg_clk edge after the reset port rises (two edges for the reset
+synchronizer, two for the acknowledge synchronizer to refill, and the starting
+edge), and it is acknowledged 4 or 5 cycles after that. After rst_n the access
+sees the reset values. Both resets together reset both domains, and the port
+is idle when both have ended.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Line writer, centre fetch and taps on one bank in one cycle
+     - The writer goes first and the centre fetch second. Taps are granted
+       only on banks that neither uses, so with conforming input a tap never
+       reads a stale word
+   * - Several taps on one bank
+     - One tap per bank and cycle, chosen by the specification's grant rule.
+       Taps still pending after the slot are dropped and counted in DROPS
+   * - A write of WIDTH, LINES, EDGES or DEPTH_GAIN and an accepted TUSER
+     - A write acknowledged before the TUSER beat is at the port applies to
+       that frame. A write whose reg_req rises after the TUSER beat applies
+       to the next frame. In between it applies to exactly one of the two,
+       and which one is free. In the clk cycle itself the frame set takes the
+       value from before the write
+   * - A write of a setting and the start of output line 0
+     - No effect, because the output-side copy loads from the frame set
+   * - The start of output line 0 of a frame in the cycle of the next
+       frame's accepted TUSER beat
+     - The output-side copy takes the frame set of its own frame, and the
+       frame set then takes the live values
+   * - A write of DROPS and a drop in the same clk cycle
+     - DROPS is cleared and that cycle's drops are then added, so they are
+       not lost
+   * - A read of DROPS and a drop in the same clk cycle
+     - The read returns the count from before that cycle's drops, which
+       appear in the next read
+   * - A write of STATUS clearing a bit that is set in the same clk cycle
+     - The set wins, and the bit stays 1
+   * - A read of STATUS and a bit set in the same clk cycle
+     - The read returns the value from before that cycle
+   * - A register access and either reset
+     - See Resets
+   * - An output line start while the previous line is still sending
+     - The previous line stops, as in Pixel output
+   * - Beats and register requests during a reset of clk
+     - Beats are ignored as in Acceptance. Register requests wait as in
+       Resets
