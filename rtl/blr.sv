@@ -245,6 +245,7 @@ module blr
   logic [WORD_BITS-1:0]                 center_lane_word;
   logic [9:0]                           center_depth;
   logic [2:0]                           center_extent;
+  logic [7:0]                           center_gain;
 
   blr_kernel u_kernel (
     .clk                 (clk),
@@ -257,6 +258,7 @@ module blr
     .out_lines           (out_lines),
     .edge_left           (edge_left),
     .edge_right          (edge_right),
+    .depth_gain          (depth_gain),
     .wr_next_valid       (wr_next_valid),
     .wr_next_bank        (wr_next_bank),
     .center_busy         (center_busy),
@@ -277,7 +279,8 @@ module blr
     .center_lane_load    (center_lane_load),
     .center_lane_word    (center_lane_word),
     .center_depth        (center_depth),
-    .center_extent       (center_extent)
+    .center_extent       (center_extent),
+    .center_gain         (center_gain)
   );
 
   // bank scheduler
@@ -385,7 +388,7 @@ module blr
       .tap_dist      (lane_dist[j*DIST_BITS +: DIST_BITS]),
       .center_depth  (center_depth),
       .center_extent (center_extent),
-      .depth_gain    (depth_gain),
+      .depth_gain    (center_gain),
       .sum_valid     (sum_valid[j]),
       .sum_weight    (sum_weight[j*11 +: 11]),
       .sum_y         (sum_y[j*21 +: 21]),

@@ -12,6 +12,7 @@ module blr_kernel
   input  logic [10:0]                           out_lines,
   input  logic                                  edge_left,
   input  logic                                  edge_right,
+  input  logic [7:0]                            depth_gain,
   input  logic                                  wr_next_valid,
   input  logic [2:0]                            wr_next_bank,
   output logic [BANKS-1:0]                      center_busy,
@@ -32,7 +33,8 @@ module blr_kernel
   output logic                                  center_lane_load,
   output logic [WORD_BITS-1:0]                  center_lane_word,
   output logic [9:0]                            center_depth,
-  output logic [2:0]                            center_extent
+  output logic [2:0]                            center_extent,
+  output logic [7:0]                            center_gain
 );
 
   // Unit vector magnitudes by direction base, |ux| and |uy|
@@ -140,16 +142,28 @@ module blr_kernel
     center_select_bank <= select_next_bank;
   end
 
-  // Capture the pixel position
+  // Capture the pixel position and its settings
+  // The settings are taken with the request, because the output-side copy can change for the
+  // next frame while the last pixels of the previous frame are still in the kernel and lanes.
   logic [8:0] pixel_x;
   logic [10:0] pixel_y;
   logic [3:0] pixel_slot;
+  logic [8:0] pixel_width;
+  logic [10:0] pixel_lines;
+  logic pixel_edge_left;
+  logic pixel_edge_right;
+  logic [7:0] pixel_gain;
 
   always_ff @(posedge clk) begin
     if (ctr_req) begin
       pixel_x <= ctr_x;
       pixel_y <= ctr_y;
       pixel_slot <= ctr_slot;
+      pixel_width <= out_width;
+      pixel_lines <= out_lines;
+      pixel_edge_left <= edge_left;
+      pixel_edge_right <= edge_right;
+      pixel_gain <= depth_gain;
     end
   end
 
@@ -158,8 +172,8 @@ module blr_kernel
   logic signed [10:0] columns_right;
   logic [8:0] pixel_column;
 
-  assign lines_below = $signed({2'b00, out_lines}) - 13'sd1 - $signed({2'b00, pixel_y});
-  assign columns_right = $signed({2'b00, out_width}) - 11'sd1 - $signed({2'b00, pixel_x});
+  assign lines_below = $signed({2'b00, pixel_lines}) - 13'sd1 - $signed({2'b00, pixel_y});
+  assign columns_right = $signed({2'b00, pixel_width}) - 11'sd1 - $signed({2'b00, pixel_x});
   assign pixel_column = pixel_x + 9'(APRON);
 
   // Register the geometry for the tap stage
@@ -175,6 +189,7 @@ module blr_kernel
   logic [5:0] word_here;
   logic [5:0] word_above;
   logic checker_odd;
+  logic [7:0] stage_gain;
 
   always_ff @(posedge clk) begin
     if (request[3]) begin
@@ -182,8 +197,9 @@ module blr_kernel
       room_down <= (lines_below > 13'sd7) ? 5'sd7 : (lines_below < -13'sd8) ? -5'sd8 : 5'(lines_below);
       room_left <= (pixel_x > 9'd7) ? 3'd7 : pixel_x[2:0];
       room_right <= (columns_right > 11'sd7) ? 5'sd7 : (columns_right < -11'sd8) ? -5'sd8 : 5'(columns_right);
-      left_closed <= edge_left;
-      right_closed <= edge_right;
+      left_closed <= pixel_edge_left;
+      right_closed <= pixel_edge_right;
+      stage_gain <= pixel_gain;
       center_slot <= pixel_slot;
       column_low <= pixel_column[2:0];
       word_below <= pixel_column[8:3] - 6'd1;
@@ -427,10 +443,13 @@ module blr_kernel
     end
   end
 
-  // Carry the centre word to lane 0
+  // Carry the centre word and the gain to lane 0
+  logic [7:0] lane_gain;
+
   always_ff @(posedge clk) begin
     if (request[6]) begin
       center_lane_word <= center_word;
+      lane_gain <= stage_gain;
     end
   end
 
@@ -459,6 +478,7 @@ module blr_kernel
     if (request[9]) begin
       center_depth <= center_lane_word[DEPTH_LSB +: 10];
       center_extent <= (lane_extent > 4'd7) ? 3'd7 : lane_extent[2:0];
+      center_gain <= lane_gain;
     end
   end
 
