@@ -1,0 +1,17 @@
+# Tool commands for the build
+
+# Pin the thread count so that layouts repeat exactly.
+THREADS := 8
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -1)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+
+# synthesis: script KIT OUT SDC RTL..
+SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# layout: one stage script in OpenROAD's commands
+PLACE_ROUTE = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# equivalence: folder, netlist and RTL
+PROVE_EQUIVALENCE = THREADS=$(THREADS) tclsh tools/equivalence.tcl
