@@ -1,0 +1,82 @@
+# Global placement
+
+source [file join [file dirname [info script]] tech.tcl]
+load_stage 3_grid
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# find the banks' macros
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_macro
+      && [regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+    dict set banks $bank $inst
+  }
+}
+
+# hold each bank's registers at its macro
+# The SRAM's access takes most of the cycle, so the read registers, and any register that drives
+# only this macro, are fenced into a band along the macro's pin edge. The band is cut into pieces
+# of eight registers each, which span their pins and no more, so that no register drifts along
+# the edge towards its readers.
+set band [expr {round($read_band * $dbu)}]
+set margin [expr {round($read_band / 2.0 * $dbu)}]
+set fenced 0
+dict for {bank macro} $banks {
+  set registers [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pin [[$iterm getMTerm] getName]
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || ![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} continue
+      set role [[$other getMTerm] getName]
+      if {([string match A_DOUT* $pin] && $role eq "D")
+          || ([$iterm isInputSignal] && $role in {Q Q_N} && [llength [$net getITerms]] == 2)} {
+        dict set registers [$inst getName] [list $pin_x $inst]
+      }
+    }
+  }
+
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set lly [expr {[$box yMin] - $band}]
+    set ury [$box yMin]
+  } else {
+    set lly [$box yMax]
+    set ury [expr {[$box yMax] + $band}]
+  }
+  set ordered [lsort -integer -index 0 [dict values $registers]]
+  for {set first 0} {$first < [llength $ordered]} {incr first $read_group} {
+    set piece [lrange $ordered $first [expr {$first + $read_group - 1}]]
+    set llx [expr {max([$box xMin], [lindex $piece 0 0] - $margin)}]
+    set urx [expr {min([$box xMax], [lindex $piece end 0] + $margin)}]
+    set name bank${bank}_registers_[expr {$first / $read_group}]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $llx $lly $urx $ury
+    set group [odb::dbGroup_create $region $name]
+    foreach entry $piece {
+      $group addInst [lindex $entry 1]
+    }
+  }
+  incr fenced [dict size $registers]
+  puts "bank $bank: [dict size $registers] registers held within $read_band um of their pins"
+}
+if {$fenced == 0} {
+  error "no register found beside any macro"
+}
+
+# place
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+
+# repair slew, capacitance and fan-out
+estimate_parasitics -placement
+repair_design
+global_connect
+
+report_design_area
+save_stage 4_global_place
+write_verilog $results/4_global_place.v
