@@ -13,8 +13,8 @@ set sram_fast_corner fast_1p32V_m55C
 
 # floorplan
 # The die is sized from the cell area after scan replacement, for 52% utilization with the macros.
-set die_width 3320.0
-set die_height 1660.0
+set die_width 3300.0
+set die_height 1560.0
 set core_margin 10.0
 set utilization_target 52.0
 set utilization_band 4.0

@@ -16,8 +16,15 @@ sdc = ["flow/constraints/blr_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/blr_shift.sdc"]
 
+# the run-time copy of the kit views, without the withdrawn 2048x64 macro
+[platform]
+lef = ["build/blr/kit/lef/sg13g2_tech.lef", "build/blr/kit/lef/sg13g2_stdcell.lef"]
+gds = ["build/blr/kit/gds/sg13g2_stdcell.gds"]
+netlist = ["build/blr/kit/cdl/sg13g2_stdcell.cdl"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lef = "build/blr/kit/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
 
 # scan chains are stitched in the layout
 [[inserted]]
