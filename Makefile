@@ -153,3 +153,6 @@ equivalence: $(LAYOUT_DIR)/$(EQUIVALENCE_STAGE).odb
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration
+include scripts/ci.mk

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one check and count it
+check() {
+  local name=$1
+  shift
+  echo "ci: running $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+check model make model-check
+check function make function-check
+check flow make ci-flow
+check equivalence make equivalence EQUIVALENCE_STAGE=4_global_place
+check early make ci-early
+check withdrawn-negative make test-withdrawn
+check floorplan-negative make test-floorplan-check
+check xcheck make xcheck XCHECK_NETLIST=build/blr/layout/4_global_place.v
+check xcheck-negative make xcheck-selftest
+
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed checks: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
