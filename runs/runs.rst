@@ -39,3 +39,13 @@ standard-cell area plus 2,111,569 um2 of macros.
      - not routed
      - 2,659,766
      - r02_first_placement.rst
+   * - R3
+     - b2dd077 with unit regions
+     - detailed placement, ideal clocks
+     - +0.339
+     - 0.000
+     - -0.150
+     - not routed
+     - not routed
+     - 2,661,236
+     - r03_unit_regions.rst
