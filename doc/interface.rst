@@ -428,7 +428,10 @@ from two copies of them:
 * The output-side copy is loaded from the frame set when output line 0 of
   that frame starts. The tap tests, the output width and the weighting use
   it, so the last lines of a frame keep their settings while the next frame
-  is already arriving.
+  is already arriving. Each output pixel takes the output-side copy in the
+  cycle of its centre request, S0(x) - 6, and carries it through its own
+  pipeline, so the last pixels of a frame are never weighted with the next
+  frame's settings, even when its output line 0 follows without a gap.
 
 A write during a frame therefore never changes that frame. It applies to the
 next frame whose TUSER beat is accepted after the write has been performed.

@@ -749,14 +749,16 @@ blockage.
 Units
 -----
 
-The units follow the data flow from west to east along the channel:
+The pixel input pins sit at mid-height on the west edge and the output pins on
+the east edge, so the data enters and leaves the channel at its ends. The
+kernel builder, scheduler, return mux and lanes sit in the middle third, which
+keeps the longest wire to a bank near 2 mm. The placer is left free to put the
+other units, and it pulls them to the middle as well. Fencing the input units
+into the west third and the output units into the east third cost 1.3 ns of
+setup slack at placement (run R3 in ``runs/``), while the port budgets are met
+with the units in the middle, so no unit other than the bank registers is
+fenced.
 
-* The input stage and line writer sit at the west end, next to the 67 input
-  pins at mid-height.
-* The kernel builder, scheduler, return mux and lanes sit in the middle third,
-  which keeps the longest wire to a bank near 2 mm.
-* The accumulator, normalizer and output stage sit in the east third, next to
-  the 43 output pins at mid-height.
 * Each bank's address registers and its 64 read registers sit in a band about
   40 um deep along its macro's pin edge, because the macro's access takes
   7.3 ns of the 10 ns cycle.
