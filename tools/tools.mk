@@ -15,3 +15,6 @@ PLACE_ROUTE = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # equivalence: folder, netlist and RTL
 PROVE_EQUIVALENCE = THREADS=$(THREADS) tclsh tools/equivalence.tcl
+
+# simulation: files.. (four states, no specify blocks)
+SIMULATE = poppy sim +nospecify
