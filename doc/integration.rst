@@ -1,0 +1,422 @@
+===============================
+Ponderosa-BLR integration notes
+===============================
+
+The block ``blr`` renders motion and defocus blur on one vertical strip of a
+1080p60 picture, and the chip carries eight instances of it, four strips for
+each of two channels. It is one flat hardened level in IHP SG13G2 with eight
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and about 33,000 standard cells, on one
+1.2 V supply. Pixels enter on the west edge from the warp engine, which abuts
+the block, and leave on the east edge towards the compositor, which is across
+a channel. The register port, the clocks, the resets and the test ports enter
+from the south. The ports and registers are specified in the interface
+specification, and the timing and structure behind them in the specification.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below into ``build/blr/handoff/``. They are
+build products and are not kept in the repository, so the target rebuilds
+every one of them from a clean checkout with the installed tools and the IHP
+SG13G2 kit in ``$PDK_ROOT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - Layout of the routed block
+     -
+   * - LEF abstract
+     - Outline, signal pins, supply pins on TopMetal1, obstructions
+     -
+   * - Liberty
+     - Timing model of the block
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+   * - Netlist
+     - Final Verilog netlist with the scan chains stitched
+     -
+   * - SPEF
+     - Parasitics of the routed block
+     - slow, typical, fast
+   * - SDC
+     - Constraints of the block
+     - func, shift
+   * - Pin order
+     - Every pin with its edge, layer and position
+     -
+   * - Rebank record
+     - The eight 1024x64 macros that replace the withdrawn 2048x64 shape,
+       their placement and the fetch-path slack
+     -
+
+The SRAM has its fast view at 1.32 V and -55 C only, so the block's fast
+corner pairs it with the cells at -40 C. The kit has one extraction rule set,
+and the slow and fast SPEF scale its capacitance by 1.12 and 0.88.
+
+Outline and pins
+================
+
+The die is 3,300 x 1,560 um with the core 10 um inside it on every side
+(3,280 x 1,540 um). The eight macros stand in two rows of four along the north
+and south core edges, and the standard cells fill the 865 um channel between
+them. No pin is on the north edge.
+
+The positions below are those of the current placed layout, measured from the
+die's lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle at the
+die edge, on Metal3 on the west and east edges and on Metal2 on the south edge.
+The pitch is at least 0.84 um on the west and east edges and 0.96 um on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 46
+
+   * - Ports
+     - Edge
+     - Position (um)
+     - Order
+   * - s_axis_tlast, s_axis_tuser, s_axis_tvalid
+     - west
+     - y 630.42 to 632.10
+     - in this order from south to north
+   * - s_axis_tdata[63:0]
+     - west
+     - y 739.62 to 816.90
+     - not by bit index
+   * - m_axis_tuser
+     - east
+     - y 837.06
+     -
+   * - m_axis_tlast
+     - east
+     - y 853.86
+     -
+   * - m_axis_tdata[39:0], m_axis_tvalid
+     - east
+     - y 857.22 to 929.46
+     - not by bit index, m_axis_tvalid at y 891.66 among the data bits
+   * - scan_en
+     - south
+     - x 1,600.80
+     -
+   * - reg_addr[5:0]
+     - south
+     - x 1,610.40 to 1,617.12
+     - not by bit index, two reg_wdata pins among them
+   * - clk
+     - south
+     - x 1,618.08
+     -
+   * - reg_write, reg_clk, reg_req, reg_ack
+     - south
+     - x 1,635.36 to 1,644.96
+     - in this order from west to east
+   * - rst_n, test_mode, reg_rst_n
+     - south
+     - x 1,654.56 to 1,669.92
+     - in this order from west to east
+   * - reg_wdata[31:0]
+     - south
+     - x 1,601.76 to 1,692.00
+     - not by bit index, interleaved with the other south pins
+   * - reg_rdata[31:0]
+     - south
+     - x 1,619.04 to 1,671.84
+     - not by bit index, interleaved with the other south pins
+   * - scan_out[7:0]
+     - south
+     - x 1,672.80 to 1,681.44
+     - not by bit index, two reg_wdata pins among them
+   * - scan_in[7:0]
+     - south
+     - x 1,692.96 to 1,699.68
+     - bit 0 west, bit 7 east
+
+The pixel pins are placed within 150 um of mid-height (y = 780 um). The 95
+south pins enter through the 119.84 um gap between banks 5 and 6, 10 um clear
+of each macro. Within each group the pin placer chooses the order for wire
+length, so the pin-order file of the hand-off gives the order in force. The
+warp engine abuts the west edge, so its output pins must follow that order.
+
+Signals use Metal1 to TopMetal1 inside the block, and the supply grid uses
+Metal1, Metal5 and TopMetal1. TopMetal2 is left free over the whole block for
+the chip's supply straps and signals.
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Use
+   * - clk
+     - 10 ns (100 MHz)
+     - 300 ps, 50 ps
+     - Everything except the register port front end
+   * - reg_clk
+     - 20 ns (50 MHz)
+     - 600 ps, 50 ps
+     - Register port front end, about 80 flops
+   * - both, shift
+     - 40 ns (25 MHz)
+     - 300 ps, 50 ps
+     - Scan shift, clk and reg_clk from one tester edge
+
+clk and reg_clk are asynchronous to each other in the functional mode, and the
+chip needs no timing between them. The block carries its own crossings through
+two-flop synchronizers. Setup is timed at the slow corner and hold at the
+slow and fast corners, with 5% derate for on-chip variation.
+
+Each domain has an active-low reset, ``rst_n`` for clk and ``reg_rst_n`` for
+reg_clk. Each is asserted asynchronously and released through a two-flop
+reset synchronizer in its own domain, and the interface specification gives
+what a reset of either domain alone does. In the functional mode each reset
+pin is bounded to 10 ns to its synchronizers and has no hold check. The block
+takes no pixel while rst_n is low or in the first four cycles after it rises,
+so the warp engine must not start a frame in that window. With test_mode high
+the synchronizers are bypassed, and the reset pins drive the flops directly.
+
+Every flop is a scan flop. The eight chains run from scan_in[7:0] to
+scan_out[7:0], balanced within one flop, and are stitched in the layout after
+global placement, so only the final netlist holds them. The RTL ties scan_out
+low. A lockup latch separates clk and reg_clk flops on a chain. For scan shift
+you hold scan_en and test_mode high and clock clk and reg_clk at 25 MHz from
+the same tester edge. The clock gates take their test enable from scan_en.
+
+Port timing
+===========
+
+The budgets below are counted from the mean arrival of the clock at the
+block's registers, not from the clock pin. The minimum delay is 0 ns on every
+port, every input is driven by sg13g2_buf_4, and every output other than
+m_axis_* drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 12 14 32
+
+   * - Ports
+     - Mode
+     - Clock
+     - Budget
+     - Reason
+   * - s_axis_*
+     - func
+     - clk
+     - 4.0 ns input delay
+     - The warp engine abuts
+   * - m_axis_*
+     - func
+     - clk
+     - 5.0 ns output delay, 50 fF
+     - The compositor is across a channel
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - func
+     - reg_clk
+     - 9.0 ns input delay
+     - Captured in reg_clk flops
+   * - reg_ack, reg_rdata
+     - func
+     - reg_clk
+     - 9.0 ns output delay
+     - Driven from reg_clk flops
+   * - scan_in, scan_out
+     - func
+     - clk
+     - 2.0 ns
+     - No data in this mode
+   * - rst_n, reg_rst_n
+     - func
+     -
+     - 10 ns to the reset synchronizers
+     - Asynchronous
+   * - every port
+     - shift
+     - clk or reg_clk
+     - 10 ns in and out
+     - Tester timing
+
+Neither pixel port has TREADY. The warp engine must deliver the pixels of a
+line exactly every second cycle, and the compositor must take every beat.
+Output pixels of a line come exactly 3 cycles apart, and m_axis_tdata,
+m_axis_tuser and m_axis_tlast are 0 whenever m_axis_tvalid is low.
+
+Output pixel x of line y is on the east port in cycle T(y + 7) + 46 + 3x,
+where T(n) is the cycle of the first pixel of input line n at the west port.
+The first output pixel of line y therefore leaves seven line periods plus 46
+cycles after the first input pixel of line y, identical on every line and
+every kernel shape. For the last seven lines of a frame the block
+starts from the measured span of the frame's last seven lines, so they keep
+the same latency. The compositor must set its key delay line to exactly this
+latency.
+
+Power
+=====
+
+The block has one supply, VDD at 1.2 V nominal, and ground VSS. The SRAMs'
+VDD! and VDDARRAY! are joined to VDD and VSS! to VSS inside the block, so the
+chip sees two supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch and position
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - Followpin rails of the 3.78 um cell rows
+   * - Metal5
+     - horizontal
+     - 2.6 um
+     - 52.92 um for each net, VDD and VSS 26.46 um apart, over the whole
+       core and across the SRAMs' Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 5.0 um
+     - 100 um for each net, VSS at x = 30.08 + 100k um and VDD at
+       x = 80.08 + 100k um (k = 0 to 32), the full height of the die
+
+The TopMetal1 straps are the block's supply pins. The chip's TopMetal2 straps
+must cross them and feed them through vias at the crossings.
+
+The block's IR-drop analysis assumes a chip grid of horizontal TopMetal2
+straps 10 um wide, with VDD and VSS alternating every 75 um, so each net
+repeats every 150 um. VDD is centred at y = 40 + 150k um and VSS at
+y = 115 + 150k um from the die's lower edge. The block is fed only where one
+of these straps crosses a TopMetal1 strap of the same net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 35 20
+
+   * - Net
+     - TopMetal2 straps, y (um)
+     - TopMetal1 straps, x (um)
+     - Feed points
+   * - VDD
+     - 40, 190, ... 1,540 (11)
+     - 80.08, 180.08, ... 3,280.08 (33)
+     - 363
+   * - VSS
+     - 115, 265, ... 1,465 (10)
+     - 30.08, 130.08, ... 3,230.08 (33)
+     - 330
+
+The specification's limit of 3% static IR drop per rail (36 mV at 1.2 V)
+applies to the block's own grid, from these feed points down to the cells and
+the SRAM pins. The drop in the chip's grid above the feed points comes on top
+of it, because the drops of the levels add, so the chip must budget its own
+share from the rest of the supply tolerance. A chip grid that contains these
+crossings and adds others can only lower the block's drop. Any other grid
+needs the block's analysis to be repeated with its feed points.
+
+SRAMs
+=====
+
+The line buffer is eight RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x
+336.46 um), two lines of the 16-line buffer in each. Each macro is placed with
+its pin edge facing the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 10 10 15 15
+
+   * - Bank
+     - Instance
+     - Row
+     - Orient
+     - x (um)
+     - y (um)
+   * - 0
+     - g_bank[0].u_bank.u_sram.u_macro
+     - north
+     - R0
+     - 10.08
+     - 1213.335
+   * - 1
+     - g_bank[1].u_bank.u_sram.u_macro
+     - north
+     - R0
+     - 841.44
+     - 1213.335
+   * - 2
+     - g_bank[2].u_bank.u_sram.u_macro
+     - north
+     - R0
+     - 1673.28
+     - 1213.335
+   * - 3
+     - g_bank[3].u_bank.u_sram.u_macro
+     - north
+     - R0
+     - 2505.12
+     - 1213.335
+   * - 4
+     - g_bank[4].u_bank.u_sram.u_macro
+     - south
+     - MX
+     - 10.08
+     - 11.34
+   * - 5
+     - g_bank[5].u_bank.u_sram.u_macro
+     - south
+     - MX
+     - 805.44
+     - 11.34
+   * - 6
+     - g_bank[6].u_bank.u_sram.u_macro
+     - south
+     - MX
+     - 1709.76
+     - 11.34
+   * - 7
+     - g_bank[7].u_bank.u_sram.u_macro
+     - south
+     - MX
+     - 2505.12
+     - 11.34
+
+The coordinates are the lower left corners of the placed macros. Every gap
+between macros except the south pin gap is a placement blockage.
+
+Each macro has A_DLY tied high, A_BM tied to all ones, and A_BIST_EN, A_BIST_CLK
+and the other BIST inputs tied low. The macros are outside the scan chains,
+and A_MEN is held low while scan_en is high, so scan shift never accesses a
+macro. Memory BIST is not used.
+
+The withdrawn RM_IHPSG13_1P_2048x64_c2_bm_bist is removed from the copy of the
+kit views that the flow reads, so the flow never sees it.
+``make check-withdrawn`` searches the synthesized netlist and every layout DEF
+for its name and fails on any occurrence. The same check reads GDS, and the
+hand-off GDS must pass it as well.
+
+Status and open items
+=====================
+
+The block is not signed off yet. The table of targets and results in the
+README gives the current figures, and the records in ``runs/`` give their
+details. These items are open:
+
+* Scan stitching, the clock trees, routing and the GDS.
+* The sign-off run in both modes at both corners, including hold at the fast
+  corner.
+* Power and the static IR drop with the feed points above.
+* The hand-off views, with the withdrawn-macro check on the GDS.
+* The fetch-path slack with a clock tree and extracted wires. The SRAM read
+  into its read register had +1.704 ns at placement with ideal clocks (run
+  R2), and the specification estimates about 1.4 ns with the clock tree.
+* A fixed pin order within each group. The pin placer chooses it in every
+  layout run until the pins are frozen, and the warp engine's abutting pins
+  depend on it.
