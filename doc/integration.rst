@@ -79,68 +79,26 @@ south edge.
      - Edge
      - Position (um)
      - Order
-   * - s_axis_tlast, s_axis_tuser, s_axis_tvalid
+   * - s_axis_tdata[0] to [63], s_axis_tuser, s_axis_tlast, s_axis_tvalid
      - west
-     - y 630.42 to 632.10
+     - y 744.66 to 800.10
      - in this order from south to north
-   * - s_axis_tdata[63:0]
-     - west
-     - y 739.62 to 816.90
-     - not by bit index
-   * - m_axis_tuser
+   * - m_axis_tdata[0] to [39], m_axis_tuser, m_axis_tlast, m_axis_tvalid
      - east
-     - y 837.06
-     -
-   * - m_axis_tlast
-     - east
-     - y 853.86
-     -
-   * - m_axis_tdata[39:0], m_axis_tvalid
-     - east
-     - y 857.22 to 929.46
-     - not by bit index, m_axis_tvalid at y 891.66 among the data bits
-   * - scan_en
+     - y 891.66 to 926.94
+     - in this order from south to north
+   * - clk, rst_n, reg_clk, reg_rst_n, reg_req, reg_write, reg_addr[0] to [5],
+       reg_wdata[0] to [31], reg_ack, reg_rdata[0] to [31], scan_en, test_mode,
+       scan_in[0] to [7], scan_out[0] to [7]
      - south
-     - x 1,600.80
-     -
-   * - reg_addr[5:0]
-     - south
-     - x 1,610.40 to 1,617.12
-     - not by bit index, two reg_wdata pins among them
-   * - clk
-     - south
-     - x 1,618.08
-     -
-   * - reg_write, reg_clk, reg_req, reg_ack
-     - south
-     - x 1,635.36 to 1,644.96
+     - x 1,600.80 to 1,691.04
      - in this order from west to east
-   * - rst_n, test_mode, reg_rst_n
-     - south
-     - x 1,654.56 to 1,669.92
-     - in this order from west to east
-   * - reg_wdata[31:0]
-     - south
-     - x 1,601.76 to 1,692.00
-     - not by bit index, interleaved with the other south pins
-   * - reg_rdata[31:0]
-     - south
-     - x 1,619.04 to 1,671.84
-     - not by bit index, interleaved with the other south pins
-   * - scan_out[7:0]
-     - south
-     - x 1,672.80 to 1,681.44
-     - not by bit index, two reg_wdata pins among them
-   * - scan_in[7:0]
-     - south
-     - x 1,692.96 to 1,699.68
-     - bit 0 west, bit 7 east
 
 The pixel pins are placed within 150 um of mid-height (y = 780 um). The 95
 south pins enter through the 119.84 um gap between banks 5 and 6, 10 um clear
-of each macro. Within each group the pin placer chooses the order for wire
-length, so the pin-order file of the hand-off gives the order in force. The
-warp engine abuts the west edge, so its output pins must follow that order.
+of each macro. The floorplan script places every group in the order of the
+table, so the order is fixed from run to run, and the pin-order file of the
+hand-off gives the exact positions.
 
 Signals use Metal1 to TopMetal1 inside the block, and the supply grid uses
 Metal1, Metal5 and TopMetal1. TopMetal2 is left free over the whole block for
@@ -417,6 +375,4 @@ details. These items are open:
 * The fetch-path slack with a clock tree and extracted wires. The SRAM read
   into its read register had +1.704 ns at placement with ideal clocks (run
   R2), and the specification estimates about 1.4 ns with the clock tree.
-* A fixed pin order within each group. The pin placer chooses it in every
-  layout run until the pins are frozen, and the warp engine's abutting pins
-  depend on it.
+
