@@ -1,5 +1,5 @@
 # Ponderosa-BLR sign-off configuration
-include = "signoff/blr.limits.toml"
+include = ["signoff/blr.limits.toml", "signoff/blr_power.toml"]
 design = "design.json"
 patience = 3
 

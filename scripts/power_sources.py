@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# Supply feed points for the IR-drop analysis
+"""Write the feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+
+The chip grid is the one assumed in doc/integration.rst: horizontal TopMetal2 straps with VDD
+centred at y = 40 + 150 k um and VSS at y = 115 + 150 k um from the die's lower edge. The block's
+vertical TopMetal1 straps are read from a DEF. The output is a TOML fragment for the sign-off
+configuration (signoff/blr_power.toml is this script's output).
+
+Usage: power_sources.py LAYOUT.def OUT.toml
+"""
+import re
+import sys
+
+CHIP_PITCH = 150.0
+CHIP_OFFSET = {"VDD": 40.0, "VSS": 115.0}
+LAYER = "TopMetal1"
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    die_height = (int(die.group(4)) - int(die.group(2))) / units
+    special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+    straps = {}
+    for block in re.split(r"\n\s*- ", special)[1:]:
+        net = block.split()[0]
+        xs = set()
+        for x0, y0, x1, y1 in re.findall(
+                LAYER + r" \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", block):
+            length = abs(int(y1) - int(y0)) / units if y1 != "*" else 0.0
+            if x1 in (x0, "*") and length > die_height / 2:
+                xs.add(int(x0) / units)
+        straps[net] = sorted(xs)
+    return die_height, straps
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    die_height, straps = read_def(sys.argv[1])
+    lines = ["# Supply feed points, written by scripts/power_sources.py", "[power]"]
+    for net, offset in CHIP_OFFSET.items():
+        xs = straps.get(net, [])
+        if not xs:
+            sys.exit(f"power_sources: no vertical {LAYER} strap of {net} in {sys.argv[1]}")
+        ys = []
+        y = offset
+        while y < die_height:
+            ys.append(y)
+            y += CHIP_PITCH
+        points = [f'["{LAYER}", {x:.3f}, {y:.3f}]' for x in xs for y in ys]
+        lines.append(f"sources.{net} = [")
+        lines.extend(f"  {point}," for point in points)
+        lines.append("]")
+        print(f"power_sources: {net}: {len(xs)} straps x {len(ys)} chip straps = {len(points)} points")
+    with open(sys.argv[2], "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
