@@ -2,12 +2,17 @@
 # Reference model self-check
 
 import argparse
+import os
+import re
 import sys
 
 import numpy as np
 
 import blr_model as bm
 import enumerate as en
+import normalizer as nz
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 failures = []
 passes = 0
@@ -132,6 +137,46 @@ def check_formats():
     expect("stim record width", {len(line) for line in lines}, {24})
 
 
+# Check the normalizer model against its tables, the Booth model and the one-code rule
+def rtl_table(text, name):
+    body = re.search(name + r"\s*\[64\]\s*=\s*'\{([^}]*)\}", text).group(1)
+    return [int(v) for v in re.findall(r"'d(\d+)", body)]
+
+
+def check_normalizer():
+    with open(os.path.join(ROOT, "rtl", "blr_normalizer.sv")) as handle:
+        text = handle.read()
+    bases, slopes = nz.tables()
+    expect("reciprocal bases equal the RTL table", list(bases), rtl_table(text, "RECIPROCAL_BASE"))
+    expect("reciprocal slopes equal the RTL table", list(slopes), rtl_table(text, "RECIPROCAL_SLOPE"))
+
+    expect("normalize 1023 * 256 / 256", int(nz.normalize(1023 * 256, 256)), 1023)
+    expect("normalize 0 / 3840", int(nz.normalize(0, 3840)), 0)
+    expect("normalize 100000 / 300 rounds to 333", int(nz.normalize(100000, 300)), 333)
+    expect("segment of D 257 and 1023", [int(nz.segment_of(257)), int(nz.segment_of(1023))], [0, 63])
+
+    # the table path for one multiplicand and the Booth model
+    rng = np.random.default_rng(11)
+    a = rng.integers(8192, 16384, 2000)
+    b = rng.integers(0, 1 << 15, 2000)
+    rows = nz.fixed_width_product(a, b, 14, 15, 13)
+    expect("normalizer product equals booth(a, b; 14, 15, 13)",
+           bool((rows == [bm.booth(int(x), int(y), 14, 15, 13) for x, y in zip(a, b)]).all()), True)
+    single = [int(nz.fixed_width_product(int(x), int(y), 14, 15, 13)) for x, y in zip(a[:300], b[:300])]
+    expect("normalizer product with one multiplicand", single, [int(v) for v in rows[:300]])
+
+    # every colour sum of some weight sums in each octave
+    worst = 0.0
+    within = True
+    for weight in (256, 257, 383, 511, 512, 767, 1023, 1024, 1500, 2047, 2048, 3000, 3840):
+        numerators = np.arange(0, 1023 * weight + 1)
+        within &= bool(nz.passes(numerators, weight).all())
+        worst = max(worst, float(np.abs(nz.code_error(numerators, weight)).max()))
+    expect("normalizer within one code of N / D", within, True)
+    expect("normalizer error below 0.68 code", worst < 0.68, True)
+    expect("normalizer corners cover the 64 segments", len(nz.corner_weights(257, 1023)), 64)
+
+
 def main():
     parser = argparse.ArgumentParser(description="self-check of the reference model")
     parser.add_argument("--break-expected", action="store_true",
@@ -143,6 +188,7 @@ def main():
     check_flat()
     check_grant_rules()
     check_formats()
+    check_normalizer()
     print(f"{passes} passed, {len(failures)} failed")
     if failures:
         print(f"model check failed: {len(failures)} failures")

@@ -9,6 +9,7 @@ import time
 import numpy as np
 
 import blr_model as bm
+import normalizer as nz
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -48,6 +49,8 @@ class Case:
         self.records = []
         self.lanes = lanes
         self.skew = skew
+        self.checks = []
+        self.drop_meetings = {}
 
     def write(self, cycle, addr, value):
         self.records.append(bm.reg_write(cycle, addr, value))
@@ -104,7 +107,8 @@ def guard_violations(case, result):
         if record.kind == bm.KIND_WRITE:
             if near(record.cycle, sof):
                 problems.append(f"write at {record.cycle} near SOF")
-            if record.addr == bm.REG_DROPS and near(record.cycle, drop_cycles):
+            meeting = [case.drop_meetings[record.cycle]] if record.cycle in case.drop_meetings else []
+            if record.addr == bm.REG_DROPS and near(record.cycle, drop_cycles) != meeting:
                 problems.append(f"DROPS clear at {record.cycle} near drops")
             if record.addr == bm.REG_STATUS and near(record.cycle, status_cycles):
                 problems.append(f"STATUS clear at {record.cycle} near status change")
@@ -135,6 +139,8 @@ def write_case(case):
     model = bm.BlockModel(case.lanes, case.skew)
     result = model.run(case.records)
     problems = guard_violations(case, result)
+    for check in case.checks:
+        problems += check(result)
     if problems:
         for problem in problems[:20]:
             print(f"  {case.name}: {problem}")
@@ -217,6 +223,115 @@ def natural_frame(rng, lines, columns, frame_index, line_offset=0):
 
     clip = lambda a: np.clip(np.rint(a), 0, 1023).astype(np.int64)
     return pack_array(clip(luma), clip(cb), clip(cr), clip(key), depth, vx, vy, coc)
+
+
+# Pixels that put each segment of the normalizer's reciprocal table at its
+# largest rounding errors. The centre moves fast along x with no blur of its own,
+# so all its taps lie on its own line, and the static words around it are
+# behind it, so each tap weight follows from the tap's depth alone.
+CORNER_CENTRE = dict(depth=0, vx=14, vy=0, coc=0)
+CORNER_SPACING = 2 * bm.APRON + 1
+
+
+def corner_taps(lanes, x, y):
+    offsets = bm.kernel_offsets(CORNER_CENTRE["vx"], CORNER_CENTRE["vy"], CORNER_CENTRE["coc"], lanes, x, y)
+    classes = bm.classify_taps(offsets, x, y, bm.MAX_WIDTH, bm.DEFAULT_LINES, 0)
+    fetched = [offset for offset, kind in zip(offsets, classes) if kind == bm.TAP_FETCH]
+    if any(dy != 0 for _, dy in fetched):
+        raise SystemExit("normalizer corners: a tap leaves the centre's line")
+    return sorted(((dx, abs(dx)) for dx, _ in fetched), key=lambda tap: (-bm.cone(tap[1], 7), tap[0]))
+
+
+def depth_for_weight(distance, gain):
+    centre = bm.pack_pixel(**CORNER_CENTRE)
+    table = {}
+    for depth in range(1024):
+        weight = bm.tap_weight(bm.pack_pixel(depth=depth), centre, distance, gain)
+        table.setdefault(weight, depth)
+    return table
+
+
+def split_weight(total, limits):
+    # Give the smallest tap a weight of 1, so every colour sum can be met exactly.
+    weights = [0] * len(limits)
+    weights[-1] = 1
+    rest = total - 1
+    for i, limit in enumerate(limits[:-1]):
+        weights[i] = min(limit, rest)
+        rest -= weights[i]
+    return weights if rest == 0 else None
+
+
+def colours_for_sum(target, weights):
+    # Fill from the largest weight down, counting down from 1023 for sums in the upper half.
+    total = sum(weights)
+    upper = 2 * target > 1023 * total
+    rest = 1023 * total - target if upper else target
+    order = sorted(range(len(weights)), key=lambda i: (weights[i] == 1, -weights[i]))
+    colours = [0] * len(weights)
+    for i in order:
+        if weights[i] == 0:
+            continue
+        colours[i] = min(1023, rest // weights[i])
+        rest -= colours[i] * weights[i]
+    if rest != 0:
+        raise SystemExit(f"normalizer corners: no colours give N = {target}")
+    return [1023 - c for c in colours] if upper else colours
+
+
+def corner_frame(rng, lanes, width, gain):
+    columns = width + 2 * bm.APRON
+    per_line = (width - 1) // CORNER_SPACING + 1
+    depth_tables = {d: depth_for_weight(d, gain) for d in range(1, 8)}
+    limit = {d: max(table) for d, table in depth_tables.items()}
+    limits = [limit[d] for _, d in corner_taps(lanes, 0, 0)]
+    reach = 256 + sum(limits[:-1]) + 1
+    targets = []
+    for segment, low, high in nz.corner_weights(257, min(1023, reach)):
+        targets += [(segment, low), (segment, high)]
+    lines = -(-len(targets) // per_line)
+
+    # static filler, then one corner pixel every CORNER_SPACING columns
+    words = pack_array(*rng.integers(0, 1024, size=(4, lines, columns)), 0, 0, 0, 0)
+    expected = []
+    for index, (segment, total) in enumerate(targets):
+        y, x = divmod(index, per_line)
+        x *= CORNER_SPACING
+        taps = corner_taps(lanes, x, y)
+        weights = split_weight(total - 256, [limit[d] for _, d in taps])
+        if weights is None:
+            raise SystemExit(f"normalizer corners: D = {total} is out of reach")
+        sums = nz.corner_numerators(total)
+        colours = np.array([colours_for_sum(n, [256] + weights) for n in sums])
+        centre = x + bm.APRON
+        words[y, centre] = bm.pack_pixel(*[int(c) for c in colours[:, 0]], **CORNER_CENTRE)
+        for (dx, distance), weight, column in zip(taps, weights, colours.T[1:]):
+            depth = depth_tables[distance][weight]
+            words[y, centre + dx] = bm.pack_pixel(*[int(c) for c in column], depth=depth)
+        expected.append((y, x, segment, total, sums))
+    return words, expected
+
+
+def check_corners(frame_index, expected):
+    def check(result):
+        pixels = {(p.y, p.x): p for p in result.pixels if p.frame == frame_index}
+        problems = []
+        worst = [0.0, 0.0]
+        for y, x, segment, total, sums in expected:
+            pixel = pixels.get((y, x))
+            if pixel is None or pixel.dont_care or pixel.drops:
+                problems.append(f"normalizer corner at line {y} x {x} is missing, unchecked or drops taps")
+            elif pixel.weight_sum != total or list(pixel.sums) != sums:
+                problems.append(f"normalizer corner at line {y} x {x}: D {pixel.weight_sum} N {pixel.sums}, "
+                                f"planned D {total} N {sums}")
+            else:
+                errors = nz.code_error(np.array(sums), total)
+                worst = [min(worst[0], errors.min()), max(worst[1], errors.max())]
+        segments = len({item[2] for item in expected})
+        print(f"  normalizer corners: {len(expected)} pixels over {segments} segments, "
+              f"errors {worst[0]:.3f} to {worst[1]:.3f} code")
+        return problems
+    return check
 
 
 def shape_reach(vx, vy, coc, lanes):
@@ -314,6 +429,13 @@ def case_flat(lanes, skew):
                         colour = 2 + (n * columns + column) % 5
                         words[n, column] = bm.pack_pixel(colour, 1023 - colour, colour, 512, 40, 0, 0, 0)
         _, start = case.frame(start, words, (period,))
+
+    # frame 3 holds the normalizer corners
+    gain = 16
+    words, expected = corner_frame(case.rng, lanes, width, gain)
+    cycle = case.settings(start, lines=len(words), gain=gain)
+    case.frame(cycle + REGISTER_GUARD, words, (period,))
+    case.checks.append(check_corners(2, expected))
     case.end()
     return case
 
@@ -365,7 +487,14 @@ def case_static(lanes, skew):
     colours = case.rng.integers(0, 1024, size=(4, lines, columns))
     depth = case.rng.integers(0, 1024, size=(lines, columns))
     words = pack_array(*colours, depth, 0, 0, 0)
-    case.frame(cycle + REGISTER_GUARD, words, (3 * width + 1,))
+    _, start = case.frame(cycle + REGISTER_GUARD, words, (3 * width + 1,))
+
+    # Line 1 of frame 2 comes 65,636 cycles after line 0. The period counter must
+    # saturate there, because a wrapped count of 100 would set LINE_PERIOD.
+    long_period = (1 << 16) + 100
+    case.line(start, words[0], tuser=True)
+    case.checkpoint(start + long_period // 2)
+    case.frame(start + long_period, words[1:], (3 * width + 1,), tuser=False)
     case.end()
     return case
 
@@ -414,9 +543,45 @@ def case_frames(lanes, skew):
     start = starts_d[-1] + 12 * period
     starts_e, start = case.frame(start, blur(3, 78), (period,))
     start += 5 * period
-    case.frame(start, blur(12, 78), (period,))
+    _, start = case.frame(start, blur(12, 78), (period,))
+
+    # frame G (W 16, 20 lines) is followed so closely by frame H (9 lines) that
+    # H's output line 0 comes between G's last two output lines, so G's line 19
+    # runs with H's LINES. Its pixels are static, so that makes no difference.
+    # One late beat in each keeps both out of the bench's latency figures, which
+    # expect every output frame to end before the next one starts.
+    cycle = case.settings(start + period, width=16, lines=20)
+    words = blur(20, 30)
+    words[19] = pack_array(*case.rng.integers(0, 1024, size=(4, 30)), 500, 0, 0, 0)
+    starts_g = late_beat_frame(case, cycle + REGISTER_GUARD, words, period)
+    case.settings(starts_g[10], lines=9)
+    late_beat_frame(case, starts_g[19] + 200, blur(9, 30), 160)
+    case.checks.append(check_overtaken_line(len(starts_g) - 1))
     case.end()
     return case
+
+
+def late_beat_frame(case, start, words, period):
+    starts = []
+    for n, row in enumerate(words):
+        starts.append(start + n * period)
+        if n == 2:
+            case.line(starts[-1], row[:10], tlast=False)
+            case.line(starts[-1] + 2 * 9 + 3, row[10:])
+        else:
+            case.line(starts[-1], row, tuser=n == 0)
+    return starts
+
+
+def check_overtaken_line(y):
+    def check(result):
+        frames = sorted({p.frame for p in result.pixels})
+        last = [p for p in result.pixels if p.frame == frames[-2] and p.y == y]
+        first = [p for p in result.pixels if p.frame == frames[-1] and p.y == 0]
+        if not last or not first or last[0].start <= first[-1].start or last[0].settings.lines >= y:
+            return [f"line {y} of the last frame but one does not follow the next frame's line 0"]
+        return []
+    return check
 
 
 def case_resets(lanes, skew):
@@ -514,8 +679,41 @@ def case_registers(lanes, skew):
     case.checkpoint(quiet)
     case.write(quiet + 100, bm.REG_STATUS, bm.STATUS_CADENCE)
     case.checkpoint(quiet + 300)
+
+    # Frame 3 is static but for one blurred pixel, whose drops this RTL counts in
+    # S0 + 4. The bench performs a write 4 cycles after an even record cycle, so
+    # a DROPS clear placed in S0 meets the drops in one cycle, and DROPS must
+    # then hold exactly those drops.
+    start = quiet + 300 + REGISTER_GUARD
+    words = pack_array(*case.rng.integers(0, 1024, size=(4, lines, columns)), 300, 0, 0, 0)
+    blurred = bm.pack_pixel(900, 100, 800, 1000, 500, -16, -10, 7)
+    y = 4
+    x = first_dropping_pixel(case, start, words, period, y, blurred)
+    words[y, x + bm.APRON] = blurred
+    starts_3, _ = case.frame(start, words, (period,))
+    clear = starts_3[y + bm.APRON] + bm.GRANT_OFFSET + 3 * x
+    case.write(clear, bm.REG_DROPS, 0)
+    case.drop_meetings[clear] = clear + 3
+    case.checkpoint(clear + REGISTER_GUARD + 10)
     case.end()
     return case
+
+
+def first_dropping_pixel(case, start, words, period, y, blurred):
+    # Grants depend on the kernel and on the banks that the writer and the centre
+    # fetches take, not on the neighbours' content, so one trial with the blurred
+    # word on every pixel of line y shows which of them would drop alone.
+    trial = Case(case.name, 0, case.lanes, case.skew)
+    trial.records = list(case.records)
+    row = words.copy()
+    row[y, bm.APRON:-bm.APRON] = blurred
+    trial.frame(start, row, (period,))
+    result = bm.BlockModel(case.lanes, case.skew).run(trial.records)
+    frame = max(p.frame for p in result.pixels)
+    for pixel in result.pixels:
+        if pixel.frame == frame and pixel.y == y and pixel.drops and pixel.start % 2 == 0:
+            return pixel.x
+    raise SystemExit(f"{case.name}: no pixel of line {y} drops taps")
 
 
 def case_errors(lanes, skew):
@@ -581,9 +779,35 @@ def case_errors(lanes, skew):
     starts, start = case.frame(start, words, (period,))
     check_and_clear(starts[16] + 450)
     start += 3 * period
-    case.frame(start, small(lines), (period,))
+    _, start = case.frame(start, small(lines), (period,))
+
+    # frame 6: line 7 ends after 8 beats and line 8 follows at once, so output
+    # line 1 starts 16 cycles after output line 0 and leaves it 5 pixels
+    start += 3 * period
+    words = small(lines)
+    starts = []
+    for n in range(lines):
+        starts.append(start)
+        if n == 7:
+            case.line(start, words[n][:8])
+            start += 2 * 8
+        else:
+            case.line(start, words[n], tuser=n == 0)
+            start += period
+    case.checks.append(check_first_line(5, 5))
+    check_and_clear(starts[8] + 450)
     case.end()
     return case
+
+
+def check_first_line(frame_index, count):
+    def check(result):
+        first = [p for p in result.pixels if p.frame == frame_index and p.y == 0]
+        if len(first) != count or any(p.dont_care for p in first):
+            return [f"frame {frame_index}: output line 0 has {len(first)} pixels, "
+                    f"{sum(p.dont_care for p in first)} unchecked, planned {count} checked"]
+        return []
+    return check
 
 
 CASES = {
