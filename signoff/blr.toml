@@ -39,3 +39,14 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-flop reset synchronizers in each domain"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "blr_kernel"
+text = ["room_right <= (columns_right > 11'sd7)"]
+reason = "an output line has at most out_width pixels and the kernel takes the width with each pixel's request, so x <= W - 1 and columns_right is never negative"
+
+[[coverage.exclude]]
+module = "blr_regs"
+text = ["drops <= drops_sum[32]"]
+reason = "DROPS saturates only after 2^32 - 1 dropped taps, over 3 x 10^9 cycles at the worst 4 drops per slot, and no write can preload it"

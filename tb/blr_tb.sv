@@ -1309,6 +1309,18 @@ module blr_tb;
     check_geometry(32'd1234, 32'd345, 32'd2, 32'd200, label);
   endtask
 
+  // rst_n in test mode, where the reset synchronizers pass the port straight through
+  task automatic test_mode_reset();
+    test_mode = 1'b1;
+    write_register(ADDR_DEPTH_GAIN, 32'd77);
+    check_register(ADDR_DEPTH_GAIN, 32'd77, "DEPTH_GAIN before the test-mode reset");
+    @(negedge clk);
+    #1 rst_n = 1'b0;
+    #2 rst_n = 1'b1;
+    check_register(ADDR_DEPTH_GAIN, DEFAULT_DEPTH_GAIN, "DEPTH_GAIN after a test-mode reset");
+    test_mode = 1'b0;
+  endtask
+
   // an rst_n pulse, then a frame of zero pixels whose TUSER beat comes `offset` cycles after rst_n rose
   task automatic probe_input_window(input int offset, input int expected_beats);
     int index;
@@ -1348,6 +1360,8 @@ module blr_tb;
     reg_reset_while_acknowledged();
     reg_reset_while_lowered();
     reg_reset_while_idle();
+    $display("cycle %0d: reset checks, rst_n in test mode", cycle);
+    test_mode_reset();
     port_reserved = 1'b0;
   endtask
 
