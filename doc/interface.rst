@@ -431,7 +431,10 @@ from two copies of them:
   is already arriving. Each output pixel takes the output-side copy in the
   cycle of its centre request, S0(x) - 6, and carries it through its own
   pipeline, so the last pixels of a frame are never weighted with the next
-  frame's settings, even when its output line 0 follows without a gap.
+  frame's settings, even when its output line 0 follows without a gap. A last
+  line of a frame that starts only after the next frame's output line 0 has
+  started (possible only when the next frame comes early) takes the next
+  frame's settings.
 
 A write during a frame therefore never changes that frame. It applies to the
 next frame whose TUSER beat is accepted after the write has been performed.
