@@ -13,6 +13,10 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 # layout: one stage script in OpenROAD's commands
 PLACE_ROUTE = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# The tree builder spends skew on timing unless -max_skew bounds it. 0.15 ns keeps the registers
+# on port paths near the mean arrival.
+export CTS_TOOL_OPTIONS := -max_skew 0.15
+
 # equivalence: folder, netlist and RTL
 PROVE_EQUIVALENCE = THREADS=$(THREADS) tclsh tools/equivalence.tcl
 
