@@ -15,6 +15,8 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
+FINAL_DIR := $(BUILD)/final
+HANDOFF_DIR := $(BUILD)/handoff
 
 RTL := rtl/blr_pkg.sv $(filter-out rtl/blr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := flow/constraints/blr_func.sdc
@@ -22,15 +24,24 @@ SHIFT_SDC := flow/constraints/blr_shift.sdc
 KIT_SOURCES := $(shell tclsh flow/setup_kit.tcl --sources)
 NETLIST := $(SYNTH_DIR)/$(DESIGN)_synth.v
 LAYOUT_COMMON := flow/tech.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(KIT)/manifest.txt
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl $(SHIFT_SDC)
+FINAL_STEM := $(FINAL_DIR)/$(DESIGN)_final
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+# The SRAM's layout holds empty placeholder cells.
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 export KIT
 export RESULTS := $(LAYOUT_DIR)
 export REPORTS
 export NETLIST
+export FINAL := $(FINAL_DIR)
+export HANDOFF := $(HANDOFF_DIR)
 
 .PHONY: all kit synth floorplan scan grid global_place detail_place flow ci-flow \
 	check-withdrawn test-withdrawn check-floorplan test-floorplan-check check-placed \
-	signoff-early equivalence clean FORCE
+	signoff-early equivalence clean FORCE \
+	cts global_route detail_route finish gds final_timing picture layout handoff eco
 
 all: detail_place
 
@@ -99,10 +110,11 @@ $(STAMPS)/grid.sum: $(LAYOUT_DIR)/2_scan.odb flow/grid.tcl $(LAYOUT_COMMON) FORC
 $(LAYOUT_DIR)/3_grid.odb $(LAYOUT_DIR)/3_grid.def &: $(STAMPS)/grid.sum
 	$(call run_stage,grid,$(PLACE_ROUTE) flow/grid.tcl)
 
-$(STAMPS)/global_place.sum: $(LAYOUT_DIR)/3_grid.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/global_place.sum: $(LAYOUT_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
 
-$(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.v &: $(STAMPS)/global_place.sum
+$(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.v \
+  $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_stitched.v &: $(STAMPS)/global_place.sum
 	$(call run_stage,global_place,$(PLACE_ROUTE) flow/global_place.tcl)
 
 $(STAMPS)/detail_place.sum: $(LAYOUT_DIR)/4_global_place.odb flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
@@ -111,12 +123,112 @@ $(STAMPS)/detail_place.sum: $(LAYOUT_DIR)/4_global_place.odb flow/detail_place.t
 $(LAYOUT_DIR)/5_detail_place.odb $(LAYOUT_DIR)/5_detail_place.def $(LAYOUT_DIR)/5_detail_place.v &: $(STAMPS)/detail_place.sum
 	$(call run_stage,detail_place,$(PLACE_ROUTE) flow/detail_place.tcl)
 
+$(STAMPS)/cts.sum: $(LAYOUT_DIR)/5_detail_place.odb flow/cts.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS) $(CTS_TOOL_OPTIONS))
+
+$(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/6_cts.def &: $(STAMPS)/cts.sum
+	$(call run_stage,cts,$(PLACE_ROUTE) flow/cts.tcl)
+
+$(STAMPS)/global_route.sum: $(LAYOUT_DIR)/6_cts.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(LAYOUT_DIR)/7_global_route.odb $(LAYOUT_DIR)/7_global_route.def &: $(STAMPS)/global_route.sum
+	$(call run_stage,global_route,$(PLACE_ROUTE) flow/global_route.tcl)
+
+$(STAMPS)/detail_route.sum: $(LAYOUT_DIR)/7_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(LAYOUT_DIR)/8_detail_route.odb $(LAYOUT_DIR)/8_detail_route.def &: $(STAMPS)/detail_route.sum
+	$(call run_stage,detail_route,$(PLACE_ROUTE) flow/detail_route.tcl)
+
+# routed database, its parasitics and timing
+$(STAMPS)/finish.sum: $(LAYOUT_DIR)/8_detail_route.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(LAYOUT_DIR)/9_finish.odb $(LAYOUT_DIR)/9_finish.def $(LAYOUT_DIR)/9_finish.v &: $(STAMPS)/finish.sum
+	$(call run_stage,finish,$(PLACE_ROUTE) flow/finish.tcl)
+
+$(STAMPS)/finish_timing.sum: $(LAYOUT_DIR)/9_finish.odb flow/final_timing.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(REPORTS)/9_finish_summary.rpt $(LAYOUT_DIR)/9_finish_slow.spef $(LAYOUT_DIR)/9_finish_typical.spef \
+  $(LAYOUT_DIR)/9_finish_fast.spef &: $(STAMPS)/finish_timing.sum
+	$(call run_stage,finish_timing,LAYOUT=$(LAYOUT_DIR)/9_finish TIMING_STAGE=9_finish $(PLACE_ROUTE) flow/final_timing.tcl)
+
+# timing ECO on the extracted parasitics, which writes the final database, DEF and netlist
+$(STAMPS)/eco.sum: $(LAYOUT_DIR)/9_finish.odb $(LAYOUT_DIR)/9_finish_slow.spef $(LAYOUT_DIR)/9_finish_fast.spef flow/eco.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(FINAL_STEM).odb $(FINAL_STEM).def $(FINAL_STEM).v $(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/10_eco.v &: $(STAMPS)/eco.sum
+	$(call run_stage,eco,$(PLACE_ROUTE) flow/eco.tcl)
+
+# GDS, the cells' and the SRAM's layouts merged into the routed DEF
+$(STAMPS)/gds.sum: $(FINAL_STEM).def scripts/merge_gds.py $(KIT)/manifest.txt $(KLAYOUT_TECH) FORCE
+	$(call stamp_inputs,$^,$(shell klayout -v))
+
+$(FINAL_STEM).gds: $(STAMPS)/gds.sum
+	$(call run_stage,gds,klayout -zz -r scripts/merge_gds.py -rd def=$(FINAL_STEM).def -rd out=$@ -rd top=$(DESIGN) \
+	  -rd tech=$(KLAYOUT_TECH) -rd allow_empty='$(SRAM_EMPTY_CELLS)' \
+	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
+	  -rd gds="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds")
+	tclsh scripts/check_withdrawn_macro.tcl $@
+
+# extracted parasitics and timing of the final layout in both modes at both corners
+$(STAMPS)/final_timing.sum: $(FINAL_STEM).odb flow/final_timing.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(REPORTS)/11_final_summary.rpt $(FINAL_STEM)_slow.spef $(FINAL_STEM)_typical.spef \
+  $(FINAL_STEM)_fast.spef &: $(STAMPS)/final_timing.sum
+	$(call run_stage,final_timing,LAYOUT=$(FINAL_STEM) TIMING_STAGE=11_final $(PLACE_ROUTE) flow/final_timing.tcl)
+
+# layout picture
+PICTURE_WIDTH := 480
+$(FINAL_STEM).png: $(FINAL_STEM).def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
 grid: $(LAYOUT_DIR)/3_grid.odb
 global_place: $(LAYOUT_DIR)/4_global_place.odb
 detail_place: $(LAYOUT_DIR)/5_detail_place.odb $(REPORTS)/cells_by_unit.txt
 flow: detail_place check-withdrawn check-floorplan
+cts: $(LAYOUT_DIR)/6_cts.odb
+global_route: $(LAYOUT_DIR)/7_global_route.odb
+detail_route: $(LAYOUT_DIR)/8_detail_route.odb
+finish: $(REPORTS)/9_finish_summary.rpt
+eco: $(FINAL_STEM).odb
+gds: $(FINAL_STEM).gds
+final_timing: $(REPORTS)/11_final_summary.rpt
+picture: $(FINAL_STEM).png
+layout: gds final_timing picture
+
+# hand-off views
+# Each corner's timing model comes from a session with that corner's views alone.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _pin_order.cfg \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_STEM).odb $(FINAL_STEM)_%.spef flow/handoff.tcl $(FUNC_SDC)
+	$(call run_stage,handoff_$*,HANDOFF_CORNER=$* $(PLACE_ROUTE) flow/handoff.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+  $(HANDOFF_DIR)/$(DESIGN)_pin_order.cfg &: $(FINAL_STEM).odb flow/abstract.tcl $(ROUTE_COMMON)
+	$(call run_stage,abstract,$(PLACE_ROUTE) flow/abstract.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_STEM).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_STEM).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_STEM)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
 
 # checks of the placed design
 check-placed: $(LAYOUT_DIR)/4_global_place.odb flow/check_placed.tcl
@@ -156,3 +268,4 @@ clean:
 
 # continuous integration
 include scripts/ci.mk
+include scripts/checks.mk

@@ -72,6 +72,9 @@ if {$fenced == 0} {
 # place
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
+# stitch the scan chains by placement
+source [file join $flow_dir scan_stitch.tcl]
+
 # repair slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design

@@ -35,6 +35,12 @@ set pixel_span 150.0
 # routing
 set min_signal_layer Metal1
 set max_signal_layer TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 100
+set route_setup_margin 0.05
+set route_hold_margin 0.1
 
 # power grid
 set rail_width 0.44
@@ -50,3 +56,31 @@ set placement_seed 1
 
 # scan
 set scan_chains 8
+set scan_main_clock clk
+set scan_lockup_clock reg_clk
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_tie_cell sg13g2_tiehi
+set scan_port_buffer sg13g2_buf_2
+set scan_band 60.0
+set scan_window 60
+# synchronizer instances, whose flops never end a chain
+set scan_synchronizers {u_rst_sync u_reg_rst_sync u_clk_rst_to_reg u_reg_rst_to_clk u_reg_front.u_ack_sync u_regs.u_req_sync u_regs.u_link_sync}
+
+# clock tree
+set port_buffer sg13g2_buf_2
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_8
+set cts_setup_margin 0.1
+set cts_hold_margin 0.1
+set sram_hold_uncertainty 0.15
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_spread {slow 1.12 typical 1.0 fast 0.88}
+
+# timing ECO on the routed layout
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

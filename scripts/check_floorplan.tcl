@@ -265,40 +265,81 @@ if {$plain_flops > 0 || $scan_flops == 0} {
 } else {
   pass "every flop is a scan flop ($scan_flops)"
 }
-set chains 0
-set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-  set length 0
-  set net [$bterm getNet]
-  set seen [dict create]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $seen [[$iterm getInst] getName]]} {
-        set flop [$iterm getInst]
-        dict set seen [$flop getName] 1
-        incr length
-        set next [[$flop findITerm Q] getNet]
-        break
+# Follow each chain from its scan input through buffers, inverters and lockup latches to the
+# next scan flop, and on to the scan output of the same index.
+proc next_in_chain {net seen} {
+  set nets [list $net]
+  set visited [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
       }
     }
-    set net $next
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $seen [$inst getName]]} continue
+      if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
+        return [list flop $inst]
+      } elseif {$pin eq "D" && [string match sg13g2_dll* $master]} {
+        return [list lockup $inst]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
+        set output [$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
   }
-  if {$length > 0} {
-    incr chains
-    lappend lengths $length
-  }
+  return {}
 }
-if {$chains == 0} {
-  puts "check_floorplan: note scan chains are not stitched yet"
-} elseif {$chains != $scan_chains} {
-  fail "$chains scan chains, planned $scan_chains"
+set lengths {}
+set lockups 0
+set stitched 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is not connected"
+    continue
+  }
+  set length 0
+  set seen [dict create]
+  set end ""
+  set step [next_in_chain [$bterm getNet] $seen]
+  while {[llength $step] > 0} {
+    lassign $step kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    dict set seen [$object getName] 1
+    if {$kind eq "flop"} {
+      incr length
+    } else {
+      incr lockups
+    }
+    set step [next_in_chain [[$object findITerm Q] getNet] $seen]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "chain $chain from scan_in\[$chain\] ends after $length flops [expr {$end eq "" ? "without reaching a scan output" : "at $end"}]"
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+if {[llength $lengths] != $scan_chains} {
+  fail "[llength $lengths] scan chains, planned $scan_chains"
 } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains unbalanced: $lengths"
+} elseif {$stitched != $scan_flops} {
+  fail "the chains hold $stitched of $scan_flops scan flops"
 } else {
-  pass "$chains scan chains of $lengths flops"
+  pass "$scan_chains scan chains of $lengths flops, lockup latches: $lockups"
 }
 
 if {$failures > 0} {
