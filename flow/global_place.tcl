@@ -49,11 +49,22 @@ dict for {bank macro} $banks {
     set lly [$box yMax]
     set ury [expr {[$box yMax] + $band}]
   }
+  # Neighbouring pieces meet halfway between their outer registers, so that no two overlap.
   set ordered [lsort -integer -index 0 [dict values $registers]]
-  for {set first 0} {$first < [llength $ordered]} {incr first $read_group} {
-    set piece [lrange $ordered $first [expr {$first + $read_group - 1}]]
-    set llx [expr {max([$box xMin], [lindex $piece 0 0] - $margin)}]
-    set urx [expr {min([$box xMax], [lindex $piece end 0] + $margin)}]
+  set count [llength $ordered]
+  for {set first 0} {$first < $count} {incr first $read_group} {
+    set last [expr {min($first + $read_group, $count) - 1}]
+    set piece [lrange $ordered $first $last]
+    set west_limit [$box xMin]
+    if {$first > 0} {
+      set west_limit [expr {([lindex $ordered [expr {$first - 1}] 0] + [lindex $piece 0 0]) / 2}]
+    }
+    set east_limit [$box xMax]
+    if {$last < $count - 1} {
+      set east_limit [expr {([lindex $piece end 0] + [lindex $ordered [expr {$last + 1}] 0]) / 2}]
+    }
+    set llx [expr {max($west_limit, [lindex $piece 0 0] - $margin)}]
+    set urx [expr {min($east_limit, [lindex $piece end 0] + $margin)}]
     set name bank${bank}_registers_[expr {$first / $read_group}]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region $llx $lly $urx $ury

@@ -40,6 +40,40 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-flop reset synchronizers in each domain"
 
+# in scan shift test_mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset port straight to its flops in shift, and the tester holds both resets inactive while it shifts"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.req_write", "u_reg_front.req_addr", "u_reg_front.req_wdata"]
+reason = "held stable while the request level is high; the clk side uses them only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "loaded before the acknowledge level rises and held until the handshake ends; reg_rdata loads it only when the synchronized acknowledge rises"
+
+# cells and ports that the checks would otherwise reject
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "scan lockup latch between the reg_clk flops and the clk flops of chain 3"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, and no writable register has a bit above bit 10"
+
 # coverage points that no input reaches
 [[coverage.exclude]]
 module = "blr_kernel"
