@@ -30,6 +30,34 @@ proc clock_source {iterm} {
   error "scan: clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches no clock port"
 }
 
+# tell whether a flop has a connected reset
+# A flop without a reset has RESET_B tied high, often through buffers and inverters that repair
+# added.
+proc has_reset {name} {
+  global block
+  set net [[[$block findInst $name] findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # centre of the scan ports
 set ports_x 0.0
 set ports_y 0.0
@@ -174,11 +202,12 @@ for {set sector 0} {$sector < $scan_chains} {incr sector} {
   }
   set names [lmap entry $order {expr {$entry eq "lockup" ? "lockup" : [lindex $entry 0]}}]
 
-  # Keep every synchronizer flop off the end of the chain, because the scan output would then
-  # carry a metastable signal out of the block.
+  # End the chain on a plain flop with a reset. A synchronizer flop there would carry a metastable
+  # signal out of the block, and a flop without a reset would leave scan_out unknown after reset.
   set last [expr {[llength $names] - 1}]
   set plain $last
-  while {[lindex $names $plain] in $synchronizers || [lindex $names $plain] eq "lockup"} {
+  while {[lindex $names $plain] in $synchronizers || [lindex $names $plain] eq "lockup"
+         || ![has_reset [lindex $names $plain]]} {
     incr plain -1
   }
   if {$plain != $last} {

@@ -17,6 +17,10 @@ proc setup_design {} {
 
   read_sdc [file join $flow_dir constraints ${design}_func.sdc]
 
+  # Free the test inputs, which the functional mode holds at 0, so that repair sees the scan enable
+  # tree and the scan paths. Sign-off times each mode with its own case analysis.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+
   # Take the kit flow's wire values, correlated with extraction on several IHP designs, because
   # the LEF's plate and edge capacitance leaves out the neighbours and reads about half as much.
   set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
