@@ -41,7 +41,7 @@ export HANDOFF := $(HANDOFF_DIR)
 .PHONY: all kit synth floorplan scan grid global_place detail_place flow ci-flow \
 	check-withdrawn test-withdrawn check-floorplan test-floorplan-check check-placed \
 	signoff-early equivalence clean FORCE \
-	cts global_route detail_route finish gds final_timing picture layout handoff eco
+	cts global_route detail_route finish gds final_timing fetch_paths picture layout handoff eco
 
 all: detail_place
 
@@ -181,6 +181,13 @@ $(REPORTS)/11_final_summary.rpt $(FINAL_STEM)_slow.spef $(FINAL_STEM)_typical.sp
   $(FINAL_STEM)_fast.spef &: $(STAMPS)/final_timing.sum
 	$(call run_stage,final_timing,LAYOUT=$(FINAL_STEM) TIMING_STAGE=11_final $(PLACE_ROUTE) flow/final_timing.tcl)
 
+# fetch path slack of the final layout, stage by stage
+$(STAMPS)/fetch_paths.sum: $(REPORTS)/11_final_summary.rpt flow/fetch_paths.tcl $(ROUTE_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(REPORTS)/fetch_paths.rpt: $(STAMPS)/fetch_paths.sum
+	$(call run_stage,fetch_paths,LAYOUT=$(FINAL_STEM) $(PLACE_ROUTE) flow/fetch_paths.tcl)
+
 # layout picture
 PICTURE_WIDTH := 480
 $(FINAL_STEM).png: $(FINAL_STEM).def scripts/layout_picture.tcl
@@ -200,7 +207,8 @@ eco: $(FINAL_STEM).odb
 gds: $(FINAL_STEM).gds
 final_timing: $(REPORTS)/11_final_summary.rpt
 picture: $(FINAL_STEM).png
-layout: gds final_timing picture
+fetch_paths: $(REPORTS)/fetch_paths.rpt
+layout: gds final_timing fetch_paths picture
 
 # hand-off views
 # Each corner's timing model comes from a session with that corner's views alone.
@@ -269,3 +277,4 @@ clean:
 # continuous integration
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/signoff.mk

@@ -32,6 +32,9 @@ check withdrawn-negative make test-withdrawn
 check floorplan-negative make test-floorplan-check
 check xcheck make xcheck XCHECK_NETLIST=build/blr/layout/4_global_place.v
 check xcheck-negative make xcheck-selftest
+check scan-shift make scan-shift
+check scan-shift-negative make scan-shift-selftest
+check targets-negative make test-measure-targets
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"

@@ -1,0 +1,28 @@
+# Whole sign-off of the block
+
+.PHONY: signoff signoff-scripts measure-targets test-measure-targets
+
+# rebuild every view, run the sign-off command, then the project's own scripts
+signoff: layout handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# the checks that the command does not make
+signoff-scripts: layout handoff
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_STEM).v
+	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_STEM).v
+	tclsh scripts/check_withdrawn_macro.tcl $(NETLIST) $(FINAL_STEM).v $(FINAL_STEM).def $(FINAL_STEM).gds $(HANDOFF_DIR)
+	DEF=$(FINAL_STEM).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(MAKE) measure-targets
+
+measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
+	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
+
+# the measurement must fail on a missing report and on negative fetch slack
+test-measure-targets: $(LAYOUT_DIR)/2_scan.def
+	@if python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/2_scan.def tests/cases/targets_bad \
+	    $(BUILD)/targets_bad.rpt > /dev/null; then \
+	  echo "test-measure-targets: the measurement passed a bad input"; exit 1; \
+	else echo "test-measure-targets: the measurement failed as it must"; fi
