@@ -19,7 +19,11 @@ proc setup_design {} {
 
   # Free the test inputs, which the functional mode holds at 0, so that repair sees the scan enable
   # tree and the scan paths. Sign-off times each mode with its own case analysis.
+  # They get the functional mode's budget for idle scan ports, 2 ns after the clock, which asks
+  # more of the scan enable tree than the shift mode's 10 ns at 40 ns.
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set_input_delay {*}[at_mean_arrival clk] -max 2.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_en test_mode}]
 
   # Take the kit flow's wire values, correlated with extraction on several IHP designs, because
   # the LEF's plate and edge capacitance leaves out the neighbours and reads about half as much.
