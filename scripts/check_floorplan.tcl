@@ -99,7 +99,8 @@ foreach inst [$block getInsts] {
       fail "macro [$inst getName] belongs to no bank"
     }
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+    # Fill cells are left out, so that a routed DEF reads the cells' own utilization.
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[regexp {^sg13g2_dfrbp} [$master getName]]} {
       incr plain_flops
@@ -265,8 +266,8 @@ if {$plain_flops > 0 || $scan_flops == 0} {
 } else {
   pass "every flop is a scan flop ($scan_flops)"
 }
-# Follow each chain from its scan input through buffers, inverters and lockup latches to the
-# next scan flop, and on to the scan output of the same index.
+# Follow each chain from its scan input through buffers, inverters, hold delay cells and lockup
+# latches to the next scan flop, and on to the scan output of the same index.
 proc next_in_chain {net seen} {
   set nets [list $net]
   set visited [dict create]
@@ -289,8 +290,8 @@ proc next_in_chain {net seen} {
         return [list flop $inst]
       } elseif {$pin eq "D" && [string match sg13g2_dll* $master]} {
         return [list lockup $inst]
-      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
-        set output [$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set output [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
