@@ -2,10 +2,11 @@
 
 .PHONY: signoff signoff-scripts measure-targets test-measure-targets
 
-# rebuild every view, run the sign-off command, then the project's own scripts
+# rebuild every view, run the sign-off command, which records its figures in runs/signoff.csv,
+# then the project's own scripts
 signoff: layout handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
