@@ -81,7 +81,17 @@ if {$fenced == 0} {
 }
 
 # place
-global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+# The return mux and the kernel are the most wire-dense units: every bank's read word meets the
+# lane inputs in the one, and the tap addresses fan out to all banks from the other. Packed at the
+# channel's centre they left 92 tracks of global-route overflow on Metal2 there. Two sites of
+# padding on each side of their cells, with routability-driven placement, spread them.
+set wire_dense_cells [get_cells {u_return.* u_kernel.*}]
+if {[llength $wire_dense_cells] == 0} {
+  error "no return mux or kernel cell found for padding"
+}
+set_placement_padding -instances $wire_dense_cells -left 2 -right 2
+puts "global_place: [llength $wire_dense_cells] return mux and kernel cells padded by two sites"
+global_placement -timing_driven -routability_driven -density $placement_density -random_seed $placement_seed
 
 # stitch the scan chains by placement
 source [file join $flow_dir scan_stitch.tcl]
