@@ -235,8 +235,13 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_STEM)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS)
-	@ls -l $(HANDOFF_VIEWS)
+# record of the rebank: macro placement and fetch-path slack
+$(HANDOFF_DIR)/$(DESIGN)_rebank.rst: $(FINAL_STEM).def $(REPORTS)/fetch_paths.rpt scripts/rebank_record.py
+	@mkdir -p $(@D)
+	python3 scripts/rebank_record.py $(FINAL_STEM).def $(REPORTS)/fetch_paths.rpt $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst
 
 # checks of the placed design
 check-placed: $(LAYOUT_DIR)/4_global_place.odb flow/check_placed.tcl

@@ -35,6 +35,7 @@ check xcheck-negative make xcheck-selftest
 check scan-shift make scan-shift
 check scan-shift-negative make scan-shift-selftest
 check targets-negative make test-measure-targets
+check rebank-negative make test-rebank-record
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"

@@ -1,6 +1,6 @@
 # Whole sign-off of the block
 
-.PHONY: signoff signoff-scripts measure-targets test-measure-targets
+.PHONY: signoff signoff-scripts measure-targets test-measure-targets test-rebank-record
 
 # rebuild every view, run the sign-off command, which records its figures in runs/signoff.csv,
 # then the project's own scripts
@@ -27,3 +27,10 @@ test-measure-targets: $(LAYOUT_DIR)/2_scan.def
 	    $(BUILD)/targets_bad.rpt > /dev/null; then \
 	  echo "test-measure-targets: the measurement passed a bad input"; exit 1; \
 	else echo "test-measure-targets: the measurement failed as it must"; fi
+
+# the rebank record must fail on a fetch path report with a stage missing
+test-rebank-record: $(LAYOUT_DIR)/4_global_place.def
+	@if python3 scripts/rebank_record.py $(LAYOUT_DIR)/4_global_place.def tests/cases/rebank_bad/fetch_paths.rpt \
+	    $(BUILD)/rebank_bad.rst > /dev/null; then \
+	  echo "test-rebank-record: the record passed a bad input"; exit 1; \
+	else echo "test-rebank-record: the record failed as it must"; fi
