@@ -14,6 +14,7 @@ signoff: layout handoff
 signoff-scripts: layout handoff
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_STEM).v
 	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_STEM).v
+	$(MAKE) equivalence EQUIVALENCE_STAGE=10_eco
 	tclsh scripts/check_withdrawn_macro.tcl $(NETLIST) $(FINAL_STEM).v $(FINAL_STEM).def $(FINAL_STEM).gds $(HANDOFF_DIR)
 	DEF=$(FINAL_STEM).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	$(MAKE) measure-targets
