@@ -2,9 +2,10 @@
 Ponderosa-BLR design review
 ===========================
 
-Reviewers with no part in the plan examined the requirements and the plan
-before design work, and their findings are DR-1 to DR-11 from the first
-review and R2-1 to R2-3 from the second.
+The findings DR-1 to DR-11 and R2-1 to R2-3 are cases found by reading the
+requirements and the plan: DR-1 to DR-11 before design work, R2-1 to R2-3 in
+a second reading of the plan. Each row names the test or run that
+shows the case on the design as built.
 
 .. list-table::
    :header-rows: 1

@@ -794,9 +794,11 @@ Test
 ====
 
 Every flop is a scan flop. Eight chains, balanced within one flop, are
-stitched by placement after global placement. No chain ends on a
-synchronizer's first stage, and a lockup latch separates clk and reg_clk flops
-on a chain. Shift runs at 25 MHz with both clocks from the same tester edge.
+stitched by placement after global placement. Each chain ends on a flop that
+has a reset and is no synchronizer stage, so that scan_out is known after
+reset and carries no metastable signal, and a lockup latch separates clk and
+reg_clk flops on a chain. The scan enable is buffered as a tree and timed in
+the layout against clk with an input delay of 2 ns. Shift runs at 25 MHz with both clocks from the same tester edge.
 
 The SRAMs are outside the chains. The wrapper holds A_MEN low while scan_en is
 high, so shift does not access a macro, and ties A_DLY high, A_BM to all ones,
