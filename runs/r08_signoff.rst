@@ -79,6 +79,10 @@ final netlist with no unknown control output after reset, withdrawn-macro search
 target measurements: all passed. The proof of the final netlist against the RTL, with scan_en
 held at 0, was added to these scripts after this run and passed on the same build (135 s).
 
+After this run the outline fixed at RTL freeze joined the sign-off configuration as a goal
+(``die_area_um2`` between 5,147,000 and 5,149,000 um2); a partial run of placement, bench and
+goals on the same build passed it (7 of 7 goals).
+
 A stricter copy of the kit's antenna deck, which credits a diode only where it joins the gate
 at the layer being checked, was run by hand once on the final GDS (10 minutes); it reported no violation. It is
 not part of ``make``.
