@@ -96,3 +96,9 @@ max = 48
 figure = "macro_area_um2"
 min = 2111000
 max = 2112200
+
+# outline fixed at RTL freeze: die 3,300 x 1,560 um, starting utilization 52%, 2.1:1 along the data flow
+[[goal]]
+figure = "die_area_um2"
+min = 5147000
+max = 5149000

@@ -84,9 +84,3 @@ reason = "an output line has at most out_width pixels and the kernel takes the w
 module = "blr_regs"
 text = ["drops <= drops_sum[32]"]
 reason = "DROPS saturates only after 2^32 - 1 dropped taps, over 3 x 10^9 cycles at the worst 4 drops per slot, and no write can preload it"
-
-# outline fixed at RTL freeze: die 3,300 x 1,560 um
-[[goal]]
-figure = "die_area_um2"
-min = 5147000
-max = 5149000
