@@ -1,14 +1,18 @@
 # Whole sign-off of the block
 
-.PHONY: signoff signoff-scripts measure-targets test-measure-targets test-rebank-record
+.PHONY: signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record
 
-# rebuild every view, run the sign-off command, which records its figures in runs/signoff.csv,
-# then the project's own scripts
+# rebuild every view, run the sign-off command, whose record check compares the run's figures
+# with the committed runs/signoff.csv, then the project's own scripts
 signoff: layout handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
+
+# renew runs/signoff.csv after a change that moves the figures, then commit it
+signoff-record: layout handoff
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # the checks that the command does not make
 signoff-scripts: layout handoff
