@@ -83,10 +83,6 @@ After this run the outline fixed at RTL freeze joined the sign-off configuration
 (``die_area_um2`` between 5,147,000 and 5,149,000 um2); a partial run of placement, bench and
 goals on the same build passed it (7 of 7 goals).
 
-A stricter copy of the kit's antenna deck, which credits a diode only where it joins the gate
-at the layer being checked, was run by hand once on the final GDS (10 minutes); it reported no violation. It is
-not part of ``make``.
-
 Repeatability: ``make layout handoff`` in a clean clone at commit 73a4a53, with an empty HOME,
 rebuilt the layout in 97 s to a final netlist identical byte for byte to the one signed off,
 with the same final timing summary and fetch path report.
