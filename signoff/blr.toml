@@ -84,3 +84,28 @@ reason = "an output line has at most out_width pixels and the kernel takes the w
 module = "blr_regs"
 text = ["drops <= drops_sum[32]"]
 reason = "DROPS saturates only after 2^32 - 1 dropped taps, over 3 x 10^9 cycles at the worst 4 drops per slot, and no write can preload it"
+
+# the block's own faults
+[[fault]]
+name = "late_shape"
+patch = "tests/faults/late_shape.patch"
+fails = "bench"
+
+[[fault]]
+name = "writer_bank_grant"
+patch = "tests/faults/writer_bank_grant.patch"
+fails = "bench"
+
+[[fault]]
+name = "withdrawn_instance"
+build = "tclsh tests/faults/withdrawn_instance.tcl"
+command = "tclsh scripts/check_withdrawn_macro.tcl build/blr/synth/blr_synth.v build/blr/kit"
+says = "blr_synth.v contains RM_IHPSG13_1P_2048x64_c2_bm_bist"
+needs = ["build/blr/synth/blr_synth.v"]
+
+[[fault]]
+name = "swap_scan_in"
+build = "tclsh tests/faults/swap_scan_in.tcl"
+command = "make scan-shift -o build/blr/layout/scan_stitched.v -o build/blr/layout/scan_chains.txt"
+says = "SCAN FAIL"
+needs = ["build/blr/layout/scan_stitched.v"]
