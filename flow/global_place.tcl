@@ -81,6 +81,9 @@ if {$fenced == 0} {
 }
 
 # place
+# One site of padding on the left of every cell keeps the Metal2 pin access of abutting cells apart,
+# which detailed routing otherwise has to tear up after its first pass.
+set_placement_padding -global -left 1
 # The return mux and the kernel are the most wire-dense units: every bank's read word meets the
 # lane inputs in the one, and the tap addresses fan out to all banks from the other. Packed at the
 # channel's centre they left 92 tracks of global-route overflow on Metal2 there. Two sites of

@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply pins. TopMetal1 carries the block's supply pins, and TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep each rail's via stack to TopMetal1 narrow, because a stack as wide as the strap cuts ten
+# Metal2 and Metal4 tracks at every strap and overflows the channel there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Centre each Metal5 strap on a row, between two rails, because a strap that lies over a rail of the
 # other net blocks every via from that rail to TopMetal1.

@@ -44,6 +44,7 @@ set route_hold_margin 0.1
 
 # power grid
 set rail_width 0.44
+set rail_via_columns 2
 set metal5_strap_width 2.6
 set metal5_strap_rows 14
 set topmetal1_strap_width 5.0
@@ -51,7 +52,7 @@ set topmetal1_strap_pitch 100.0
 set topmetal1_strap_offset 20.0
 
 # placement
-set placement_density 0.62
+set placement_density 0.52
 set placement_seed 1
 
 # scan
