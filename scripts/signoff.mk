@@ -1,6 +1,6 @@
 # Whole sign-off of the block
 
-.PHONY: signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record
+.PHONY: worst-paths signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record
 
 # rebuild every view, run the sign-off command, whose record check compares the run's figures
 # with the committed runs/signoff.csv, then the project's own scripts
@@ -39,3 +39,8 @@ test-rebank-record: $(LAYOUT_DIR)/4_global_place.def
 	    $(BUILD)/rebank_bad.rst > /dev/null; then \
 	  echo "test-rebank-record: the record passed a bad input"; exit 1; \
 	else echo "test-rebank-record: the record failed as it must"; fi
+
+# five worst setup and hold paths of the final timing, for the run record
+worst-paths: $(REPORTS)/11_final_summary.rpt scripts/worst_paths.py
+	python3 scripts/worst_paths.py $(REPORTS)/11_final_setup_func_slow.rpt $(REPORTS)/11_final_hold_func_fast.rpt \
+	  "the final layout" $(REPORTS)/worst_paths.rst
