@@ -5,10 +5,12 @@
 The chip grid is the one assumed in doc/integration.rst: horizontal TopMetal2 straps with VDD
 centred at y = 40 + 150 k um and VSS at y = 115 + 150 k um from the die's lower edge. The block's
 vertical TopMetal1 straps are read from a DEF. The output is a TOML fragment for the sign-off
-configuration (signoff/blr_power.toml is this script's output).
+configuration (signoff/blr_power.toml is this script's output). With --every 2 it keeps every
+other chip strap of each net, for a chip grid at twice the pitch (signoff/blr_power_sparse.toml).
 
-Usage: power_sources.py LAYOUT.def OUT.toml
+Usage: power_sources.py [--every N] LAYOUT.def OUT.toml
 """
+import argparse
 import re
 import sys
 
@@ -37,25 +39,34 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    die_height, straps = read_def(sys.argv[1])
-    lines = ["# Supply feed points, written by scripts/power_sources.py", "[power]"]
+    parser = argparse.ArgumentParser(prog="power_sources.py")
+    parser.add_argument("--every", type=int, default=1)
+    parser.add_argument("layout")
+    parser.add_argument("out")
+    args = parser.parse_args()
+    if args.every < 1:
+        parser.error("--every must be 1 or more")
+
+    die_height, straps = read_def(args.layout)
+    generator = "scripts/power_sources.py"
+    if args.every > 1:
+        generator += f" --every {args.every}"
+    lines = [f"# Supply feed points, written by {generator}", "[power]"]
     for net, offset in CHIP_OFFSET.items():
         xs = straps.get(net, [])
         if not xs:
-            sys.exit(f"power_sources: no vertical {LAYER} strap of {net} in {sys.argv[1]}")
+            sys.exit(f"power_sources: no vertical {LAYER} strap of {net} in {args.layout}")
         ys = []
         y = offset
         while y < die_height:
             ys.append(y)
-            y += CHIP_PITCH
+            y += CHIP_PITCH * args.every
         points = [f'["{LAYER}", {x:.3f}, {y:.3f}]' for x in xs for y in ys]
         lines.append(f"sources.{net} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")
         print(f"power_sources: {net}: {len(xs)} straps x {len(ys)} chip straps = {len(points)} points")
-    with open(sys.argv[2], "w") as out:
+    with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 
 
