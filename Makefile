@@ -283,3 +283,4 @@ clean:
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/power.mk

@@ -280,6 +280,42 @@ share from the rest of the supply tolerance. A chip grid that contains these
 crossings and adds others can only lower the block's drop. Any other grid
 needs the block's analysis to be repeated with its feed points.
 
+The table below gives the block's static drop on the routed layout of run R9
+(commit R9), at the workload's power of 47.7 mW at the typical corner. It is
+given for the assumed chip grid and for a grid at twice its pitch, in which
+only every other TopMetal2 strap of each net is present (VDD at
+y = 40 + 300k um and VSS at y = 115 + 300k um). The 3% limit is judged on the
+assumed grid. The second row is there so that you can plan a coarser
+TopMetal2 grid, and it is not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Chip grid
+     - Feed points, VDD and VSS
+     - VDD drop
+     - VSS drop
+     - Produced by
+   * - Assumed, 150 um per net
+     - 363, 330
+     - 1.69 mV (0.141%)
+     - 1.88 mV (0.157%)
+     - ``make ir-sensitivity``, with ``signoff/blr.toml``
+   * - Twice the pitch, 300 um per net
+     - 198, 165
+     - 1.77 mV (0.148%)
+     - 1.92 mV (0.160%)
+     - ``make ir-sensitivity``, with ``signoff/blr_sparse_feed.toml``
+
+On both grids the worst point is at the root buffer of the clk tree, and
+removing half of the chip's straps raises the drop there by less than 5%. The
+target writes both figures to ``build/blr/reports/ir_sensitivity.rpt``. It
+fails when the assumed grid exceeds the limit or when either figure is
+missing. The feed points of the coarser grid come from
+``scripts/power_sources.py --every 2``, and ``--every N`` keeps every Nth
+strap of each net for a still coarser grid.
+
 SRAMs
 =====
 

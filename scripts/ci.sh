@@ -36,6 +36,7 @@ check scan-shift make scan-shift
 check scan-shift-negative make scan-shift-selftest
 check targets-negative make test-measure-targets
 check rebank-negative make test-rebank-record
+check ir-sensitivity-negative make test-ir-sensitivity
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"

@@ -1,0 +1,62 @@
+# Static IR drop for the chip's supply straps
+
+IR_THREADS := 4
+IR_ASSUMED_OUT := $(SIGNOFF_OUT)/ir_assumed
+IR_SPARSE_OUT := $(SIGNOFF_OUT)/ir_sparse
+FEED_DIR := $(BUILD)/feed
+FEED_FILES := $(DESIGN)_power $(DESIGN)_power_sparse
+
+.PHONY: power-sources check-power-sources ir-assumed ir-sparse ir-sensitivity test-ir-sensitivity
+
+# write the feed points of both chip grids from the routed DEF
+# FEED_OUT is signoff/ to renew the committed files after the grid or the outline changes.
+FEED_OUT ?= signoff
+power-sources:
+	@test -f $(FINAL_STEM).def || { echo "power-sources: no routed DEF $(FINAL_STEM).def"; exit 1; }
+	@mkdir -p $(FEED_OUT)
+	python3 scripts/power_sources.py $(FINAL_STEM).def $(FEED_OUT)/$(DESIGN)_power.toml
+	python3 scripts/power_sources.py --every 2 $(FINAL_STEM).def $(FEED_OUT)/$(DESIGN)_power_sparse.toml
+
+# compare the committed feed points with the straps of the routed DEF
+check-power-sources:
+	$(MAKE) power-sources FEED_OUT=$(FEED_DIR)
+	@for name in $(FEED_FILES); do \
+	  if ! cmp -s $(FEED_DIR)/$$name.toml signoff/$$name.toml; then \
+	    echo "check-power-sources: signoff/$$name.toml does not match $(FINAL_STEM).def, renew it with make power-sources"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "check-power-sources: both feed files match the routed DEF"
+
+# Run power and drop on whatever the build holds, without remaking the layout. A failing verdict
+# is left to the report script, because the limit binds the assumed grid only.
+define ir_run
+	@mkdir -p $(LOGS)
+	@rm -f $(3)/report.json
+	@echo "make: running $(1), log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); status=0; \
+	signoff run $(2) --only power,ir -j $(IR_THREADS) --out $(3) 2>&1 | tee $(LOGS)/$(1).log || status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, signoff exit $$status" | tee $(LOGS)/$(1).time; \
+	if [ $$status -gt 1 ]; then echo "$(1): the sign-off command could not run"; exit $$status; fi
+endef
+
+ir-assumed: check-power-sources
+	$(call ir_run,ir_assumed,signoff/$(DESIGN).toml,$(IR_ASSUMED_OUT))
+
+ir-sparse: check-power-sources
+	$(call ir_run,ir_sparse,signoff/$(DESIGN)_sparse_feed.toml,$(IR_SPARSE_OUT))
+
+# worst drop of each net on both grids; make -j 2 runs the two in parallel
+ir-sensitivity: ir-assumed ir-sparse
+	@mkdir -p $(REPORTS)
+	python3 scripts/ir_sensitivity.py $(IR_ASSUMED_OUT)/report.json $(IR_SPARSE_OUT)/report.json $(REPORTS)/ir_sensitivity.rpt
+
+# the report must fail on a sparse run without the VSS drop
+test-ir-sensitivity:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/ir_sensitivity.py tests/cases/ir_sensitivity_bad/assumed.json \
+	    tests/cases/ir_sensitivity_bad/sparse.json $(BUILD)/ir_sensitivity_bad.rpt > $(BUILD)/ir_sensitivity_bad.log 2>&1; then \
+	  echo "test-ir-sensitivity: the report passed a run without the VSS drop"; exit 1; \
+	elif grep -q "no drop figure for VSS" $(BUILD)/ir_sensitivity_bad.log; then \
+	  echo "test-ir-sensitivity: the report failed as it must"; \
+	else cat $(BUILD)/ir_sensitivity_bad.log; echo "test-ir-sensitivity: the report failed for another reason"; exit 1; fi
