@@ -235,10 +235,16 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_STEM)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# record of the rebank: macro placement and fetch-path slack
-$(HANDOFF_DIR)/$(DESIGN)_rebank.rst: $(FINAL_STEM).def $(REPORTS)/fetch_paths.rpt scripts/rebank_record.py
+# record of the rebank: macros, bank map, fetch-path slack and the search for the withdrawn macro
+# The record searches its prerequisites but the report, the package and the script, and every file of the
+# hand-off folder. A view that another rule writes there, other than one made from the record, must also
+# be a prerequisite of the record.
+$(HANDOFF_DIR)/$(DESIGN)_rebank.rst: $(FINAL_STEM).v $(FINAL_STEM).def $(FINAL_STEM).gds $(HANDOFF_VIEWS) \
+  $(REPORTS)/fetch_paths.rpt rtl/blr_pkg.sv scripts/rebank_record.py
 	@mkdir -p $(@D)
-	python3 scripts/rebank_record.py $(FINAL_STEM).def $(REPORTS)/fetch_paths.rpt $@
+	python3 scripts/rebank_record.py --package rtl/blr_pkg.sv --def $(FINAL_STEM).def \
+	  --fetch $(REPORTS)/fetch_paths.rpt --handoff $(HANDOFF_DIR) --output $@ \
+	  $(filter-out $(REPORTS)/fetch_paths.rpt rtl/blr_pkg.sv scripts/rebank_record.py,$^)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst

@@ -33,12 +33,24 @@ test-measure-targets: $(LAYOUT_DIR)/2_scan.def
 	  echo "test-measure-targets: the measurement passed a bad input"; exit 1; \
 	else echo "test-measure-targets: the measurement failed as it must"; fi
 
-# the rebank record must fail on a fetch path report with a stage missing
+# the rebank record must fail on a fetch path report with a stage missing and on a hand-off folder
+# whose netlist holds the withdrawn macro, each for its own reason
+REBANK_BAD = python3 scripts/rebank_record.py --package rtl/blr_pkg.sv --def $(LAYOUT_DIR)/4_global_place.def \
+  --output $(BUILD)/rebank_bad.rst
 test-rebank-record: $(LAYOUT_DIR)/4_global_place.def
-	@if python3 scripts/rebank_record.py $(LAYOUT_DIR)/4_global_place.def tests/cases/rebank_bad/fetch_paths.rpt \
-	    $(BUILD)/rebank_bad.rst > /dev/null; then \
-	  echo "test-rebank-record: the record passed a bad input"; exit 1; \
-	else echo "test-rebank-record: the record failed as it must"; fi
+	@echo "test-rebank-record: fetch path report with a stage missing"
+	@if $(REBANK_BAD) --fetch tests/cases/rebank_bad/fetch_paths.rpt $(LAYOUT_DIR)/4_global_place.def \
+	    > $(BUILD)/rebank_bad.log; then \
+	  echo "test-rebank-record: the record passed a report with a stage missing"; exit 1; fi
+	@grep "FAIL .*fetch stages, expected" $(BUILD)/rebank_bad.log || \
+	  { cat $(BUILD)/rebank_bad.log; echo "test-rebank-record: the record failed for another reason"; exit 1; }
+	@echo "test-rebank-record: hand-off folder with the withdrawn macro"
+	@if $(REBANK_BAD) --fetch tests/cases/rebank_bad/fetch_paths_complete.rpt --handoff tests/cases/withdrawn_macro \
+	    > $(BUILD)/rebank_bad.log; then \
+	  echo "test-rebank-record: the record passed a hand-off folder with the withdrawn macro"; exit 1; fi
+	@grep "FAIL .*names the withdrawn macro" $(BUILD)/rebank_bad.log || \
+	  { cat $(BUILD)/rebank_bad.log; echo "test-rebank-record: the record failed for another reason"; exit 1; }
+	@echo "test-rebank-record: the record failed on both bad inputs as it must"
 
 # five worst setup and hold paths of the final timing, for the run record
 worst-paths: $(REPORTS)/11_final_summary.rpt scripts/worst_paths.py
