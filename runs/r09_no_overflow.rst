@@ -86,3 +86,9 @@ Stage figures of the kept layout, functional mode:
 Fetch path at the slow corner (setup) and fast corner (hold): grant +2.810 / +0.139, bank
 address +3.401 / +0.119, SRAM read +1.655 / +2.419, return mux +4.988 / +0.292 ns. Final
 slow-corner setup and fast-corner hold both stay above R7's (+1.470 and +0.105 ns).
+
+The narrower stacks cost static drop. A partial sign-off run on this layout (``--only
+logic,timing,layout``, 7 minutes) passed all 20 checks it ran, with worst setup +1.671 ns and
+hold +0.123 ns; its IR check read 1.69 mV (0.14%) on VDD and 1.88 mV (0.16%) on VSS, against
+0.77 and 0.50 mV in R8 and a limit of 36 mV (3%). The worst point is the clock tree's root
+buffer below the south pin gap.
