@@ -65,7 +65,7 @@ The die is 3,300 x 1,560 um with the core 10 um inside it on every side
 and south core edges, and the standard cells fill the 865 um channel between
 them. No pin is on the north edge.
 
-The positions below are those of the routed layout of run R7, measured from the
+The positions below are those of the routed layout of run R9, measured from the
 die's lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle at the
 die edge, on Metal3 on the west and east edges and on Metal2 on the south edge.
 The pitch is at least 0.84 um on the west and east edges and 0.96 um on the
@@ -143,11 +143,56 @@ so the warp engine must not start a frame in that window. With test_mode high
 the synchronizers are bypassed, and the reset pins drive the flops directly.
 
 Every flop is a scan flop. The eight chains run from scan_in[7:0] to
-scan_out[7:0], balanced within one flop, and are stitched in the layout after
-global placement, so only the final netlist holds them. The RTL ties scan_out
-low. A lockup latch separates clk and reg_clk flops on a chain. For scan shift
-you hold scan_en and test_mode high and clock clk and reg_clk at 25 MHz from
-the same tester edge. The clock gates take their test enable from scan_en.
+scan_out[7:0] and are stitched in the layout after global placement, so only
+the final netlist holds them. The RTL ties scan_out low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Flops each
+     - Notes
+   * - 0 to 3
+     - 453
+     - Chain 3 starts with the reg_clk flops, followed by the lockup latch
+       ``scan_lockup_3`` (sg13g2_dllrq_1 on reg_clk) and then clk flops
+   * - 4 to 7
+     - 452
+     -
+
+The chain lengths and order are in ``build/blr/layout/scan_chains.txt``. Every
+chain ends on a flop with a reset, never on a synchronizer. To shift, you hold
+scan_en and test_mode high, hold rst_n and reg_rst_n high, and clock clk and
+reg_clk together at 25 MHz from the same tester edge; data on scan_in is
+sampled on the rising edge and scan_out changes after it. The clock gates take
+their test enable from scan_en, and the SRAMs are idle while scan_en is high.
+The shift is simulated through every chain on the final netlist by
+``make scan-shift``.
+
+The two modes have these timing exceptions, each with its reason in the SDC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - scan_en and test_mode held at 0 by case analysis
+     - Scan is off in normal operation
+   * - func
+     - rst_n and reg_rst_n: 10 ns maximum delay to their synchronizers, no
+       hold check
+     - Asynchronous assertion, synchronous release in each domain
+   * - func
+     - reg_clk to clk and clk to reg_clk: 10 ns maximum delay, no hold check
+     - Register port handshake through two-flop synchronizers, with its
+       data held stable while the request or acknowledge level is high
+   * - shift
+     - scan_en and test_mode held at 1 by case analysis
+     - Shift with the reset synchronizers bypassed
 
 Port timing
 ===========
@@ -281,7 +326,7 @@ crossings and adds others can only lower the block's drop. Any other grid
 needs the block's analysis to be repeated with its feed points.
 
 The table below gives the block's static drop on the routed layout of run R9
-(commit R9), at the workload's power of 47.7 mW at the typical corner. It is
+(commit 7cff4ce), at the workload's power of 47.7 mW at the typical corner. It is
 given for the assumed chip grid and for a grid at twice its pitch, in which
 only every other TopMetal2 strap of each net is present (VDD at
 y = 40 + 300k um and VSS at y = 115 + 300k um). The 3% limit is judged on the
@@ -315,6 +360,19 @@ fails when the assumed grid exceeds the limit or when either figure is
 missing. The feed points of the coarser grid come from
 ``scripts/power_sources.py --every 2``, and ``--every N`` keeps every Nth
 strap of each net for a still coarser grid.
+
+What the chip must provide
+--------------------------
+
+* TopMetal2 straps across the block's TopMetal1 straps, with vias at the
+  crossings of each net, at the assumed pitch or closer.
+* Metal and active fill for density over the block's area. The block holds
+  filler cells in its rows but no density fill, and sign-off did not check
+  density.
+* The antenna rule on every wire that the chip routes to a block pin. The LEF
+  abstract gives each pin's gate and diffusion area (ANTENNAGATEAREA,
+  ANTENNADIFFAREA) and the metal already on it inside the block
+  (ANTENNAPARTIALMETALAREA), so that the chip's router can count the whole net.
 
 SRAMs
 =====
