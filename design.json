@@ -47,7 +47,7 @@
       "+test=static",
       "+test=min_period",
       "+test=frames",
-      "+test=resets",
+      "+test=resets,line_resets",
       "+test=registers",
       "+test=errors"
     ]

@@ -51,6 +51,7 @@ class Case:
         self.skew = skew
         self.checks = []
         self.drop_meetings = {}
+        self.line_start_resets = set()
 
     def write(self, cycle, addr, value):
         self.records.append(bm.reg_write(cycle, addr, value))
@@ -125,7 +126,8 @@ def guard_violations(case, result):
         if record.kind == bm.KIND_RESET and record.reset_which == bm.RESET_CLK:
             cycle = record.cycle
             index = np.searchsorted(beats, cycle - 4)
-            if index < len(beats) and beats[index] < cycle:
+            planned = [cycle - 1] if cycle in case.line_start_resets else []
+            if list(beats[index:np.searchsorted(beats, cycle)]) != planned:
                 problems.append(f"beat within 4 cycles before reset at {cycle}")
             if cycle - 1 in outputs or cycle in outputs:
                 problems.append(f"output pixel next to reset at {cycle}")
@@ -800,6 +802,51 @@ def case_errors(lanes, skew):
     return case
 
 
+def case_line_resets(lanes, skew):
+    case = Case("line_resets", 113, lanes, skew)
+    width = 64
+    reset_length = 16
+    blur = lambda n: random_words(case.rng, (n, width + 14), speed=8, coc_max=5)
+
+    def program(cycle, lines):
+        return case.settings(cycle, width=width, lines=lines, edges=0, gain=80)
+
+    # The input raises its line start strobe in the cycle after column 0 of a
+    # stored line, so rst_n is asserted in that cycle and the rest of the frame
+    # is not sent.
+    def cut(starts, n):
+        reset_cycle = starts[n] + 1
+        case.records = [r for r in case.records if not (r.kind == bm.KIND_BEAT and r.cycle >= reset_cycle)]
+        case.reset(reset_cycle, bm.RESET_CLK, reset_length)
+        case.line_start_resets.add(reset_cycle)
+        rise = reset_cycle + reset_length
+        case.checkpoint(rise + REGISTER_GUARD)
+        return rise + REGISTER_GUARD + 20
+
+    # line 0 of a frame that follows a complete one with no blanking
+    cycle = program(LEAD_IN, 8)
+    _, start = case.frame(cycle + REGISTER_GUARD, blur(8), (250,))
+    starts, _ = case.frame(start, blur(8), (250,))
+    cycle = cut(starts, 0)
+
+    # line 1 after a period below 3 W, so the reset meets the period check, then
+    # line 7, with line periods that the later frames do not use
+    cycle = program(cycle, 12)
+    starts, _ = case.frame(cycle + REGISTER_GUARD, blur(12), (170, 230))
+    cycle = cut(starts, 1)
+    cycle = program(cycle, 12)
+    starts, _ = case.frame(cycle + REGISTER_GUARD, blur(12), (220,))
+    cycle = cut(starts, 7)
+
+    # two complete 8-line frames, whose last seven output lines are paced by
+    # periods measured since the reset, the second with one short period
+    cycle = program(cycle, 8)
+    _, start = case.frame(cycle + REGISTER_GUARD, blur(8), (200,))
+    case.frame(start, blur(8), (210, 212, 210, 212, 170, 212, 210, 212))
+    case.end()
+    return case
+
+
 def check_first_line(frame_index, count):
     def check(result):
         first = [p for p in result.pixels if p.frame == frame_index and p.y == 0]
@@ -821,6 +868,7 @@ CASES = {
     "min_period": case_min_period,
     "frames": case_frames,
     "resets": case_resets,
+    "line_resets": case_line_resets,
     "registers": case_registers,
     "errors": case_errors,
 }

@@ -30,6 +30,7 @@ module blr_tb;
 
   // bench timing
   localparam int RESET_RELEASE_CYCLE = -40;
+  localparam int CASE_RESET_CYCLES = 24;
   localparam int ACCESS_TIMEOUT = 200;
   localparam int SETTLE_CYCLES = 100;
   localparam int PROCEDURE_CYCLES = 400000;
@@ -93,6 +94,8 @@ module blr_tb;
   int expect_count;
   int summary_count;
   string test_name;
+  string case_names [$];
+  int case_base = 0;
 
   // error log
   int message_limit = 10;
@@ -300,7 +303,11 @@ module blr_tb;
     if (type_two_count != summary_count)
       fail($sformatf("stim.hex has %0d checkpoints and end records, summary.hex has %0d records",
                      type_two_count, summary_count));
-    last_expected = expect_count > 0 ? int'(expect_record[expect_count - 1][159:128]) : 0;
+
+    // move the expected cycles to the bench's own count
+    for (int i = 0; i < expect_count; i++) expect_record[i][159:128] += 32'(case_base);
+    due += case_base;
+    last_expected = expect_count > 0 ? int'(expect_record[expect_count - 1][159:128]) : case_base;
     watchdog_cycle = (due > last_expected ? due : last_expected) + 50000 + PROCEDURE_CYCLES;
     $display("case %s: %0d stimulus records up to cycle %0d, %0d expected pixels up to cycle %0d, %0d summaries",
              test_name, stim_count, due, expect_count, last_expected, summary_count);
@@ -1546,9 +1553,57 @@ module blr_tb;
     port_reserved = 1'b0;
   endtask
 
+  // split +test=A,B into the cases to run one after the other
+  function automatic void split_names(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        case_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // A later case starts from an rst_n pulse that ends 40 cycles before its cycle 0, as the first one does.
+  task automatic start_next_case();
+    wait_queue_empty();
+    $display("cycle %0d: rst_n before case %s", cycle, test_name);
+    pulse_clk_reset(CASE_RESET_CYCLES);
+    case_base = cycle - RESET_RELEASE_CYCLE;
+    expect_index = 0;
+    expect_frame = -1;
+    expect_line = 0;
+    expect_x = 0;
+    checkpoints_issued = 0;
+    checkpoints_done = 0;
+  endtask
+
+  // run one case file and the procedural checks that go with it
+  task automatic run_case();
+    int last_expected;
+    drive_records(0, case_base);
+    $display("cycle %0d: stimulus done, %0d input frames, %0d lines", cycle, frame_count, line_count);
+    last_expected = expect_count > 0 ? int'(expect_record[expect_count - 1][159:128]) : case_base;
+    while (cycle < last_expected + SETTLE_CYCLES) @(negedge clk);
+    while (record_clk_reset || record_reg_reset) @(negedge clk);
+    enqueue(1'b0, ADDR_DROPS, 32'd0, 1, checkpoints_issued);
+    enqueue(1'b0, ADDR_STATUS, 32'd0, 2, checkpoints_issued);
+    checkpoints_issued++;
+    wait_queue_empty();
+    if (expect_index != expect_count)
+      fail($sformatf("%0d of %0d expected pixels were not seen", expect_count - expect_index, expect_count));
+    if (checkpoints_done != summary_count)
+      fail($sformatf("%0d checkpoints compared, summary.hex has %0d", checkpoints_done, summary_count));
+    $display("cycle %0d: case %s done, %0d pixels checked, %0d errors", cycle, test_name, expect_index, error_count);
+
+    if (test_name == "resets") check_resets();
+    if (test_name == "registers") check_registers();
+  endtask
+
   // main sequence
   initial begin : main
-    int last_expected;
+    string test_list;
     bit required;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1564,12 +1619,14 @@ module blr_tb;
     test_mode = 1'b0;
     scan_in = '0;
     void'($value$plusargs("messages=%d", message_limit));
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       fail("no +test=NAME given");
       finish_run();
     end
-    idle_garbage = test_name != "workload";
-    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    split_names(test_list);
+    test_name = case_names[0];
+    idle_garbage = test_list != "workload";
+    $display("test %s, clk period %0.3f ns", test_list, period_ns);
     load_case();
     if (error_count > 0) finish_run();
 
@@ -1584,27 +1641,17 @@ module blr_tb;
     checks_armed = 1'b1;
     while (cycle < -1) @(negedge clk);
 
-    // run the case file
-    drive_records(0, 0);
-    $display("cycle %0d: stimulus done, %0d input frames, %0d lines", cycle, frame_count, line_count);
-    last_expected = expect_count > 0 ? int'(expect_record[expect_count - 1][159:128]) : 0;
-    while (cycle < last_expected + SETTLE_CYCLES) @(negedge clk);
-    while (record_clk_reset || record_reg_reset) @(negedge clk);
-    enqueue(1'b0, ADDR_DROPS, 32'd0, 1, checkpoints_issued);
-    enqueue(1'b0, ADDR_STATUS, 32'd0, 2, checkpoints_issued);
-    checkpoints_issued++;
-    wait_queue_empty();
-    if (expect_index != expect_count)
-      fail($sformatf("%0d of %0d expected pixels were not seen", expect_count - expect_index, expect_count));
-    if (checkpoints_done != summary_count)
-      fail($sformatf("%0d checkpoints compared, summary.hex has %0d", checkpoints_done, summary_count));
-    $display("cycle %0d: case done, %0d pixels checked, %0d errors", cycle, expect_index, error_count);
+    // run the case files
+    run_case();
+    for (int k = 1; k < case_names.size(); k++) begin
+      test_name = case_names[k];
+      start_next_case();
+      load_case();
+      if (error_count > 0) finish_run();
+      run_case();
+    end
 
-    // run the procedural checks
-    if (test_name == "resets") check_resets();
-    if (test_name == "registers") check_registers();
-
-    required = test_name == "workload" || test_name == "shapes";
+    required = test_list == "workload" || test_list == "shapes";
     measure_timing(required);
     finish_run();
   end
