@@ -290,3 +290,4 @@ include scripts/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/power.mk
+include scripts/handoff.mk
