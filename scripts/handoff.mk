@@ -1,7 +1,55 @@
 # Hand-off manifest and checks of the hand-off views
 
+MODEL_CHECK_THREADS := 4
+MODEL_CHECK_DIR := $(BUILD)/timing_model
+MODEL_CHECK = sta -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit scripts/check_timing_model.tcl
+MODEL_BAD_DIR := $(BUILD)/model_bad
+
+.PHONY: check-timing-model test-timing-model
+
 # manifest of the views, written at every hand-off so that it names the current commit
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst scripts/handoff_manifest.tcl FORCE
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
+
+# The checks read the routed block and the hand-off views as they stand, so that they never start
+# a layout stage. signoff-scripts builds both first.
+define require_files
+	@for file in $(1); do \
+	  test -s $$file || { echo "$@: $$file is missing, run make layout handoff first"; exit 1; }; \
+	done
+endef
+
+# time each corner's model in the functional constraints and compare it port by port with flat
+# timing of the routed netlist, each side in a session with that corner alone
+check-timing-model:
+	$(call require_files,$(FINAL_STEM).v $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_STEM)_$(corner).spef \
+	  $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "check-timing-model: $$corner corner"; \
+	  SIDE=flat CORNER=$$corner NETLIST=$(FINAL_STEM).v SPEF=$(FINAL_STEM)_$$corner.spef SDC=$(FUNC_SDC) \
+	    FIGURES=$(MODEL_CHECK_DIR)/flat_$$corner.txt $(MODEL_CHECK) || { status=1; continue; }; \
+	  SIDE=model CORNER=$$corner NETLIST=$(FINAL_STEM).v MODEL=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib SDC=$(FUNC_SDC) \
+	    FIGURES=$(MODEL_CHECK_DIR)/flat_$$corner.txt REPORT=$(REPORTS)/timing_model_$$corner.rpt $(MODEL_CHECK) || status=1; \
+	done; \
+	exit $$status
+
+# the check must fail on a slow model whose setup arc of one input is 0.1 ns late, at that port alone
+MODEL_BAD_PORT := s_axis_tdata[5]
+test-timing-model:
+	$(call require_files,$(FINAL_STEM).v $(FINAL_STEM)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_slow.lib)
+	@mkdir -p $(MODEL_BAD_DIR)
+	tclsh tests/cases/model_bad/shift_arc.tcl $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(MODEL_BAD_DIR)/$(DESIGN)_slow.lib \
+	  '$(MODEL_BAD_PORT)' setup_rising 0.1
+	SIDE=flat CORNER=slow NETLIST=$(FINAL_STEM).v SPEF=$(FINAL_STEM)_slow.spef SDC=$(FUNC_SDC) \
+	  FIGURES=$(MODEL_BAD_DIR)/flat_slow.txt $(MODEL_CHECK)
+	@if SIDE=model CORNER=slow NETLIST=$(FINAL_STEM).v MODEL=$(MODEL_BAD_DIR)/$(DESIGN)_slow.lib SDC=$(FUNC_SDC) \
+	    FIGURES=$(MODEL_BAD_DIR)/flat_slow.txt REPORT=$(MODEL_BAD_DIR)/timing_model_slow.rpt $(MODEL_CHECK) \
+	    > $(MODEL_BAD_DIR)/check.log 2>&1; then \
+	  echo "test-timing-model: the check passed a model with a shifted arc"; exit 1; fi
+	@grep -F '$(MODEL_BAD_PORT) ' $(MODEL_BAD_DIR)/timing_model_slow.rpt | grep -E '^\S+ +clk +setup .*FAIL$$' && \
+	  grep -Fx 'Timing model slow: FAIL, figures over the limit or missing: 1' $(MODEL_BAD_DIR)/timing_model_slow.rpt || \
+	  { tail -20 $(MODEL_BAD_DIR)/check.log; echo "test-timing-model: the check failed for another reason"; exit 1; }
+	@echo "test-timing-model: the check failed on the shifted arc alone, as it must"

@@ -22,6 +22,8 @@ signoff-scripts: layout handoff
 	tclsh scripts/check_withdrawn_macro.tcl $(NETLIST) $(FINAL_STEM).v $(FINAL_STEM).def $(FINAL_STEM).gds $(HANDOFF_DIR)
 	DEF=$(FINAL_STEM).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	$(MAKE) measure-targets
+	$(MAKE) check-timing-model
+	$(MAKE) test-timing-model
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
