@@ -4,8 +4,9 @@ MODEL_CHECK_THREADS := 4
 MODEL_CHECK_DIR := $(BUILD)/timing_model
 MODEL_CHECK = sta -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit scripts/check_timing_model.tcl
 MODEL_BAD_DIR := $(BUILD)/model_bad
+ABSTRACT_BAD_DIR := $(BUILD)/abstract_bad
 
-.PHONY: check-timing-model test-timing-model
+.PHONY: check-timing-model test-timing-model check-abstract test-abstract
 
 # manifest of the views, written at every hand-off so that it names the current commit
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst scripts/handoff_manifest.tcl FORCE
@@ -53,3 +54,29 @@ test-timing-model:
 	  grep -Fx 'Timing model slow: FAIL, figures over the limit or missing: 1' $(MODEL_BAD_DIR)/timing_model_slow.rpt || \
 	  { tail -20 $(MODEL_BAD_DIR)/check.log; echo "test-timing-model: the check failed for another reason"; exit 1; }
 	@echo "test-timing-model: the check failed on the shifted arc alone, as it must"
+
+# compare the abstract's pins, obstructions and layers with the routed DEF
+check-abstract:
+	$(call require_files,$(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_STEM).def)
+	@mkdir -p $(REPORTS)
+	tclsh scripts/check_abstract.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_STEM).def | tee $(REPORTS)/abstract_check.rpt
+
+# the check must fail on an abstract with a moved pin, with a TopMetal2 shape and with Metal3 half open,
+# each for its own reason
+ABSTRACT_FAULTS := pin:FAIL.pin.m_axis_tvalid topmetal2:FAIL.the.abstract.has.shapes.on.TopMetal2 \
+  obstruction:FAIL.the.obstructions.and.pins.on.Metal3
+test-abstract:
+	$(call require_files,$(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_STEM).def)
+	@mkdir -p $(ABSTRACT_BAD_DIR)
+	@for entry in $(ABSTRACT_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
+	  echo "test-abstract: $$fault fault"; \
+	  tclsh tests/cases/abstract_bad/break_abstract.tcl $$fault $(HANDOFF_DIR)/$(DESIGN).lef \
+	    $(ABSTRACT_BAD_DIR)/$(DESIGN)_$$fault.lef || exit 1; \
+	  if tclsh scripts/check_abstract.tcl $(ABSTRACT_BAD_DIR)/$(DESIGN)_$$fault.lef $(FINAL_STEM).def \
+	      > $(ABSTRACT_BAD_DIR)/$$fault.log; then \
+	    echo "test-abstract: the check passed an abstract with the $$fault fault"; exit 1; fi; \
+	  grep -E "$$pattern" $(ABSTRACT_BAD_DIR)/$$fault.log || \
+	    { cat $(ABSTRACT_BAD_DIR)/$$fault.log; echo "test-abstract: the check failed for another reason"; exit 1; }; \
+	done
+	@echo "test-abstract: the check failed on each bad abstract as it must"

@@ -24,6 +24,8 @@ signoff-scripts: layout handoff
 	$(MAKE) measure-targets
 	$(MAKE) check-timing-model
 	$(MAKE) test-timing-model
+	$(MAKE) check-abstract
+	$(MAKE) test-abstract
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt

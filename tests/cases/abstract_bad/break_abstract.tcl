@@ -1,0 +1,57 @@
+#!/usr/bin/env tclsh
+# Block abstract with one fault
+
+if {[llength $argv] != 3 || [lindex $argv 0] ni {pin topmetal2 obstruction}} {
+  puts stderr "usage: break_abstract.tcl pin|topmetal2|obstruction BLOCK.lef OUTPUT.lef"
+  exit 1
+}
+lassign $argv fault source output
+set pin m_axis_tvalid
+set shift 2.0
+
+set handle [open $source]
+set lines [split [read $handle] \n]
+close $handle
+
+set result {}
+set section ""
+set changed 0
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    SIZE { set height [lindex $words 3] }
+    PIN { set section [lindex $words 1] }
+    OBS { set section OBS }
+    LAYER { set layer [lindex $words 1] }
+  }
+
+  # move one pin along its edge
+  if {$fault eq "pin" && $section eq $pin && [lindex $words 0] eq "RECT"} {
+    lassign [lrange $words 1 4] x1 y1 x2 y2
+    set line [format "        RECT  %s %s %s %s ;" $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]
+    incr changed
+  }
+
+  # open the upper half of the die on Metal3
+  if {$fault eq "obstruction" && $section eq "OBS" && $layer eq "Metal3" && [lindex $words 0] eq "RECT"} {
+    lassign [lrange $words 1 4] x1 y1 x2 y2
+    set line [format "     RECT  %s %s %s %s ;" $x1 $y1 $x2 [expr {$height / 2.0}]]
+    incr changed
+  }
+  lappend result $line
+
+  # add a TopMetal2 obstruction
+  if {$fault eq "topmetal2" && [lindex $words 0] eq "OBS"} {
+    lappend result "    LAYER TopMetal2 ;" "     RECT  100 100 200 200 ;"
+    incr changed
+  }
+}
+if {!$changed} {
+  puts stderr "break_abstract.tcl: $source has nothing to change for the $fault fault"
+  exit 1
+}
+puts "break_abstract.tcl: $fault fault written to $output ($changed lines)"
+
+set handle [open $output w]
+puts -nonewline $handle [join $result \n]
+close $handle
