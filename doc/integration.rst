@@ -57,6 +57,30 @@ The SRAM has its fast view at 1.32 V and -55 C only, so the block's fast
 corner pairs it with the cells at -40 C. The kit has one extraction rule set,
 and the slow and fast SPEF scale its capacitance by 1.12 and 0.88.
 
+``make handoff`` also writes ``MANIFEST.rst`` beside the views. It lists each
+file with its view, its corner or mode and a checksum, and names the commit
+that the views were built from, marked when the work tree had uncommitted
+changes to tracked files.
+
+Two checks of ``make signoff`` compare the views with the routed block.
+``make check-timing-model`` times each corner's Liberty model inside the
+functional constraints and compares every port's setup, hold and earliest and
+latest clock-to-output with flat timing of the routed netlist and that corner's
+SPEF. A difference over 50 ps fails, and the reports are in
+``build/blr/reports/timing_model_<corner>.rpt``. On the routed layout that
+these notes describe, the worst differences are 11.2 ps (slow), 8.7 ps
+(typical) and 7.3 ps (fast). ``make check-abstract`` compares every pin of the
+LEF abstract with the routed DEF (layer, edge and position within 0.01 um),
+checks that obstructions and pins cover the whole die on Metal1 to TopMetal1,
+and fails on any shape on TopMetal2.
+
+The model's setup arcs of rst_n and reg_rst_n include the capture clock
+latency, as every other setup arc does. Their ``set_max_delay 10.0
+-ignore_clock_latency`` bound therefore reads the model looser than flat
+timing by that latency, about 1.4 ns against clk and 0.4 ns against reg_clk at
+the slow corner. Both bounds hold by more than 6 ns in flat timing, but if you
+tighten them at the chip, time them on the block's netlist and SPEF.
+
 Outline and pins
 ================
 
