@@ -7,8 +7,11 @@ the tools' fixed thread counts:
 1. ``make signoff``: synthesis, layout, hand-off views, the whole ``signoff run
    signoff/blr.toml`` (signoff 1.6d) with its record check against the committed
    ``runs/signoff.csv``, then the project's own scripts. 3,359 s wall, exit 0.
-2. ``signoff run signoff/blr.toml --release``: RELEASE_RESULT
-3. ``make handoff check-timing-model check-abstract``: HANDOFF_RESULT
+2. ``signoff run signoff/blr.toml --release``: the same 30 checks passed, SIGNOFF PASS, 599 s
+   wall, exit 0. Its DRC (529 s) left out the kit's extra rules, as the release bar does for a
+   block of over 10,000 cells; the run in step 1 ran them.
+3. ``make handoff check-timing-model check-abstract``: the manifest renewed, both checks
+   passed, 75 s wall, exit 0.
 
 The record figures had been renewed on the same layout beforehand by a partial run with
 ``--record`` (bench, size, placement, routing, power, slack, constrained, exceptions and sdc),
