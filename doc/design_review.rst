@@ -4,8 +4,10 @@ Ponderosa-BLR design review
 
 The findings DR-1 to DR-11 and R2-1 to R2-3 are cases found by reading the
 requirements and the plan: DR-1 to DR-11 before design work, R2-1 to R2-3 in
-a second reading of the plan. Each row names the test or run that
-shows the case on the design as built.
+a second reading of the plan. E1-1 to E1-6 come from the review of ECO 1
+(FRAME_DROPS, release 1.1): E1-1 to E1-3 are its faults and E1-4 to E1-6 its
+lesser remarks, and they apply to the patched design in eco/. Each row names
+the test or run that shows the case on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,53 @@ shows the case on the design as built.
        to refill and sends a request that is still high again, and it is
        performed once. reg_ack falls only with reg_req or reg_rst_n.
      - resets (rst_n swept across a request, one acknowledge per request)
+   * - E1-1
+     - The output-side settings strobe comes in S0'(0) - 7, while a pixel's
+       drops are counted in S0(x) + 4. With frames back to back at W = 480
+       and a line period of 1,440 cycles, the drops of pixels 477 to 479 of
+       the last line fall in S0' - 5, S0' - 2 and S0' + 1, after a load on
+       the strobe, and up to 12 taps move to the next frame unseen.
+     - high
+     - The frame is closed by events aligned with the drop count, the drop
+       cycle of its last pixel or of the next frame's pixel 0, never by the
+       settings strobe.
+     - frame_drops_back_to_back (patched bench)
+   * - E1-2
+     - Software that reads once a frame from its own timer, 0.1% slower than
+       the frame, skips one frame in about a thousand and cannot see it,
+       since two frames with equal counts read the same.
+     - medium
+     - FRAME_DROPS[31:24] is a frame number that increments at each load.
+     - frame_drops_number (patched bench: a skipped read and a read in the
+       cycle of a load)
+   * - E1-3
+     - With the load at the next frame's line 0, a source that stops after
+       frame N leaves FRAME_DROPS at frame N - 1 for ever, and a read in the
+       vertical blanking returns the frame before last.
+     - medium
+     - The frame is closed when its last pixel's drops are counted. A frame
+       that never reaches its last pixel is closed at the next frame's
+       pixel 0, and a flag keeps a frame from being closed twice.
+     - frame_drops_stop, frame_drops_early, frame_drops_short,
+       frame_drops_tuser (patched bench)
+   * - E1-4
+     - The 0x07 word ORed in at the read-hold register's D pin would OR two
+       frames' counts into a held read.
+     - low
+     - The word enters the read value ahead of the hold register's load
+       enable, so the hold register still changes only on a read.
+     - frame_drops_number (reg_req held across a load), ECO equivalence with
+       the patched RTL
+   * - E1-5
+     - The new flops on the settings clock gate inside the register file
+       would be clocked only on register writes.
+     - low
+     - The new flops hang on ungated clk leaves of the existing tree.
+     - ECO run record (leaf nets of the new flops), sign-off of the ECO
+   * - E1-6
+     - Timing repair after the ECO may resize and then move start cells,
+       which the frozen placement check fails.
+     - low
+     - Repair works on the new cells only, and every start cell is kept in
+       place.
+     - [frozen] placement of signoff/blr_eco1.toml, goal cells_moved = 0

@@ -409,8 +409,16 @@ port. Addresses are word addresses on reg_addr, and data is 32 bits.
      - 0
      - Sticky error bits: [0] CADENCE, [1] LINE_LENGTH, [2] SHORT_FRAME,
        [3] LONG_FRAME, [4] LINE_PERIOD
+   * - 0x07
+     - FRAME_DROPS
+     - RO
+     - 0
+     - [23:0] taps dropped over the last closed output frame, [31:24] frame
+       number, incremented at each load. Release 1.1 and later; release 1.0
+       reads 0 here
 
-Other addresses read 0 and ignore writes, and writes to ID are ignored. Every
+Other addresses read 0 and ignore writes, and writes to ID and FRAME_DROPS
+are ignored. Every
 access is acknowledged. Unused bits read 0. A read returns the live register
 value, which for WIDTH and LINES is the stored, clamped value. rst_n returns
 every register, the frame set and the output-side copy to their reset values.
@@ -446,6 +454,48 @@ The drops of output pixel x are added to DROPS no later than cycle
 S0(x) + 8 of the specification, that is 8 cycles before the pixel is on the
 port. A write of any value to DROPS clears it. A write to STATUS clears every
 bit that is 1 in the written value.
+
+FRAME_DROPS
+-----------
+
+FRAME_DROPS gives the drops of each output frame, so you need not read and
+then clear DROPS, which loses the drops that fall between the two accesses.
+It exists from release 1.1 on.
+
+The block keeps a running count of the open frame's drops. The drops of
+output pixel x are added to it in cycle S0(x) + 4, the cycle in which they
+are added to DROPS. A frame opens in cycle S0(0) + 4 of
+pixel 0 of its output line 0. It is closed exactly once, by the first of
+these two events:
+
+1. Cycle S0(W - 1) + 4 of pixel W - 1 of its own output line H - 1. W and H
+   are the output-side copy that the pixel took with its centre request. The
+   drops of that pixel count toward the frame. The value is therefore ready
+   12 cycles before the frame's last pixel is on the port, also when no
+   frame follows.
+2. Cycle S0(0) + 4 of pixel 0 of the next frame's output line 0. The drops
+   of that pixel count toward the new frame, which opens in the same cycle.
+
+Closing loads FRAME_DROPS[23:0] with the running count, increments
+FRAME_DROPS[31:24], and restarts the running count for the next frame. An
+output line belongs to the frame whose input lines it is anchored on, and
+the last seven lines to the frame whose line H - 1 started them. A line of a
+frame that is already closed closes nothing, and its drops count toward the
+open frame. This happens only when the next frame comes early, so that some
+of the last seven lines of a frame start after the next frame's output line
+0 (see Pixel output).
+
+The count has 24 bits and never overflows, because a frame has at most
+480 x 2,047 x 12 = 11,790,720 dropped taps. The frame number wraps from 255
+to 0. If you read FRAME_DROPS at least once every 255 frames, a frame number
+that steps by more than one shows a skipped frame, and an equal one a
+repeated read.
+
+rst_n clears the running count, FRAME_DROPS and the frame number, and no
+frame is open after it. The first frame after rst_n therefore loads frame
+number 1. reg_rst_n alone, and writes to DROPS, STATUS or FRAME_DROPS, leave
+all three unchanged. Where the output is not specified (see Pixel output),
+FRAME_DROPS is not specified either.
 
 Register port
 =============
@@ -558,6 +608,35 @@ Where requests meet
      - The set wins, and the bit stays 1
    * - A read of STATUS and a bit set in the same clk cycle
      - The read returns the value from before that cycle
+   * - A drop in the cycle of a closing event
+     - The drop counts toward the frame that is closed, and FRAME_DROPS
+       includes it. The exception is closing event 2, whose cycle carries
+       the drops of the next frame's pixel 0, which count toward the next
+       frame
+   * - A read of FRAME_DROPS in the cycle of a closing event
+     - The read returns the value from before the load. The new value and
+       frame number appear in the next read
+   * - A closing event and rst_n
+     - rst_n wins. The running count, FRAME_DROPS and the frame number are
+       0 afterwards, and the first frame after the reset opens at its own
+       pixel 0
+   * - A closing event and reg_rst_n
+     - The frame is closed as usual. A read in flight follows Resets, and a
+       read after the reset returns the loaded value
+   * - A frame followed early by the next one, so that more than one of its
+       last lines start after the next frame's output line 0
+     - The frame is closed by event 2 with the drops counted until then.
+       The drops of its late lines, line H - 1 included, count toward the
+       next frame, and its line H - 1 closes nothing
+   * - A short frame, or a frame cut by a new TUSER beat before its line
+       H - 1 was stored
+     - The frame never reaches output line H - 1 and is closed by event 2
+       of the next frame. Until then FRAME_DROPS holds the frame before it
+   * - An output line H - 1 cut before pixel W - 1 (LINE_PERIOD)
+     - The frame is closed by event 2 of the next frame
+   * - The input stopping after a frame
+     - The frame is closed by event 1, and a read after its last output
+       pixel returns its count and frame number
    * - A register access and either reset
      - See Resets
    * - An output line start while the previous line is still sending
