@@ -6,7 +6,7 @@ MODEL_CHECK = sta -no_init -no_splash -threads $(MODEL_CHECK_THREADS) -exit scri
 MODEL_BAD_DIR := $(BUILD)/model_bad
 ABSTRACT_BAD_DIR := $(BUILD)/abstract_bad
 
-.PHONY: check-timing-model test-timing-model check-abstract test-abstract
+.PHONY: check-timing-model test-timing-model check-abstract test-abstract abstract-trial test-abstract-trial
 
 # manifest of the views, written at every hand-off so that it names the current commit
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst scripts/handoff_manifest.tcl FORCE
@@ -80,3 +80,40 @@ test-abstract:
 	    { cat $(ABSTRACT_BAD_DIR)/$$fault.log; echo "test-abstract: the check failed for another reason"; exit 1; }; \
 	done
 	@echo "test-abstract: the check failed on each bad abstract as it must"
+
+# route a scratch top to every signal pin of an abstract and feed its supply pins from TopMetal2 straps
+# The router runs with four threads here, whatever the layout stages use.
+ABSTRACT ?= $(HANDOFF_DIR)/$(DESIGN).lef
+ABSTRACT_TRIAL_DIR := build/abstract_trial
+ABSTRACT_TRIAL_OUT ?= $(ABSTRACT_TRIAL_DIR)/$(basename $(notdir $(ABSTRACT)))
+ABSTRACT_TRIAL_ROUTER = $(PLACE_ROUTE)
+abstract-trial test-abstract-trial: THREADS := 4
+
+# Run the trial on abstract $(1) in a fresh folder $(2), keep its log and the router's warnings and errors.
+define abstract_trial
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "$@: routing a scratch top to $(1), log in $(2)/trial.log"
+	@status=0; \
+	ABSTRACT=$(1) KIT=$(KIT) TRIAL=$(2) $(ABSTRACT_TRIAL_ROUTER) flow/abstract_trial.tcl > $(2)/trial.log 2>&1 || status=$$?; \
+	grep -E '^\[(WARNING|ERROR)' $(2)/trial.log > $(2)/messages.rpt || true; \
+	if [ -s $(2)/summary.rpt ]; then cat $(2)/summary.rpt; else tail -20 $(2)/trial.log; fi; \
+	exit $$status
+endef
+
+abstract-trial:
+	$(call require_files,$(ABSTRACT) $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef)
+	$(call abstract_trial,$(ABSTRACT),$(ABSTRACT_TRIAL_OUT))
+
+# the trial must fail on an abstract whose m_axis_tvalid pin lies 20 um inside the die, at that pin alone
+ABSTRACT_TRIAL_BAD := $(ABSTRACT_TRIAL_DIR)/bad/$(DESIGN)_inward.lef
+test-abstract-trial:
+	$(call require_files,$(HANDOFF_DIR)/$(DESIGN).lef $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef)
+	@mkdir -p $(dir $(ABSTRACT_TRIAL_BAD))
+	tclsh tests/cases/abstract_bad/break_abstract.tcl inward $(HANDOFF_DIR)/$(DESIGN).lef $(ABSTRACT_TRIAL_BAD)
+	@if $(MAKE) --no-print-directory abstract-trial ABSTRACT=$(ABSTRACT_TRIAL_BAD) \
+	    ABSTRACT_TRIAL_OUT=$(ABSTRACT_TRIAL_DIR)/$(DESIGN)_inward; then \
+	  echo "test-abstract-trial: the trial passed an abstract with a pin inside the die"; exit 1; fi
+	@grep -Ex 'pins +[0-9]+ signal pins, [0-9]+ connected, 1 failed' $(ABSTRACT_TRIAL_DIR)/$(DESIGN)_inward/summary.rpt && \
+	  grep -Ex 'failed +m_axis_tvalid' $(ABSTRACT_TRIAL_DIR)/$(DESIGN)_inward/summary.rpt || \
+	  { echo "test-abstract-trial: the trial failed for another reason"; exit 1; }
+	@echo "test-abstract-trial: the trial failed on the inward pin alone, as it must"
