@@ -1,13 +1,14 @@
 #!/usr/bin/env tclsh
 # Block abstract with one fault
 
-if {[llength $argv] != 3 || [lindex $argv 0] ni {pin topmetal2 obstruction}} {
-  puts stderr "usage: break_abstract.tcl pin|topmetal2|obstruction BLOCK.lef OUTPUT.lef"
+if {[llength $argv] != 3 || [lindex $argv 0] ni {pin topmetal2 obstruction inward}} {
+  puts stderr "usage: break_abstract.tcl pin|topmetal2|obstruction|inward BLOCK.lef OUTPUT.lef"
   exit 1
 }
 lassign $argv fault source output
 set pin m_axis_tvalid
 set shift 2.0
+set inward 20.0
 
 set handle [open $source]
 set lines [split [read $handle] \n]
@@ -19,7 +20,10 @@ set changed 0
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
-    SIZE { set height [lindex $words 3] }
+    SIZE {
+      set width [lindex $words 1]
+      set height [lindex $words 3]
+    }
     PIN { set section [lindex $words 1] }
     OBS { set section OBS }
     LAYER { set layer [lindex $words 1] }
@@ -29,6 +33,26 @@ foreach line $lines {
   if {$fault eq "pin" && $section eq $pin && [lindex $words 0] eq "RECT"} {
     lassign [lrange $words 1 4] x1 y1 x2 y2
     set line [format "        RECT  %s %s %s %s ;" $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]
+    incr changed
+  }
+
+  # move one pin off its edge into the die
+  if {$fault eq "inward" && $section eq $pin && [lindex $words 0] eq "RECT"} {
+    lassign [lrange $words 1 4] x1 y1 x2 y2
+    if {$x1 == 0} {
+      set x1 [expr {$x1 + $inward}]
+      set x2 [expr {$x2 + $inward}]
+    } elseif {$x2 == $width} {
+      set x1 [expr {$x1 - $inward}]
+      set x2 [expr {$x2 - $inward}]
+    } elseif {$y1 == 0} {
+      set y1 [expr {$y1 + $inward}]
+      set y2 [expr {$y2 + $inward}]
+    } else {
+      set y1 [expr {$y1 - $inward}]
+      set y2 [expr {$y2 - $inward}]
+    }
+    set line [format "        RECT  %s %s %s %s ;" $x1 $y1 $x2 $y2]
     incr changed
   }
 
