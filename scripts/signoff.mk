@@ -26,6 +26,8 @@ signoff-scripts: layout handoff
 	$(MAKE) test-timing-model
 	$(MAKE) check-abstract
 	$(MAKE) test-abstract
+	$(MAKE) abstract-trial
+	$(MAKE) test-abstract-trial
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
