@@ -1,8 +1,11 @@
-# Synthesis of blr with gatesyn
+# Synthesis with gatesyn
 
 lassign $argv kit out sdc
 set sources [lrange $argv 3 end]
 set top blr
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top $::env(TOP)
+}
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 set_thread_count $::env(THREADS)
