@@ -1,4 +1,3 @@
-ECO 1, per-frame drop count: register FRAME_DROPS at 0x07 in the RTL and the design's file list
 
 diff --git a/design.json b/design.json
 index e5536bb..ae7fc7c 100644
@@ -13,10 +12,10 @@ index e5536bb..ae7fc7c 100644
      "rtl/blr.sv"
    ],
 diff --git a/rtl/blr.sv b/rtl/blr.sv
-index 47acc7b..4e32f53 100644
+index 47acc7b..a98dfcc 100644
 --- a/rtl/blr.sv
 +++ b/rtl/blr.sv
-@@ -122,6 +122,14 @@ module blr
+@@ -122,6 +122,13 @@ module blr
      .drop_valid      (drop_valid),
      .drop_count      (drop_count),
      .status_set      (status_set),
@@ -27,11 +26,10 @@ index 47acc7b..4e32f53 100644
 +    .room_right      (pixel_room_right),
 +    .line_start      (line_start),
 +    .line_last       (line_last),
-+    .line_index      (line_index),
      .ack_level       (ack_level),
      .read_data       (read_data),
      .in_width        (in_width),
-@@ -246,6 +254,10 @@ module blr
+@@ -246,6 +253,10 @@ module blr
    logic [9:0]                           center_depth;
    logic [2:0]                           center_extent;
    logic [7:0]                           center_gain;
@@ -42,7 +40,7 @@ index 47acc7b..4e32f53 100644
  
    blr_kernel u_kernel (
      .clk                 (clk),
-@@ -280,7 +292,11 @@ module blr
+@@ -280,7 +291,11 @@ module blr
      .center_lane_word    (center_lane_word),
      .center_depth        (center_depth),
      .center_extent       (center_extent),
@@ -57,10 +55,10 @@ index 47acc7b..4e32f53 100644
    // bank scheduler
 diff --git a/rtl/blr_frame_drops.sv b/rtl/blr_frame_drops.sv
 new file mode 100644
-index 0000000..bdad386
+index 0000000..0acfd65
 --- /dev/null
 +++ b/rtl/blr_frame_drops.sv
-@@ -0,0 +1,122 @@
+@@ -0,0 +1,151 @@
 +// Drops per output frame
 +module blr_frame_drops (
 +  input  logic              clk,
@@ -72,89 +70,118 @@ index 0000000..bdad386
 +  input  logic signed [4:0] room_right,
 +  input  logic              line_start,
 +  input  logic              line_last,
-+  input  logic [10:0]       line_index,
 +  input  logic              drop_valid,
 +  input  logic [3:0]        drop_count,
 +  output logic [31:0]       read_word
 +);
 +
-+  logic first_flag;
-+  logic last_flag;
-+  logic first_flag_late;
-+  logic last_flag_late;
++  typedef enum logic [1:0] {
++    PIXEL_OTHER  = 2'd0,
++    PIXEL_COLUMN = 2'd1,
++    PIXEL_FIRST  = 2'd2,
++    PIXEL_LAST   = 2'd3
++  } pixel_kind_t;
++
++  pixel_kind_t pixel_kind;
++  pixel_kind_t pixel_kind_late;
++  pixel_kind_t pixel_kind_now;
++  logic tail_armed;
 +  logic tail_pending;
-+  logic tail_pending_early;
 +  logic frame_closed;
 +  logic [23:0] running_count;
 +  logic [23:0] frame_drops;
 +  logic [7:0] frame_number;
 +
 +  logic tail_set;
-+  logic tail_set_early;
++  logic column_event;
 +  logic first_event;
 +  logic last_event;
++  logic [4:0] low_sum;
++  logic [9:0] middle_next;
++  logic [9:0] high_next;
++  logic middle_carry;
++  logic high_carry;
 +  logic [23:0] running_sum;
 +
-+  // mark the first and last pixel of the frame
++  // classify the pixel of the table cycle
 +  // The room registers hold the pixel of the table cycle until the next pixel's table cycle, three
 +  // or more cycles later. The drops of the pixel come four cycles after its table cycle, so the
-+  // flags pass one more register.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      first_flag <= 1'b0;
-+      last_flag <= 1'b0;
-+    end else if (table_first) begin
-+      first_flag <= (room_up == 3'd0) && (room_left == 3'd0);
-+      last_flag <= (room_down == 5'sd0) && (room_right == 5'sd0);
++  // class passes one more register.
++  always_comb begin
++    if ((room_down == 5'sd0) && (room_right == 5'sd0)) begin
++      pixel_kind_now = PIXEL_LAST;
++    end else if ((room_up == 3'd0) && (room_left == 3'd0)) begin
++      pixel_kind_now = PIXEL_FIRST;
++    end else if (room_left == 3'd0) begin
++      pixel_kind_now = PIXEL_COLUMN;
++    end else begin
++      pixel_kind_now = PIXEL_OTHER;
 +    end
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      first_flag_late <= 1'b0;
-+      last_flag_late <= 1'b0;
++      pixel_kind <= PIXEL_OTHER;
++    end else if (table_first) begin
++      pixel_kind <= pixel_kind_now;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      pixel_kind_late <= PIXEL_OTHER;
 +    end else begin
-+      first_flag_late <= first_flag;
-+      last_flag_late <= last_flag;
++      pixel_kind_late <= pixel_kind;
 +    end
 +  end
 +
 +  // events in the cycle of a pixel's drops
-+  assign first_event = drop_valid && first_flag_late;
-+  assign last_event = drop_valid && last_flag_late && tail_pending;
++  assign first_event = drop_valid && (pixel_kind_late == PIXEL_FIRST);
++  assign column_event = drop_valid && (pixel_kind_late == PIXEL_COLUMN);
++  assign last_event = drop_valid && (pixel_kind_late == PIXEL_LAST) && tail_pending;
 +
 +  // follow the last input line of the frame
-+  // In an 8-line frame the last input line (line 7) also anchors output line 0, whose first pixel
-+  // comes after it. Its mark waits in tail_pending_early and moves to tail_pending with that pixel.
-+  assign tail_set = line_start && line_last && (line_index != 11'd7);
-+  assign tail_set_early = line_start && line_last && (line_index == 11'd7);
++  // The start of input line H - 1 arms the frame's last output line, which takes effect at the next
++  // pixel 0 of any output line. A line already running then, such as a late last line of the
++  // frame before, cannot close the frame. In an 8-line frame that pixel is the frame's own first
++  // pixel, which otherwise clears what the frame before left pending.
++  assign tail_set = line_start && line_last;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      tail_pending <= 1'b0;
++      tail_armed <= 1'b0;
 +    end else if (tail_set) begin
-+      tail_pending <= 1'b1;
-+    end else if (first_event) begin
-+      tail_pending <= tail_pending_early;
-+    end else if (last_event) begin
-+      tail_pending <= 1'b0;
++      tail_armed <= 1'b1;
++    end else if (first_event || column_event) begin
++      tail_armed <= 1'b0;
 +    end
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      tail_pending_early <= 1'b0;
-+    end else if (tail_set_early) begin
-+      tail_pending_early <= 1'b1;
++      tail_pending <= 1'b0;
 +    end else if (first_event) begin
-+      tail_pending_early <= 1'b0;
++      tail_pending <= tail_armed;
++    end else if (column_event && tail_armed) begin
++      tail_pending <= 1'b1;
++    end else if (last_event) begin
++      tail_pending <= 1'b0;
 +    end
 +  end
 +
 +  // count the drops and close each frame once
 +  // A frame closed at its last pixel is not closed again by the next frame's first pixel, whose
 +  // drops then start the new count.
-+  assign running_sum = running_count + 24'(drop_count);
++  // Add the drops to the low four bits, and select each upper part, incremented or not, by its
++  // carry. A 24-bit ripple adder takes 7.5 ns at the slow corner.
++  assign low_sum = {1'b0, running_count[3:0]} + {1'b0, drop_count};
++  assign middle_next = running_count[13:4] + 10'd1;
++  assign high_next = running_count[23:14] + 10'd1;
++  assign middle_carry = low_sum[4];
++  assign high_carry = low_sum[4] && (&running_count[13:4]);
++  assign running_sum = {high_carry ? high_next : running_count[23:14],
++                        middle_carry ? middle_next : running_count[13:4],
++                        low_sum[3:0]};
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -226,10 +253,10 @@ index 2c46a32..f8cac98 100644
    // STATUS bits
    localparam int STATUS_BITS = 5;
 diff --git a/rtl/blr_regs.sv b/rtl/blr_regs.sv
-index 1a0c984..a38609c 100644
+index 1a0c984..0e7a02a 100644
 --- a/rtl/blr_regs.sv
 +++ b/rtl/blr_regs.sv
-@@ -15,6 +15,14 @@ module blr_regs
+@@ -15,6 +15,13 @@ module blr_regs
    input  logic        drop_valid,
    input  logic [3:0]  drop_count,
    input  logic [4:0]  status_set,
@@ -240,11 +267,10 @@ index 1a0c984..a38609c 100644
 +  input  logic signed [4:0] room_right,
 +  input  logic        line_start,
 +  input  logic        line_last,
-+  input  logic [10:0] line_index,
    output logic        ack_level,
    output logic [31:0] read_data,
    output logic [8:0]  in_width,
-@@ -44,6 +52,7 @@ module blr_regs
+@@ -44,6 +51,7 @@ module blr_regs
    logic [8:0] width_clamped;
    logic [10:0] lines_clamped;
    logic [32:0] drops_sum;
@@ -252,7 +278,7 @@ index 1a0c984..a38609c 100644
    logic [31:0] read_value;
  
    logic [1:0] frame_edges;
-@@ -156,6 +165,23 @@ module blr_regs
+@@ -156,6 +164,22 @@ module blr_regs
      end
    end
  
@@ -267,7 +293,6 @@ index 1a0c984..a38609c 100644
 +    .room_right  (room_right),
 +    .line_start  (line_start),
 +    .line_last   (line_last),
-+    .line_index  (line_index),
 +    .drop_valid  (drop_valid),
 +    .drop_count  (drop_count),
 +    .read_word   (frame_drops_word)
@@ -276,7 +301,7 @@ index 1a0c984..a38609c 100644
    // select the read value
    always_comb begin
      case (req_addr)
-@@ -166,6 +192,7 @@ module blr_regs
+@@ -166,6 +190,7 @@ module blr_regs
        REG_DEPTH_GAIN: read_value = {24'd0, gain};
        REG_DROPS:      read_value = drops;
        REG_STATUS:     read_value = {{(32 - STATUS_BITS){1'b0}}, status};
