@@ -82,6 +82,9 @@ set sources {
   req_addr      u_reg_front.req_addr
 }
 set hold_register u_regs.read_data
+# The hold register has no reset, so the reset comes from the acknowledge level, which shares rst_n
+# with the new flops in the RTL.
+set reset_register u_regs.ack_level
 set reference_flop [register $hold_register\[0\]]
 
 # read the cells of the change
@@ -103,7 +106,7 @@ proc add_buffer {name input} {
   [$buffer findITerm X] connect $output
   return $output
 }
-set reset_net [add_buffer eco1_reset_buffer [pin_net $reference_flop RESET_B]]
+set reset_net [add_buffer eco1_reset_buffer [pin_net [register $reset_register] RESET_B]]
 set scan_enable_net [add_buffer eco1_scan_enable_buffer [pin_net $reference_flop SCE]]
 
 # nets of the ports
