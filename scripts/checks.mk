@@ -8,8 +8,9 @@ SCAN_NETLIST ?= build/blr/layout/scan_stitched.v
 .PHONY: xcheck xcheck-selftest scan-shift scan-shift-selftest
 
 # no control output unknown after reset, on the RTL and on a netlist
+XCHECK_DESIGN ?= design.json
 xcheck: $(XCHECK_NETLIST)
-	SIMULATE='$(SIMULATE)' scripts/xcheck.sh rtl
+	DESIGN_JSON=$(XCHECK_DESIGN) SIMULATE='$(SIMULATE)' scripts/xcheck.sh rtl
 	SIMULATE='$(SIMULATE)' scripts/xcheck.sh netlist $(XCHECK_NETLIST)
 
 # the check must fail on RTL and on a netlist that each leave one control flop without reset

@@ -165,12 +165,13 @@ eco1-handoff: $(ECO1_HANDOFF)/MANIFEST.rst
 ECO1_VIEW_VARIABLES := FINAL_STEM=$(ECO1_STEM) HANDOFF_DIR=$(ECO1_HANDOFF) REPORTS=$(ECO1_REPORTS) \
   MODEL_CHECK_DIR=$(ECO1)/timing_model MODEL_BAD_DIR=$(ECO1)/model_bad ABSTRACT_BAD_DIR=$(ECO1)/abstract_bad
 
+eco1-equivalence: LOGS := $(ECO1)/logs
 eco1-equivalence: $(ECO1_STEM).v $(ECO1_NETLIST)
 	$(call run_stage,eco1_equivalence,$(PROVE_EQUIVALENCE) $(ECO1)/equivalence $(ECO1_STEM).v $(ECO1)/synth/stages $(ECO1_RTL))
 
 eco1-signoff-scripts: eco1-layout eco1-handoff
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_STEM).v SCAN_CHAINS=$(ECO1_CHAINS)
-	$(MAKE) xcheck XCHECK_NETLIST=$(ECO1_STEM).v
+	$(MAKE) xcheck XCHECK_NETLIST=$(ECO1_STEM).v XCHECK_DESIGN=$(ECO1_DESIGN)
 	$(MAKE) eco1-equivalence
 	tclsh scripts/check_withdrawn_macro.tcl $(ECO1_NETLIST) $(ECO1_STEM).v $(ECO1_STEM).def $(ECO1_STEM).gds $(ECO1_HANDOFF)
 	DEF=$(ECO1_STEM).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

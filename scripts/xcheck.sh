@@ -39,9 +39,12 @@ file_list() {
   done < "$list"
 }
 
+# The RTL is the one that DESIGN_JSON lists, design.json unless it names another (a patched copy).
+design_json=${DESIGN_JSON:-design.json}
+
 rtl_files() {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-    || fail "cannot read the RTL file list from design.json"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" \
+    || fail "cannot read the RTL file list from $design_json"
 }
 
 check_netlist() {
