@@ -94,6 +94,7 @@ set eco_leaf_buffer sg13g2_buf_4
 set eco_branch_buffer sg13g2_buf_4
 set fill_clear_tile 10.0
 set fill_clear_reach 60.0
+set eco_padding 2
 set buffer_master [$db findMaster $eco_buffer]
 set leaf_master [$db findMaster $eco_leaf_buffer]
 set branch_master [$db findMaster $eco_branch_buffer]
@@ -339,6 +340,9 @@ dict for {name xy} $position {
   $inst setLocation {*}[lmap value $xy {expr {int($value)}}]
   $inst setPlacementStatus PLACED
 }
+# A site of padding on both sides keeps the new cells' Metal2 pin access apart from their
+# neighbours', so the router's repair pass need not tear up neighbouring nets.
+set_placement_padding -global -left $eco_padding -right $eco_padding
 detailed_placement
 foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED

@@ -81,7 +81,7 @@ ECO1_CELLS := $(ECO1)/logic/eco1_cells.tcl
 ECO1_CHAINS := $(ECO1_LAYOUT)/scan_chains.txt
 ECO1_ENV := RESULTS=$(ECO1_LAYOUT) REPORTS=$(ECO1_REPORTS) FINAL=$(ECO1_FINAL) HANDOFF=$(ECO1_HANDOFF)
 
-.PHONY: eco1-layout eco1-handoff eco1-signoff-scripts eco1-equivalence eco1-function-check
+.PHONY: eco1-layout eco1-handoff eco1-signoff-scripts eco1-equivalence eco1-model-check eco1-function-check
 
 $(ECO1_CELLS): $(ECO1_LOGIC_NETLIST) scripts/eco1_cells.py
 	python3 scripts/eco1_cells.py $< $@ --prefix u_regs. --keep u_frame_drops.
@@ -179,6 +179,13 @@ eco1-signoff-scripts: eco1-layout eco1-handoff
 	$(MAKE) check-timing-model $(ECO1_VIEW_VARIABLES)
 	$(MAKE) check-abstract $(ECO1_VIEW_VARIABLES)
 	$(MAKE) abstract-trial ABSTRACT=$(ECO1_HANDOFF)/$(DESIGN).lef ABSTRACT_TRIAL_OUT=$(ECO1)/abstract_trial
+
+# the patched reference model's self-check
+eco1-model-check: $(ECO1_DESIGN)
+	cd $(ECO1_SRC) && python3 model/check_model.py
+	@if cd $(ECO1_SRC) && python3 model/check_model.py --break-expected > /dev/null 2>&1; then \
+	  echo "eco1-model-check: the self-check passed a wrong expectation"; exit 1; \
+	else echo "eco1-model-check: the self-check failed on a wrong expectation, as it must"; fi
 
 # the testbench of the patched copy, its coverage and its mutants
 eco1-function-check: $(ECO1_DESIGN)

@@ -91,8 +91,7 @@ reason = "DROPS saturates only after 2^32 - 1 dropped taps, over 3 x 10^9 cycles
 [frozen]
 start = "build/blr/final/blr_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out in the tiles around the new cells to make room for them, and the rows are filled again after routing"
+reason = "fill cells are taken out in the tiles around the new cells to make room for them, and the rows are filled again after routing; the placement keep leaves fill cells out, so they need no except, which would match no change"
 
 [[goal]]
 figure = "cells_added"
