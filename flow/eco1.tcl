@@ -612,7 +612,7 @@ dict for {name state} $cells_before {
 }
 set figures [open $reports/eco1_figures.txt w]
 foreach {label value} [list cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved \
-  fill_cells_added $fill_added nets_rerouted [llength $rerouted] flops_added [llength $new_flops] leaf_buffers_added $leaf_index] {
+  fill_cells_added $fill_added nets_cleared [llength $rerouted] flops_added [llength $new_flops] leaf_buffers_added $leaf_index] {
   puts $figures "$label $value"
   puts "eco1: $label $value"
 }
