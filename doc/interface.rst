@@ -442,7 +442,9 @@ from two copies of them:
   frame's settings, even when its output line 0 follows without a gap. A last
   line of a frame that starts only after the next frame's output line 0 has
   started (possible only when the next frame comes early) takes the next
-  frame's settings.
+  frame's settings. Such a line can read words that the next frame has
+  already written into the line buffer, and its pixel values are then not
+  specified, as after an input error. Its cycles, flags and drops are.
 
 A write during a frame therefore never changes that frame. It applies to the
 next frame whose TUSER beat is accepted after the write has been performed.
@@ -511,6 +513,10 @@ one access is in flight at a time.
    synchronizer. On its rising edge the clk side performs the access in one
    clk cycle, loads a read-hold register for a read, and raises its
    acknowledge level, which crosses back through a two-flop synchronizer.
+   The first clk edge that samples the request loads the synchronizer's
+   first flop and the next edge its second flop. The access is performed in
+   the clk cycle after that second edge, and a read returns the register
+   values of that cycle.
    reg_ack rises 4 or 5 reg_clk cycles after the starting edge, with
    reg_rdata holding the read value for a read and 0 for a write.
 3. Release. You lower reg_req once reg_ack is high.

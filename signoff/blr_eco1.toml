@@ -104,3 +104,99 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# deliberate bugs of the new logic, each caught by the patched testbench
+[[fault]]
+name = "eco1_armed_at_line_start"
+patch = "tests/faults/eco1/armed_at_line_start.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_closed_reset_open"
+patch = "tests/faults/eco1/closed_reset_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_count_middle_carry"
+patch = "tests/faults/eco1/count_middle_carry.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_count_reset_lost"
+patch = "tests/faults/eco1/count_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_first_event_when_closed"
+patch = "tests/faults/eco1/first_event_when_closed.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_first_pixel_drops_lost"
+patch = "tests/faults/eco1/first_pixel_drops_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_first_pixel_line"
+patch = "tests/faults/eco1/first_pixel_line.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_frame_drops_reset_lost"
+patch = "tests/faults/eco1/frame_drops_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_last_event_unarmed"
+patch = "tests/faults/eco1/last_event_unarmed.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_last_event_when_closed"
+patch = "tests/faults/eco1/last_event_when_closed.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_last_pixel_column"
+patch = "tests/faults/eco1/last_pixel_column.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_last_pixel_drops_left_out"
+patch = "tests/faults/eco1/last_pixel_drops_left_out.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_number_held_first"
+patch = "tests/faults/eco1/number_held_first.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_number_reset_lost"
+patch = "tests/faults/eco1/number_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_number_step_last"
+patch = "tests/faults/eco1/number_step_last.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_pending_dropped_at_pixel_0"
+patch = "tests/faults/eco1/pending_dropped_at_pixel_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_pending_without_arm"
+patch = "tests/faults/eco1/pending_without_arm.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_read_mux_bit_24"
+patch = "tests/faults/eco1/read_mux_bit_24.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_read_word_bit_0"
+patch = "tests/faults/eco1/read_word_bit_0.patch"
+fails = "bench"
