@@ -12,6 +12,26 @@ a channel. The register port, the clocks, the resets and the test ports enter
 from the south. The ports and registers are specified in the interface
 specification, and the timing and structure behind them in the specification.
 
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register FRAME_DROPS at 0x07, which gives the
+taps dropped over the last closed output frame and a frame number (interface
+specification, FRAME_DROPS). Release 1.0 reads 0 at that address. The change
+was made as a functional ECO on the routed block of release 1.0, so the two
+releases differ only inside the register file:
+
+* Ports, pins, pin order, outline, supplies and power grid are unchanged, and
+  no cell of release 1.0 moved. The LEF abstract is the same apart from its
+  obstructions, which follow the routing.
+* 63 scan flops with reset and 327 other cells were added near the register
+  file, on eight new clock leaves below one new branch of the clk tree.
+* The scan chains are longer: chains 0 to 2 have 461 flops, chains 3 to 7
+  have 460 (see Clocks, resets and test).
+* The timing views, netlist, SPEF and GDS of release 1.1 come from the ECO
+  database. ``make eco1-handoff`` builds them into ``build/eco1/handoff/``,
+  with the same files and checks as release 1.0's hand-off below.
+
 Hand-off views
 ==============
 
@@ -178,14 +198,16 @@ the final netlist holds them. The RTL ties scan_out low.
      - Flops each
      - Notes
    * - 0 to 3
-     - 453
+     - 453 (release 1.0); 461 for 0 to 2 and 460 for 3 (release 1.1)
      - Chain 3 starts with the reg_clk flops, followed by the lockup latch
        ``scan_lockup_3`` (sg13g2_dllrq_1 on reg_clk) and then clk flops
    * - 4 to 7
-     - 452
+     - 452 (release 1.0); 460 (release 1.1)
      -
 
-The chain lengths and order are in ``build/blr/layout/scan_chains.txt``. Every
+The chain lengths and order are in ``build/blr/layout/scan_chains.txt``, and
+for release 1.1 in ``build/eco1/layout/scan_chains.txt``, where the 63 new
+flops sit 7 or 8 to a chain between two clk flops near the register file. Every
 chain ends on a flop with a reset, never on a synchronizer. To shift, you hold
 scan_en and test_mode high, hold rst_n and reg_rst_n high, and clock clk and
 reg_clk together at 25 MHz from the same tester edge; data on scan_in is
