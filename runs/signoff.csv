@@ -15,3 +15,19 @@ blr,setup_slack_ns,1.6712
 blr,synth_cells,33232
 blr,timed_endpoints,16497
 blr,wire_length_um,3.05573e+06
+blr_eco1,bench_cycles,58547
+blr_eco1,bench_cycles_per_pixel,3
+blr_eco1,bench_latency_offset_cycles,46
+blr_eco1,cell_area_um2,587771
+blr_eco1,core_area_um2,3.9177e+06
+blr_eco1,die_area_um2,5.148e+06
+blr_eco1,excepted_endpoints,306
+blr_eco1,exceptions,10
+blr_eco1,hold_slack_ns,0.123134
+blr_eco1,max_delays_ns,10
+blr_eco1,period_ns,10
+blr_eco1,power_mw,48.0742
+blr_eco1,setup_slack_ns,1.67107
+blr_eco1,synth_cells,33498
+blr_eco1,timed_endpoints,16875
+blr_eco1,wire_length_um,3.1032e+06
