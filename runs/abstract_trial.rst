@@ -92,6 +92,23 @@ not be reached through it:
 The router routed through the obstruction and reported the shorts. OpenROAD's router found no
 access point and stopped.
 
+Result on the release 1.1 abstract
+----------------------------------
+
+The same trial on the abstract of the ECO database (``make abstract-trial
+ABSTRACT=build/eco1/handoff/blr.lef``, which ``make eco1-signoff-scripts`` runs), at commit
+039771b with the router::
+
+    abstract   build/eco1/handoff/blr.lef
+    pins       205 signal pins, 205 connected, 0 failed
+    violations 0 left by the detailed router
+    VDD        11 straps, 363 crossings with the block's pins, 363 fed
+    VSS        10 straps, 330 crossings with the block's pins, 330 fed
+    result     PASS
+
+The ECO changed no pin, so the abstract differs from release 1.0's only in the obstructions'
+inside, which the router never enters.
+
 What changed
 ------------
 
