@@ -22,8 +22,8 @@ was made as a functional ECO on the routed block of release 1.0, so the two
 releases differ only inside the register file:
 
 * Ports, pins, pin order, outline, supplies and power grid are unchanged, and
-  no cell of release 1.0 moved. The LEF abstract is the same apart from its
-  obstructions, which follow the routing.
+  no cell of release 1.0 moved. The LEF abstract is the same file as release
+  1.0's, byte for byte.
 * 63 scan flops with reset and 327 other cells were added near the register
   file, on eight new clock leaves below one new branch of the clk tree.
 * The scan chains are longer: chains 0 to 2 have 461 flops, chains 3 to 7
@@ -92,7 +92,9 @@ these notes describe, the worst differences are 11.2 ps (slow), 8.7 ps
 (typical) and 7.3 ps (fast). ``make check-abstract`` compares every pin of the
 LEF abstract with the routed DEF (layer, edge and position within 0.01 um),
 checks that obstructions and pins cover the whole die on Metal1 to TopMetal1,
-and fails on any shape on TopMetal2.
+and fails on any shape on TopMetal2. ``make abstract-trial`` routes a scratch
+top to every signal pin of the abstract and fails on any pin that the router
+does not reach.
 
 The model's setup arcs of rst_n and reg_rst_n include the capture clock
 latency, as every other setup arc does. Their ``set_max_delay 10.0
@@ -510,6 +512,13 @@ project's own scripts, the hand-off checks among them, passed on the same build.
 setup +1.671 ns at the slow corner, hold +0.123 ns at the fast corner. The README's table of
 targets gives the other figures.
 
+Release 1.1 is commit b814256 (run R12). ``make signoff`` from a clean checkout signed
+off release 1.0 and the ECO, each with a whole sign-off run that ended SIGNOFF PASS with its
+record check, and the project's own scripts passed on both. The ECO kept every port, pin and
+cell of release 1.0 in place, and its worst slack is that of release 1.0: setup +1.671 ns at
+the slow corner, hold +0.123 ns at the fast corner. Its timing models match flat timing within
+11.3 ps, and its abstract matches its routed DEF.
+
 These limits of what sign-off showed stay open:
 
 * Sign-off did not check metal or active density. The chip's fill must bring the block's area
@@ -520,7 +529,12 @@ These limits of what sign-off showed stay open:
   held at 0.
 * Power comes from activity without cell delays, so glitch power is left out.
 * The LEF abstract covers each layer from Metal1 to TopMetal1 with one obstruction over the
-  whole die, pins included. It was not tried with a chip-level router.
+  whole die, pins included. In a scratch top, ``make abstract-trial`` routed a wire to all 205
+  signal pins through it, each straight from the block's edge on the pin's own layer, and
+  TopMetal2 straps on the assumed grid fed the supply pins at all 363 VDD and 330 VSS
+  crossings, on both releases' abstracts. A pin can be reached only from outside the block on
+  its own layer. A router that needs a via into a pin, or that reports an obstruction over a
+  pin as a short, was not tried.
 
 The rebank record (``blr_rebank.rst`` in the hand-off) gives each macro's instance, bank,
 position and orientation, what each bank holds of every line slot, the bank map and why it

@@ -106,8 +106,8 @@ ABSTRACT=build/eco1/handoff/blr.lef``, which ``make eco1-signoff-scripts`` runs)
     VSS        10 straps, 330 crossings with the block's pins, 330 fed
     result     PASS
 
-The ECO changed no pin, so the abstract differs from release 1.0's only in the obstructions'
-inside, which the router never enters.
+The ECO changed no pin, and its abstract is byte for byte release 1.0's (SHA-256 beginning
+eecfabed19afd94b in both hand-off manifests of run R12).
 
 What changed
 ------------
