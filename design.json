@@ -20,6 +20,7 @@
     "rtl/blr_normalizer.sv",
     "rtl/blr_output.sv",
     "rtl/blr_reg_front.sv",
+    "rtl/blr_frame_drops.sv",
     "rtl/blr_regs.sv",
     "rtl/blr.sv"
   ],
@@ -38,18 +39,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=shapes",
-      "+test=random",
-      "+test=flat",
-      "+test=depth_edge",
-      "+test=diagonal",
-      "+test=static",
-      "+test=min_period",
-      "+test=frames",
-      "+test=resets,line_resets",
-      "+test=registers",
-      "+test=errors"
+      "+test=workload +cases=tests/cases",
+      "+test=shapes +cases=tests/cases",
+      "+test=random +cases=tests/cases",
+      "+test=flat +cases=tests/cases",
+      "+test=depth_edge +cases=tests/cases",
+      "+test=diagonal +cases=tests/cases",
+      "+test=static +cases=tests/cases",
+      "+test=min_period,frame_drops_back_to_back +cases=tests/cases",
+      "+test=frames,frame_drops_early,frame_drops_short,frame_drops_tuser,frame_drops_stop +cases=tests/cases",
+      "+test=resets,line_resets,frame_drops_resets +cases=tests/cases",
+      "+test=registers,frame_drops_number +cases=tests/cases",
+      "+test=errors +cases=tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

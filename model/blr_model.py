@@ -9,6 +9,7 @@ APRON = 7
 GRANT_OFFSET = 30
 OUTPUT_OFFSET = 16
 LATENCY = GRANT_OFFSET + OUTPUT_OFFSET
+DROP_OFFSET = 4
 IGNORE_AFTER_RESET = 4
 MAX_WIDTH = 480
 DEFAULT_LINES = 1080
@@ -44,6 +45,7 @@ REG_EDGES = 0x03
 REG_GAIN = 0x04
 REG_DROPS = 0x05
 REG_STATUS = 0x06
+REG_FRAME_DROPS = 0x07
 
 STATUS_CADENCE = 0x01
 STATUS_LINE_LENGTH = 0x02
@@ -52,6 +54,13 @@ STATUS_LONG_FRAME = 0x08
 STATUS_LINE_PERIOD = 0x10
 
 DROPS_MAX = 0xFFFFFFFF
+FRAME_COUNT_MASK = 0xFFFFFF
+FRAME_NUMBER_MASK = 0xFF
+
+# The testbench raises a request at the first falling reg_clk edge after its
+# record's cycle, and the block performs the access 4 clk cycles after the even
+# cycle at or before the record's cycle.
+READ_DELAY = 4
 
 
 # Pixel words
@@ -312,6 +321,8 @@ class Record:
     is_end: bool = False
     reset_which: int = 0
     reset_length: int = 0
+    frame_read: bool = False
+    hold: int = 0
 
 
 def beat(cycle, word, tuser=0, tlast=0):
@@ -324,6 +335,14 @@ def reg_write(cycle, addr, value):
 
 def checkpoint(cycle, is_end=False):
     return Record(cycle, KIND_CHECK, data=1 if is_end else 0, is_end=is_end)
+
+
+def frame_read(cycle, hold=0):
+    return Record(cycle, KIND_CHECK, data=(hold << 16) | 2, frame_read=True, hold=hold)
+
+
+def access_cycle(cycle):
+    return cycle - cycle % 2 + READ_DELAY
 
 
 def reset(cycle, which, length):
@@ -358,6 +377,8 @@ def parse_stim_lines(lines):
         record = Record(cycle, kind, (value >> 93) & 1, (value >> 92) & 1, (value >> 64) & 0x3F, data)
         if kind == KIND_CHECK:
             record.is_end = bool(data & 1)
+            record.frame_read = bool(data & 2)
+            record.hold = (data >> 16) & 0xFFFF
         if kind == KIND_RESET:
             record.reset_which = data & 1
             record.reset_length = (data >> 16) & 0xFFFF
@@ -478,6 +499,7 @@ class Result:
     frames: list
     lines: list
     unpredictable: list
+    frame_loads: list
 
 
 # Input stage
@@ -688,12 +710,12 @@ class BlockModel:
                 unpredictable.append(pixel)
         outputs = [p for p in pixels if not p.killed]
         outputs.sort(key=lambda p: p.output_cycle)
-        drop_events = [(p.start + 3, p.drops) for p in outputs if p.drops]
+        drop_events = [(p.start + DROP_OFFSET, p.drops) for p in outputs if p.drops]
         status_events = sorted(stage.status_events + timer_status)
-        summary = self.register_timeline(records, stage, drop_events, status_events)
+        summary = self.register_timeline(records, stage, outputs, status_events)
         write_cycles = {w.cycle: w.bank for w in stage.writes}
         return Result(outputs, summary, drop_events, status_events, stage.sof_cycles,
-                      write_cycles, stage.frames, lines, unpredictable)
+                      write_cycles, stage.frames, lines, unpredictable, self.registers.loads)
 
     # memory words
     def build_memory(self, writes):
@@ -819,46 +841,62 @@ class BlockModel:
         pixel.dont_care = pixel.centre_stale or any(t.stale for t in pixel.taps if t.grant_k >= 0)
 
     # registers
-    def register_timeline(self, records, stage, drop_events, status_events):
+    # Writes and FRAME_DROPS reads are placed in the cycle in which the block
+    # performs them, ahead of that cycle's drops and status bits: a cleared count
+    # then takes the drops of its own cycle, and a read returns the value from
+    # before a load.
+    def register_timeline(self, records, stage, outputs, status_events):
         events = []
         for cycle in stage.reset_cycles:
             events.append((cycle, 0, "reset", None))
-        for cycle, count in drop_events:
-            events.append((cycle, 1, "drops", count))
-        for cycle, bits in status_events:
-            events.append((cycle, 1, "status", bits))
-        for record in stage.register_writes:
-            events.append((record.cycle, 2, "write", record))
         for record in records:
-            if record.kind == KIND_CHECK:
+            if record.kind == KIND_CHECK and record.frame_read:
+                events.append((access_cycle(record.cycle), 1, "check", record))
+        for record in stage.register_writes:
+            events.append((access_cycle(record.cycle), 1, "write", record))
+        for pixel in outputs:
+            events.append((pixel.start + DROP_OFFSET, 2, "pixel", pixel))
+        for cycle, bits in status_events:
+            events.append((cycle, 2, "status", bits))
+        for record in records:
+            if record.kind == KIND_CHECK and not record.frame_read:
                 cycle = float("inf") if record.is_end else record.cycle
-                events.append((cycle, 3, "check", record))
+                events.append((cycle, 4, "check", record))
         events.sort(key=lambda e: (e[0], e[1]))
         registers = RegisterFile()
         summary = []
         for cycle, _, kind, value in events:
             if kind == "reset":
                 registers.reset()
-            elif kind == "drops":
-                registers.add_drops(value)
+            elif kind == "pixel":
+                registers.add_drops(value.drops)
+                registers.count_frame_drops(value, cycle)
             elif kind == "status":
                 registers.set_status(value)
             elif kind == "write":
                 registers.write(value.addr, value.data)
+            elif value.frame_read:
+                summary.append((0, 0, registers.read(REG_FRAME_DROPS)))
             else:
-                summary.append((registers.read(REG_DROPS), registers.read(REG_STATUS)))
+                summary.append((registers.read(REG_DROPS), registers.read(REG_STATUS),
+                                registers.read(REG_FRAME_DROPS)))
         self.registers = registers
         return summary
 
 
 class RegisterFile:
     def __init__(self):
+        self.loads = []
         self.reset()
 
     def reset(self):
         self.live = Settings()
         self.drops = 0
         self.status = 0
+        self.running = 0
+        self.frame_drops = 0
+        self.frame_number = 0
+        self.open_frame = None
 
     def write(self, addr, value):
         if addr == REG_DROPS:
@@ -872,7 +910,7 @@ class RegisterFile:
         values = {
             REG_ID: BLOCK_ID, REG_WIDTH: self.live.width, REG_LINES: self.live.lines,
             REG_EDGES: self.live.edges, REG_GAIN: self.live.gain, REG_DROPS: self.drops,
-            REG_STATUS: self.status,
+            REG_STATUS: self.status, REG_FRAME_DROPS: self.frame_number << 24 | self.frame_drops,
         }
         return values.get(addr, 0)
 
@@ -881,6 +919,27 @@ class RegisterFile:
 
     def set_status(self, bits):
         self.status |= bits
+
+    # Pixel 0 of a frame's output line 0 closes the frame still open and opens its
+    # own. Pixel W - 1 of line H - 1 closes its own frame, unless that frame was
+    # closed already, as when the next frame came early.
+    def count_frame_drops(self, pixel, cycle):
+        first = pixel.y == 0 and pixel.x == 0
+        last = pixel.y == pixel.settings.lines - 1 and pixel.x == pixel.settings.width - 1
+        if first and self.open_frame is not None:
+            self.load_frame_drops(cycle)
+        self.running += pixel.drops
+        if first:
+            self.open_frame = pixel.frame
+        elif last and self.open_frame == pixel.frame:
+            self.load_frame_drops(cycle)
+            self.open_frame = None
+
+    def load_frame_drops(self, cycle):
+        self.frame_drops = self.running & FRAME_COUNT_MASK
+        self.frame_number = (self.frame_number + 1) & FRAME_NUMBER_MASK
+        self.running = 0
+        self.loads.append((cycle, self.frame_number << 24 | self.frame_drops))
 
 
 # Expectation files
@@ -898,7 +957,7 @@ def expect_lines(pixels):
 
 
 def summary_lines(summary):
-    return [f"{drops << 32 | status:016x}" for drops, status in summary]
+    return [f"{frame_drops << 64 | drops << 32 | status:024x}" for drops, status, frame_drops in summary]
 
 
 # Debug dump
@@ -940,8 +999,9 @@ def main():
         records = parse_stim_lines(handle.readlines())
     print(f"running {len(records)} stimulus records with LANES = {args.lanes}")
     result = BlockModel(args.lanes).run(records)
-    print(f"{len(result.pixels)} output pixels, final DROPS {result.summary[-1][0]} "
-          f"STATUS 0x{result.summary[-1][1]:02x}")
+    drops, status, frame_drops = result.summary[-1]
+    print(f"{len(result.pixels)} output pixels, final DROPS {drops} STATUS 0x{status:02x} "
+          f"FRAME_DROPS 0x{frame_drops:08x}")
 
     expect_path = os.path.join(args.case, "expect.hex")
     if os.path.exists(expect_path):

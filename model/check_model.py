@@ -99,7 +99,68 @@ def check_flat():
     same = all(p.weight_sum == 256 and p.sums == [256 * c for c in bm.pixel_colours(word)]
                for p in result.pixels)
     expect("static picture: output equals input", same, True)
-    expect("static picture: no drops", result.summary[-1], (0, 0))
+    expect("static picture: no drops", result.summary[-1][:2], (0, 0))
+    expect("static picture: FRAME_DROPS of frame 1", result.summary[-1][2], 0x01000000)
+
+
+# Check FRAME_DROPS on two blurred frames through the whole model
+def blurred_frames(reads=(), frames=2, lines=8, width=16, period=100):
+    rng = np.random.default_rng(5)
+    records = [bm.reg_write(10, bm.REG_WIDTH, width), bm.reg_write(50, bm.REG_LINES, lines)]
+    starts = []
+    start = 501
+    for frame in range(frames):
+        starts.append([start + period * n for n in range(lines)])
+        for n, line_start in enumerate(starts[-1]):
+            for column in range(width + 14):
+                vx, vy = (int(v) for v in rng.integers(-16, 16, size=2))
+                word = bm.pack_pixel(column, n, frame, 0, 500, vx, vy, 7)
+                records.append(bm.beat(line_start + 2 * column, word, int(n == 0 and column == 0),
+                                       int(column == width + 13)))
+        start += lines * period + 300
+    records += [bm.frame_read(cycle) for cycle in reads]
+    records.append(bm.checkpoint(start + 2000, is_end=True))
+    return bm.BlockModel().run(records), starts
+
+
+def check_frame_drops():
+    result, starts = blurred_frames()
+    closing = [s[-1] + 7 * 100 + bm.GRANT_OFFSET + 3 * 15 + bm.DROP_OFFSET for s in starts]
+    counts = [sum(p.drops for p in result.pixels if p.frame == f) for f in range(2)]
+    expect("FRAME_DROPS loads in the drop cycle of each last pixel", [c for c, _ in result.frame_loads], closing)
+    expect("FRAME_DROPS loads count and frame number", [w for _, w in result.frame_loads],
+           [1 << 24 | counts[0], 2 << 24 | counts[1]])
+    expect("blurred frames drop taps", min(counts) > 0, True)
+    expect("FRAME_DROPS at the end", result.summary[-1][2], 2 << 24 | counts[1])
+
+    # reads performed in the cycle of the first load and in the cycle after it
+    first = closing[0]
+    result, _ = blurred_frames(reads=(first - bm.READ_DELAY, first - bm.READ_DELAY + 2))
+    expect("a read in the cycle of a load returns the old value", result.summary[0][2], 0)
+    expect("a read after a load returns the new value", result.summary[1][2], 1 << 24 | counts[0])
+
+    # an early frame: frame A's late last line closes nothing
+    registers = bm.RegisterFile()
+    settings = bm.Settings(width=16, lines=10)
+
+    def count(frame, y, x, drops):
+        pixel = bm.PixelTrace(frame, y, x, 0, 0, 0)
+        pixel.settings = settings
+        pixel.drops = drops
+        registers.count_frame_drops(pixel, len(registers.loads))
+
+    count(0, 0, 0, 1)
+    count(0, 5, 3, 2)
+    count(1, 0, 0, 4)
+    count(0, 9, 15, 5)
+    count(1, 9, 15, 1)
+    expect("early frame: A closed by B's pixel 0, B by its last pixel", [w for _, w in registers.loads],
+           [0x01000003, 0x0200000a])
+    registers.reset()
+    expect("rst_n clears FRAME_DROPS", registers.read(bm.REG_FRAME_DROPS), 0)
+    count(2, 0, 0, 3)
+    count(2, 9, 15, 0)
+    expect("the first frame after rst_n loads frame number 1", registers.read(bm.REG_FRAME_DROPS), 0x01000003)
 
 
 # Check the vectorized grant rules against the scalar ones
@@ -186,6 +247,7 @@ def main():
     check_tap_offsets()
     check_booth()
     check_flat()
+    check_frame_drops()
     check_grant_rules()
     check_formats()
     check_normalizer()

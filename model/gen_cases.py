@@ -15,6 +15,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 REGISTER_GUARD = 400
 LEAD_IN = 64
+READ_SPACING = 100
+READ_CLEARANCE = 40
+RESET_READ_CLEARANCE = 150
 
 
 # Pixel arrays
@@ -52,6 +55,7 @@ class Case:
         self.checks = []
         self.drop_meetings = {}
         self.line_start_resets = set()
+        self.read_meetings = {}
 
     def write(self, cycle, addr, value):
         self.records.append(bm.reg_write(cycle, addr, value))
@@ -66,6 +70,19 @@ class Case:
 
     def checkpoint(self, cycle):
         self.records.append(bm.checkpoint(cycle))
+
+    def read_frame_drops(self, cycle, hold=0):
+        self.records.append(bm.frame_read(cycle, hold))
+
+    # Place a FRAME_DROPS read so that the block performs it `offset` cycles after
+    # a load, or holds reg_req over the load when `hold` is given.
+    def read_at_load(self, load, offset=0, hold=0):
+        cycle = load + offset - bm.READ_DELAY
+        if cycle % 2:
+            raise SystemExit(f"{self.name}: a read {offset} cycles from the load in cycle {load} "
+                             f"needs an odd record cycle")
+        self.read_frame_drops(cycle, hold)
+        self.read_meetings[cycle] = load
 
     def reset(self, cycle, which, length):
         self.records.append(bm.reset(cycle, which, length))
@@ -97,6 +114,7 @@ def guard_violations(case, result):
     sof = [r.cycle for r in case.records if r.kind == bm.KIND_BEAT and r.tuser]
     drop_cycles = [c for c, n in result.drop_events]
     status_cycles = [c for c, bits in result.status_events]
+    load_cycles = [c for c, word in result.frame_loads]
     resets = [(r.cycle, r.cycle + r.reset_length) for r in case.records if r.kind == bm.KIND_RESET]
     beats = sorted(r.cycle for r in case.records if r.kind == bm.KIND_BEAT)
     outputs = set(p.output_cycle for p in result.pixels)
@@ -116,12 +134,15 @@ def guard_violations(case, result):
             for low, high in resets:
                 if low <= record.cycle < high:
                     problems.append(f"write at {record.cycle} inside a reset")
-        if record.kind == bm.KIND_CHECK and not record.is_end:
+        if record.kind == bm.KIND_CHECK and not record.is_end and not record.frame_read:
             if near(record.cycle, drop_cycles) or near(record.cycle, status_cycles):
                 problems.append(f"checkpoint at {record.cycle} near a drop or status change")
+            if [c for c in load_cycles if record.cycle <= c < record.cycle + REGISTER_GUARD]:
+                problems.append(f"checkpoint at {record.cycle} near a FRAME_DROPS load")
             for low, high in resets:
                 if low - REGISTER_GUARD < record.cycle < high + REGISTER_GUARD:
                     problems.append(f"checkpoint at {record.cycle} near a reset")
+    problems += frame_read_violations(case, load_cycles, resets)
     for record in case.records:
         if record.kind == bm.KIND_RESET and record.reset_which == bm.RESET_CLK:
             cycle = record.cycle
@@ -133,6 +154,35 @@ def guard_violations(case, result):
                 problems.append(f"output pixel next to reset at {cycle}")
     if result.unpredictable:
         problems.append(f"{len(result.unpredictable)} pixels read a centre that was never written")
+    return problems
+
+
+# A FRAME_DROPS read must find the port idle, so that the block performs it in a
+# known cycle. Unless it is placed on a load, no load may come near it. After a
+# reset the port starts it only once both domains are running again.
+def frame_read_violations(case, load_cycles, resets):
+    problems = []
+    accesses = [r.cycle for r in case.records
+                if r.kind == bm.KIND_WRITE or (r.kind == bm.KIND_CHECK and not r.is_end)]
+    for record in case.records:
+        if record.kind != bm.KIND_CHECK or not record.frame_read:
+            continue
+        cycle = record.cycle
+        if [c for c in accesses if c != cycle and abs(c - cycle) < READ_SPACING]:
+            problems.append(f"FRAME_DROPS read at {cycle} near another register access")
+        if any(low <= cycle < high for low, high in resets):
+            problems.append(f"FRAME_DROPS read at {cycle} inside a reset")
+        after_reset = any(high <= cycle < high + READ_SPACING for low, high in resets)
+        if cycle in case.read_meetings:
+            load = case.read_meetings[cycle]
+            if load not in load_cycles or after_reset:
+                problems.append(f"FRAME_DROPS read at {cycle} misses its load in cycle {load}")
+            continue
+        clearance = RESET_READ_CLEARANCE if after_reset else READ_CLEARANCE
+        if [c for c in load_cycles if cycle <= c < cycle + clearance]:
+            problems.append(f"FRAME_DROPS read at {cycle} near a load")
+        if record.hold:
+            problems.append(f"FRAME_DROPS read at {cycle} holds reg_req over no load")
     return problems
 
 
@@ -165,10 +215,11 @@ def write_case(case):
     last_record = max(r.cycle for r in case.records)
     cycles = max(last_pixel, last_record) + 100
     dont_care = sum(p.dont_care for p in result.pixels)
-    drops, status = result.summary[-1]
-    print(f"  {case.name:12s} pixels {len(result.pixels):6d} dont_care {dont_care:5d} "
+    drops, status, frame_drops = result.summary[-1]
+    print(f"  {case.name:24s} pixels {len(result.pixels):6d} dont_care {dont_care:5d} "
           f"cycles {cycles:6d} drops {drops:6d} status 0x{status:02x} "
-          f"checkpoints {len(result.summary) - 1} size {size / 1024:7.1f} KiB "
+          f"frame_drops 0x{frame_drops:08x} loads {len(result.frame_loads)} "
+          f"reads {len(result.summary) - 1} size {size / 1024:7.1f} KiB "
           f"({time.time() - start:.1f} s)", flush=True)
     return case.name, len(result.pixels), dont_care, cycles, drops, status, size, result
 
@@ -695,7 +746,7 @@ def case_registers(lanes, skew):
     starts_3, _ = case.frame(start, words, (period,))
     clear = starts_3[y + bm.APRON] + bm.GRANT_OFFSET + 3 * x
     case.write(clear, bm.REG_DROPS, 0)
-    case.drop_meetings[clear] = clear + 3
+    case.drop_meetings[clear] = clear + bm.DROP_OFFSET
     case.checkpoint(clear + REGISTER_GUARD + 10)
     case.end()
     return case
@@ -857,6 +908,353 @@ def check_first_line(frame_index, count):
     return check
 
 
+# FRAME_DROPS cases
+
+def first_pixel_load(starts):
+    return starts[bm.APRON] + bm.GRANT_OFFSET + bm.DROP_OFFSET
+
+
+def last_pixel_load(starts, width):
+    span = starts[-1] - starts[-8]
+    return starts[-1] + span + bm.GRANT_OFFSET + 3 * (width - 1) + bm.DROP_OFFSET
+
+
+def last_output_cycle(starts, width):
+    return last_pixel_load(starts, width) - bm.DROP_OFFSET + bm.OUTPUT_OFFSET
+
+
+def even(cycle):
+    return cycle + cycle % 2
+
+
+# Grants depend on the centre word and on the banks that the writer and the
+# centre fetches take, not on the neighbours' content, so one trial run gives
+# the busy banks of every slot, and each candidate centre can be tried alone.
+def drops_with_word(model, pixel, word):
+    _, vx, vy, coc = bm.pixel_fields(word)
+    settings = pixel.settings
+    offsets = bm.kernel_offsets(vx, vy, coc, model.lanes, pixel.x, pixel.y)
+    classes = bm.classify_taps(offsets, pixel.x, pixel.y, settings.width, settings.lines, settings.edges)
+    pending = []
+    for tap, ((dx, dy), kind) in enumerate(zip(offsets, classes), start=1):
+        if kind == bm.TAP_FETCH:
+            slot = (pixel.slot + dy) % bm.SLOTS
+            pending.append((tap, bm.bank_of(slot, pixel.x + bm.APRON + dx, model.skew)))
+    _, dropped = bm.grant_slot(pending, pixel.busy, model.lanes, model.rule)
+    return len(dropped)
+
+
+def fit_dropping_words(case, build, words, targets):
+    trial = Case(case.name, 0, case.lanes, case.skew)
+    trial.records = list(case.records)
+    build(trial, words)
+    model = bm.BlockModel(case.lanes, case.skew)
+    result = model.run(trial.records)
+    pixels = {(p.frame, p.y, p.x): p for p in result.pixels}
+    shapes = [(vx, vy, coc) for vx in range(-16, 16) for vy in range(-16, 16) for coc in range(16)]
+    for frame, y, x in targets:
+        for index in case.rng.permutation(len(shapes)):
+            colours = [int(c) for c in case.rng.integers(0, 1024, size=4)]
+            word = bm.pack_pixel(*colours, int(case.rng.integers(200, 800)), *shapes[index])
+            if drops_with_word(model, pixels[(frame, y, x)], word):
+                words[frame][y, x + bm.APRON] = word
+                break
+        else:
+            raise SystemExit(f"{case.name}: no centre drops taps at frame {frame} line {y} x {x}")
+
+
+def frame_pixels(result, frame_index):
+    return {(p.y, p.x): p for p in result.pixels if p.frame == frame_index}
+
+
+def check_drops_at(frame_index, spots, label):
+    def check(result):
+        pixels = frame_pixels(result, frame_index)
+        return [f"{label}: frame {frame_index} pixel {spot} is not sent or drops no tap"
+                for spot in spots if spot not in pixels or not pixels[spot].drops]
+    return check
+
+
+def check_load_count(count):
+    def check(result):
+        if len(result.frame_loads) != count:
+            return [f"{len(result.frame_loads)} FRAME_DROPS loads, planned {count}"]
+        return []
+    return check
+
+
+def case_frame_drops_back_to_back(lanes, skew):
+    case = Case("frame_drops_back_to_back", 114, lanes, skew)
+    width, lines, period = 480, 8, 1440
+    columns = width + 14
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # Frame B follows A with no blanking, so B's output line 0 starts 3 W after A's
+    # last line, and the drops of A's pixels 477 to 479 come in S0' - 5, S0' - 2
+    # and S0' + 1 of B's pixel 0.
+    start = cycle + REGISTER_GUARD
+    start += 1 - start % 2
+    words = [random_words(case.rng, (lines, columns), speed=4, coc_max=3) for _ in range(2)]
+
+    def build(target, words):
+        starts_a, next_start = target.frame(start, words[0], (period,))
+        starts_b, _ = target.frame(next_start, words[1], (period,))
+        return starts_a, starts_b
+
+    targets = [(0, lines - 1, x) for x in range(width - 3, width)] + [(1, 0, 0)]
+    fit_dropping_words(case, build, words, targets)
+    starts_a, starts_b = build(case, words)
+
+    load_a = last_pixel_load(starts_a, width)
+    case.read_at_load(load_a, 0)
+    case.read_frame_drops(even(load_a + 300))
+    case.checks.append(check_drops_at(0, [(lines - 1, x) for x in range(width - 3, width)], "A's last pixels"))
+    case.checks.append(check_drops_at(1, [(0, 0)], "B's first pixel"))
+    case.checks.append(check_load_count(2))
+
+    def check_meeting(result):
+        last = frame_pixels(result, 0)[(lines - 1, width - 1)]
+        first = frame_pixels(result, 1)[(0, 0)]
+        if last.start + bm.DROP_OFFSET != first.start + 1:
+            return [f"A's last drops in {last.start + bm.DROP_OFFSET}, B's S0 {first.start}, planned S0 + 1"]
+        return []
+    case.checks.append(check_meeting)
+    case.end()
+    return case
+
+
+def case_frame_drops_number(lanes, skew):
+    case = Case("frame_drops_number", 115, lanes, skew)
+    width, lines, period = 16, 8, 100
+    blur = lambda: random_words(case.rng, (lines, width + 14), speed=14, coc_max=7)
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # Six frames, each closed by its last pixel. The loads of frames 4 and 6 must
+    # fall in even cycles and that of frame 5 in an odd one, so the reads can meet
+    # them.
+    start = cycle + REGISTER_GUARD
+    loads = []
+    for index in range(6):
+        wanted = {3: 0, 4: 1, 5: 0}.get(index)
+        starts = [start + period * n for n in range(lines)]
+        if wanted is not None and last_pixel_load(starts, width) % 2 != wanted:
+            start += 1
+        starts, _ = case.frame(start, blur(), (period,))
+        loads.append(last_pixel_load(starts, width))
+        start = starts[-1] + period + 300
+
+    # read frame 1, skip frame 2, read frame 3
+    case.read_frame_drops(even(loads[0] + 200))
+    case.read_frame_drops(even(loads[2] + 200))
+
+    # read in the cycle of frame 4's load and in the cycle after frame 5's
+    case.read_at_load(loads[3], 0)
+    case.read_frame_drops(even(loads[3] + 200))
+    case.read_at_load(loads[4], 1)
+
+    # hold reg_req high over frame 6's load
+    case.read_at_load(loads[5], -20, hold=16)
+    case.read_frame_drops(even(loads[5] + 200))
+
+    # writes to DROPS, STATUS and FRAME_DROPS leave FRAME_DROPS as it is
+    quiet = even(loads[5] + 500)
+    case.write(quiet, bm.REG_DROPS, 0)
+    case.write(quiet + 40, bm.REG_STATUS, 0x1F)
+    case.write(quiet + 80, bm.REG_FRAME_DROPS, 0xFFFFFFFF)
+    case.read_frame_drops(quiet + 200)
+    case.checkpoint(quiet + 320)
+    case.checks.append(check_load_count(6))
+    case.end()
+    return case
+
+
+def case_frame_drops_stop(lanes, skew):
+    case = Case("frame_drops_stop", 116, lanes, skew)
+    width, lines, period = 32, 10, 200
+    blur = lambda: random_words(case.rng, (lines, width + 14), speed=12, coc_max=7)
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # frame 1, then a read in the vertical blanking after its last pixel
+    starts_1, _ = case.frame(cycle + REGISTER_GUARD, blur(), (period,))
+    blanking = even(last_output_cycle(starts_1, width) + 20)
+    case.read_frame_drops(blanking)
+
+    # frame 2 is the last, read as its last pixels leave and after them
+    start = blanking + 600
+    start += last_pixel_load([start + period * n for n in range(lines)], width) % 2
+    starts_2, _ = case.frame(start, blur(), (period,))
+    load = last_pixel_load(starts_2, width)
+    case.read_at_load(load, 2)
+    case.read_frame_drops(even(last_output_cycle(starts_2, width) + 120))
+    case.checks.append(check_load_count(2))
+    case.end()
+    return case
+
+
+def case_frame_drops_early(lanes, skew):
+    case = Case("frame_drops_early", 117, lanes, skew)
+    width = 16
+    columns = width + 14
+    blur = lambda n: random_words(case.rng, (n, columns), speed=14, coc_max=7)
+    cycle = case.settings(LEAD_IN, width=width, lines=16, edges=0, gain=64)
+
+    # Frame G (16 lines, 600 apart) is followed early by frame F (200 apart), whose
+    # output line 0 starts before G's lines 13 to 15. Those lines take F's
+    # settings, so G's line 15 ends on pixel W - 1 of line H - 1 while F is open,
+    # and F's own line 15 starts during it. One late beat in each keeps both out
+    # of the bench's latency figures.
+    start = cycle + REGISTER_GUARD
+    words = [blur(16), blur(16)]
+
+    def build(target, words):
+        starts_g = late_beat_frame(target, start, words[0], 600)
+        starts_f = late_beat_frame(target, starts_g[-1] + 1250, words[1], 200)
+        return starts_g, starts_f
+
+    fit_dropping_words(case, build, words, [(0, y, x) for y in (13, 14, 15) for x in (0, width - 1)])
+    starts_g, starts_f = build(case, words)
+    close_g = first_pixel_load(starts_f)
+    case.read_frame_drops(even(close_g + 100))
+    case.read_frame_drops(even(starts_f[-1] + 200))
+    close_f = last_pixel_load(starts_f, width)
+    case.read_frame_drops(even(close_f + 100))
+
+    def check_late_lines(result):
+        problems = []
+        pixels_g = frame_pixels(result, 0)
+        opening = frame_pixels(result, 1)[(0, 0)].start
+        late = [y for y in range(16) if (y, 0) in pixels_g and pixels_g[(y, 0)].start > opening]
+        if late != [13, 14, 15] or not all(pixels_g[(y, x)].drops for y in late for x in (0, width - 1)):
+            problems.append(f"G's late lines are {late}, planned 13 to 15 with drops")
+        last = pixels_g.get((15, width - 1))
+        if last is None or not last.start - 3 * (width - 1) < starts_f[-1] < last.start + bm.DROP_OFFSET:
+            problems.append("F's line 15 does not start during G's line 15")
+        return problems
+    case.checks.append(check_late_lines)
+
+    # Frame J (10 lines) is followed by K so closely that K's output line 0
+    # starts 36 cycles after J's line 9, which is cut before its pixel W - 1.
+    cycle = case.settings(close_f + 600, lines=10)
+    starts_j = late_beat_frame(case, cycle + REGISTER_GUARD, blur(10), 200)
+    starts_k, _ = case.frame(starts_j[-1] + 106, blur(10), (190,))
+    close_j = first_pixel_load(starts_k)
+    case.read_frame_drops(even(close_j + 100))
+    case.checks.append(check_cut_line(2, 9, 12))
+    case.checks.append(check_load_count(4))
+    case.end()
+    return case
+
+
+def check_cut_line(frame_index, y, count):
+    def check(result):
+        line = [p for p in result.pixels if p.frame == frame_index and p.y == y]
+        if len(line) != count:
+            return [f"frame {frame_index}: output line {y} has {len(line)} pixels, planned {count}"]
+        return []
+    return check
+
+
+def case_frame_drops_short(lanes, skew):
+    case = Case("frame_drops_short", 118, lanes, skew)
+    width, lines, period = 16, 12, 200
+    blur = lambda n: random_words(case.rng, (n, width + 14), speed=14, coc_max=7)
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # frame P is whole, frame S has 9 of its 12 lines, frame E has 3, frame N is whole
+    words = [blur(lines), blur(9), blur(3), blur(lines)]
+
+    def build(target, words):
+        starts_p, start = target.frame(cycle + REGISTER_GUARD, words[0], (period,))
+        starts_s, start = target.frame(start + 400, words[1], (period,))
+        _, start = target.frame(start + 400, words[2], (period,))
+        start += 2000
+        start += (start + 7 * period) % 2
+        starts_n, _ = target.frame(start, words[3], (period,))
+        return starts_s, starts_n
+
+    fit_dropping_words(case, build, words, [(3, 0, 0)])
+    starts_s, starts_n = build(case, words)
+
+    # FRAME_DROPS holds frame P until N's pixel 0 closes S
+    case.read_frame_drops(even(starts_s[8] + bm.LATENCY + 3 * width + 200))
+    case.read_at_load(first_pixel_load(starts_n), 0)
+    case.read_frame_drops(even(first_pixel_load(starts_n) + 200))
+    case.checks.append(check_cut_line(1, 1, width))
+    case.checks.append(check_load_count(3))
+    case.end()
+    return case
+
+
+def case_frame_drops_tuser(lanes, skew):
+    case = Case("frame_drops_tuser", 119, lanes, skew)
+    width, lines, period = 16, 12, 200
+    blur = lambda n: random_words(case.rng, (n, width + 14), speed=14, coc_max=7)
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # frame B's line 10 is cut after 12 beats by the TUSER beat of frame C
+    words = [blur(lines), blur(11), blur(lines)]
+
+    def build(target, words):
+        _, start = target.frame(cycle + REGISTER_GUARD, words[0], (period,))
+        starts_b, _ = target.frame(start + 400, words[1][:10], (period,))
+        line_10 = starts_b[-1] + period
+        target.line(line_10, words[1][10][:12], tlast=False)
+        starts_c, _ = target.frame(line_10 + 2 * 12, words[2], (period,))
+        return line_10, starts_c
+
+    fit_dropping_words(case, build, words, [(2, 0, 0)])
+    line_10, starts_c = build(case, words)
+
+    case.read_frame_drops(even(line_10 + bm.LATENCY + 3 * width + 600))
+    case.read_frame_drops(even(first_pixel_load(starts_c) + 200))
+    case.checks.append(check_cut_line(1, 3, width))
+    case.checks.append(check_load_count(3))
+    case.end()
+    return case
+
+
+def case_frame_drops_resets(lanes, skew):
+    case = Case("frame_drops_resets", 120, lanes, skew)
+    width, lines, period = 16, 8, 150
+    reset_length = 16
+    blur = lambda: random_words(case.rng, (lines, width + 14), speed=14, coc_max=7)
+
+    def program(cycle):
+        return case.settings(cycle, width=width, lines=lines, edges=0, gain=64)
+
+    # frame 1 closes, then reg_rst_n spans frame 2's load and a read follows it at once
+    cycle = program(LEAD_IN)
+    starts_1, start = case.frame(cycle + REGISTER_GUARD, blur(), (period,))
+    case.read_frame_drops(even(last_pixel_load(starts_1, width) + 200))
+    starts_2, start = case.frame(start + 300, blur(), (period,))
+    load_2 = last_pixel_load(starts_2, width)
+    case.reset(load_2 - 30, bm.RESET_REG, 60)
+    case.read_frame_drops(load_2 + 30)
+
+    # rst_n in frame 3's output line 3, with a read right after it
+    starts_3, _ = case.frame(start + 300, blur(), (period,))
+    reset_cycle = starts_3[-1] + 3 * period + bm.LATENCY + 3 * (width // 2)
+    while reset_cycle % 3 != (starts_3[-1] + bm.LATENCY + 2) % 3:
+        reset_cycle += 1
+    case.reset(reset_cycle, bm.RESET_CLK, reset_length)
+    rise = reset_cycle + reset_length
+    case.read_frame_drops(rise)
+
+    # the first frame after rst_n loads frame number 1
+    cycle = program(rise + 200)
+    starts_4, _ = case.frame(cycle + REGISTER_GUARD, blur(), (period,))
+    case.read_frame_drops(even(last_pixel_load(starts_4, width) + 200))
+    case.checks.append(check_load_count(3))
+
+    def check_cut_frame(result):
+        if not sum(p.drops for p in result.pixels if p.frame == 2):
+            return ["frame 3 drops no tap before rst_n"]
+        return []
+    case.checks.append(check_cut_frame)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "shapes": case_shapes,
@@ -871,6 +1269,13 @@ CASES = {
     "line_resets": case_line_resets,
     "registers": case_registers,
     "errors": case_errors,
+    "frame_drops_back_to_back": case_frame_drops_back_to_back,
+    "frame_drops_number": case_frame_drops_number,
+    "frame_drops_stop": case_frame_drops_stop,
+    "frame_drops_early": case_frame_drops_early,
+    "frame_drops_short": case_frame_drops_short,
+    "frame_drops_tuser": case_frame_drops_tuser,
+    "frame_drops_resets": case_frame_drops_resets,
 }
 
 

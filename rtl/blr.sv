@@ -122,6 +122,13 @@ module blr
     .drop_valid      (drop_valid),
     .drop_count      (drop_count),
     .status_set      (status_set),
+    .table_first     (table_first),
+    .room_up         (pixel_room_up),
+    .room_left       (pixel_room_left),
+    .room_down       (pixel_room_down),
+    .room_right      (pixel_room_right),
+    .line_start      (line_start),
+    .line_last       (line_last),
     .ack_level       (ack_level),
     .read_data       (read_data),
     .in_width        (in_width),
@@ -246,6 +253,10 @@ module blr
   logic [9:0]                           center_depth;
   logic [2:0]                           center_extent;
   logic [7:0]                           center_gain;
+  logic [2:0]                           pixel_room_up;
+  logic [2:0]                           pixel_room_left;
+  logic signed [4:0]                    pixel_room_down;
+  logic signed [4:0]                    pixel_room_right;
 
   blr_kernel u_kernel (
     .clk                 (clk),
@@ -280,7 +291,11 @@ module blr
     .center_lane_word    (center_lane_word),
     .center_depth        (center_depth),
     .center_extent       (center_extent),
-    .center_gain         (center_gain)
+    .center_gain         (center_gain),
+    .pixel_room_up       (pixel_room_up),
+    .pixel_room_left     (pixel_room_left),
+    .pixel_room_down     (pixel_room_down),
+    .pixel_room_right    (pixel_room_right)
   );
 
   // bank scheduler

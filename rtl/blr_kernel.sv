@@ -34,7 +34,11 @@ module blr_kernel
   output logic [WORD_BITS-1:0]                  center_lane_word,
   output logic [9:0]                            center_depth,
   output logic [2:0]                            center_extent,
-  output logic [7:0]                            center_gain
+  output logic [7:0]                            center_gain,
+  output logic [2:0]                            pixel_room_up,
+  output logic [2:0]                            pixel_room_left,
+  output logic signed [4:0]                     pixel_room_down,
+  output logic signed [4:0]                     pixel_room_right
 );
 
   // Unit vector magnitudes by direction base, |ux| and |uy|
@@ -208,6 +212,12 @@ module blr_kernel
       checker_odd <= pixel_x[0] ^ pixel_y[0];
     end
   end
+
+  // Pass the room of the pixel to the frame drop count
+  assign pixel_room_up = room_up;
+  assign pixel_room_left = room_left;
+  assign pixel_room_down = room_down;
+  assign pixel_room_right = room_right;
 
   // Direction stage. It reads the centre mux ahead of the centre register, because a centre
   // fetch held back by the writer reaches the centre register only in S0-1.

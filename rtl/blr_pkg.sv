@@ -82,6 +82,7 @@ package blr_pkg;
   localparam logic [5:0] REG_DEPTH_GAIN = 6'h04;
   localparam logic [5:0] REG_DROPS = 6'h05;
   localparam logic [5:0] REG_STATUS = 6'h06;
+  localparam logic [5:0] REG_FRAME_DROPS = 6'h07;
 
   // STATUS bits
   localparam int STATUS_BITS = 5;

@@ -15,6 +15,13 @@ module blr_regs
   input  logic        drop_valid,
   input  logic [3:0]  drop_count,
   input  logic [4:0]  status_set,
+  input  logic        table_first,
+  input  logic [2:0]  room_up,
+  input  logic [2:0]  room_left,
+  input  logic signed [4:0] room_down,
+  input  logic signed [4:0] room_right,
+  input  logic        line_start,
+  input  logic        line_last,
   output logic        ack_level,
   output logic [31:0] read_data,
   output logic [8:0]  in_width,
@@ -44,6 +51,7 @@ module blr_regs
   logic [8:0] width_clamped;
   logic [10:0] lines_clamped;
   logic [32:0] drops_sum;
+  logic [31:0] frame_drops_word;
   logic [31:0] read_value;
 
   logic [1:0] frame_edges;
@@ -156,6 +164,22 @@ module blr_regs
     end
   end
 
+  // drops of the last closed output frame
+  blr_frame_drops u_frame_drops (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .table_first (table_first),
+    .room_up     (room_up),
+    .room_left   (room_left),
+    .room_down   (room_down),
+    .room_right  (room_right),
+    .line_start  (line_start),
+    .line_last   (line_last),
+    .drop_valid  (drop_valid),
+    .drop_count  (drop_count),
+    .read_word   (frame_drops_word)
+  );
+
   // select the read value
   always_comb begin
     case (req_addr)
@@ -166,6 +190,7 @@ module blr_regs
       REG_DEPTH_GAIN: read_value = {24'd0, gain};
       REG_DROPS:      read_value = drops;
       REG_STATUS:     read_value = {{(32 - STATUS_BITS){1'b0}}, status};
+      REG_FRAME_DROPS: read_value = frame_drops_word;
       default:        read_value = 32'd0;
     endcase
   end

@@ -102,3 +102,8 @@ max = 2112200
 figure = "die_area_um2"
 min = 5147000
 max = 5149000
+
+# power on the workload run, at least 10% below release 1.1's 48.07 mW
+[[goal]]
+figure = "power_mw"
+max = 43.0

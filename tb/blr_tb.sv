@@ -19,10 +19,12 @@ module blr_tb;
   localparam bit [5:0] ADDR_DEPTH_GAIN = 6'h04;
   localparam bit [5:0] ADDR_DROPS = 6'h05;
   localparam bit [5:0] ADDR_STATUS = 6'h06;
+  localparam bit [5:0] ADDR_FRAME_DROPS = 6'h07;
   localparam bit [31:0] ID_VALUE = 32'h424C5201;
   localparam int DEFAULT_WIDTH = 480;
   localparam int DEFAULT_LINES = 1080;
   localparam int DEFAULT_DEPTH_GAIN = 64;
+  localparam int FRAME_NUMBER_WRAP = 256;
 
   // limits of the specification
   localparam int LATENCY_OFFSET_LIMIT = 48;
@@ -89,11 +91,12 @@ module blr_tb;
   // case files
   logic [95:0] stim [0:STIM_DEPTH-1];
   logic [159:0] expect_record [0:EXPECT_DEPTH-1];
-  logic [63:0] summary [0:SUMMARY_DEPTH-1];
+  logic [95:0] summary [0:SUMMARY_DEPTH-1];
   int stim_count;
   int expect_count;
   int summary_count;
   string test_name;
+  string case_root = "tests/cases";
   string case_names [$];
   int case_base = 0;
 
@@ -122,16 +125,22 @@ module blr_tb;
   bit [31:0] queue_data [0:QUEUE_DEPTH-1];
   int queue_kind [0:QUEUE_DEPTH-1];
   int queue_tag [0:QUEUE_DEPTH-1];
+  int queue_hold [0:QUEUE_DEPTH-1];
+  realtime queue_time [0:QUEUE_DEPTH-1];
   int queue_head = 0;
   int queue_tail = 0;
   bit queue_busy = 1'b0;
   bit port_reserved = 1'b0;
   bit [31:0] checkpoint_drops [0:SUMMARY_DEPTH-1];
+  bit [31:0] checkpoint_status [0:SUMMARY_DEPTH-1];
   int checkpoints_issued = 0;
   int checkpoints_done = 0;
   int ack_rise_count = 0;
   int last_rise_edge = -100;
   realtime reset_end_time = 0.0;
+  realtime raise_time = 0.0;
+  bit [31:0] held_rdata = '0;
+  bit held_ack = 1'b0;
 
   // live geometry as the bench programmed it
   int live_width = DEFAULT_WIDTH;
@@ -225,8 +234,8 @@ module blr_tb;
     return record === {160{1'b1}} || $isunknown(record);
   endfunction
 
-  function automatic bit summary_missing(input logic [63:0] record);
-    return record === {64{1'b1}} || $isunknown(record);
+  function automatic bit summary_missing(input logic [95:0] record);
+    return record === {96{1'b1}} || $isunknown(record);
   endfunction
 
   function automatic int clamp_width(input bit [31:0] value);
@@ -266,7 +275,7 @@ module blr_tb;
     int type_two_count;
     int due;
     int last_expected;
-    folder = $sformatf("tests/cases/%s", test_name);
+    folder = {case_root, "/", test_name};
     require_file({folder, "/stim.hex"});
     require_file({folder, "/expect.hex"});
     require_file({folder, "/summary.hex"});
@@ -344,7 +353,11 @@ module blr_tb;
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack is unknown");
       if (reg_rst_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack is high while reg_rst_n is asserted");
       if (reg_ack === 1'b0 && reg_rdata !== 32'd0) fail($sformatf("reg_rdata is 0x%08h while reg_ack is low", reg_rdata));
+      if (held_ack && reg_ack === 1'b1 && reg_rdata !== held_rdata)
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack is high", held_rdata, reg_rdata));
     end
+    held_ack = reg_ack === 1'b1;
+    held_rdata = reg_rdata;
   end
 
   always @(negedge clk) begin
@@ -476,14 +489,13 @@ module blr_tb;
   endtask
 
   task automatic register_access(input bit write, input bit [5:0] address, input bit [31:0] data,
-                                 output bit [31:0] read_data, output bit done);
+                                 input int hold, output bit [31:0] read_data, output bit done);
     int waited;
     int rises;
     int reset_edge;
     int raise_edge;
     int earliest;
     int latest;
-    realtime raise_time;
     done = 1'b0;
     read_data = '0;
 
@@ -542,6 +554,15 @@ module blr_tb;
     if (ack_rise_count - rises != 1)
       fail($sformatf("access to 0x%02h saw %0d rises of reg_ack", address, ack_rise_count - rises));
 
+    // keep reg_req high for a while, and with it the read value
+    repeat (hold) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1) fail($sformatf("reg_ack fell while reg_req is held (address 0x%02h)", address));
+      if (reg_rdata !== read_data)
+        fail($sformatf("held read of 0x%02h: reg_rdata 0x%08h, acknowledged with 0x%08h", address, reg_rdata,
+                       read_data));
+    end
+
     // finish the handshake
     port_idle();
     waited = 0;
@@ -559,7 +580,7 @@ module blr_tb;
   endtask
 
   task automatic enqueue(input bit write, input bit [5:0] address, input bit [31:0] data,
-                         input int kind, input int tag);
+                         input int kind, input int tag, input int hold);
     int slot;
     if (queue_tail - queue_head >= QUEUE_DEPTH) begin
       fail("register request queue overflow");
@@ -571,10 +592,13 @@ module blr_tb;
     queue_data[slot] = data;
     queue_kind[slot] = kind;
     queue_tag[slot] = tag;
+    queue_hold[slot] = hold;
+    queue_time[slot] = $realtime;
     queue_tail++;
   endtask
 
-  task automatic compare_summary(input int tag, input bit [31:0] drops, input bit [31:0] status);
+  task automatic compare_summary(input int tag, input bit [31:0] drops, input bit [31:0] status,
+                                 input bit [31:0] frame_drops);
     string label;
     label = tag == summary_count - 1 ? "end" : $sformatf("checkpoint %0d", tag);
     if (tag >= summary_count) begin
@@ -584,8 +608,24 @@ module blr_tb;
         fail($sformatf("%s: DROPS %0d, expected %0d", label, drops, summary[tag][63:32]));
       if (status !== summary[tag][31:0])
         fail($sformatf("%s: STATUS 0x%02h, expected 0x%02h", label, status, summary[tag][31:0]));
+      if (frame_drops !== summary[tag][95:64])
+        fail($sformatf("%s: FRAME_DROPS frame %0d count %0d, expected frame %0d count %0d", label,
+                       frame_drops[31:24], frame_drops[23:0], summary[tag][95:88], summary[tag][87:64]));
     end
-    $display("cycle %0d: %s DROPS %0d STATUS 0x%02h", cycle, label, drops, status);
+    $display("cycle %0d: %s DROPS %0d STATUS 0x%02h FRAME_DROPS frame %0d count %0d", cycle, label, drops, status,
+             frame_drops[31:24], frame_drops[23:0]);
+    checkpoints_done++;
+  endtask
+
+  task automatic compare_frame_read(input int tag, input bit [31:0] frame_drops);
+    if (tag >= summary_count) begin
+      fail($sformatf("FRAME_DROPS read %0d has no summary record", tag));
+    end else if (frame_drops !== summary[tag][95:64]) begin
+      fail($sformatf("read %0d: FRAME_DROPS frame %0d count %0d, expected frame %0d count %0d", tag,
+                     frame_drops[31:24], frame_drops[23:0], summary[tag][95:88], summary[tag][87:64]));
+    end
+    $display("cycle %0d: read %0d FRAME_DROPS frame %0d count %0d", cycle, tag, frame_drops[31:24],
+             frame_drops[23:0]);
     checkpoints_done++;
   endtask
 
@@ -598,11 +638,23 @@ module blr_tb;
       if (queue_head != queue_tail && !port_reserved && reg_rst_n === 1'b1) begin
         queue_busy = 1'b1;
         slot = queue_head % QUEUE_DEPTH;
-        register_access(queue_write[slot], queue_address[slot], queue_data[slot], data, done);
+        register_access(queue_write[slot], queue_address[slot], queue_data[slot], queue_hold[slot], data, done);
+
+        // A FRAME_DROPS read must start at the first falling reg_clk edge after its record's cycle,
+        // because the case expects the clk cycle in which it is performed.
+        if (queue_kind[slot] == 4 && raise_time - queue_time[slot] > 2.0 * REG_CLK_HALF_NS)
+          fail($sformatf("read %0d of FRAME_DROPS raised %0.1f ns after its record, the port was busy",
+                         queue_tag[slot], raise_time - queue_time[slot]));
         if (queue_kind[slot] == 1) begin
           checkpoint_drops[queue_tag[slot]] = data;
         end else if (queue_kind[slot] == 2) begin
-          if (done) compare_summary(queue_tag[slot], checkpoint_drops[queue_tag[slot]], data);
+          checkpoint_status[queue_tag[slot]] = data;
+        end else if (queue_kind[slot] == 3) begin
+          if (done) compare_summary(queue_tag[slot], checkpoint_drops[queue_tag[slot]],
+                                    checkpoint_status[queue_tag[slot]], data);
+          else checkpoints_done++;
+        end else if (queue_kind[slot] == 4) begin
+          if (done) compare_frame_read(queue_tag[slot], data);
           else checkpoints_done++;
         end
         queue_head++;
@@ -613,6 +665,13 @@ module blr_tb;
 
   task automatic wait_queue_empty();
     while (queue_head != queue_tail || queue_busy) @(negedge reg_clk);
+  endtask
+
+  task automatic enqueue_checkpoint();
+    enqueue(1'b0, ADDR_DROPS, 32'd0, 1, checkpoints_issued, 0);
+    enqueue(1'b0, ADDR_STATUS, 32'd0, 2, checkpoints_issued, 0);
+    enqueue(1'b0, ADDR_FRAME_DROPS, 32'd0, 3, checkpoints_issued, 0);
+    checkpoints_issued++;
   endtask
 
   // track input frames for the timing figures
@@ -761,7 +820,7 @@ module blr_tb;
             beat_data = record[63:0];
           end
           1: begin
-            enqueue(1'b1, record[69:64], record[31:0], 0, -1);
+            enqueue(1'b1, record[69:64], record[31:0], 0, -1, 0);
             if (record[69:64] == ADDR_WIDTH) begin
               live_width = clamp_width(record[31:0]);
               geometry_write_cycle = cycle;
@@ -774,10 +833,11 @@ module blr_tb;
           2: begin
             if (record[0]) begin
               finished = 1'b1;
-            end else begin
-              enqueue(1'b0, ADDR_DROPS, 32'd0, 1, checkpoints_issued);
-              enqueue(1'b0, ADDR_STATUS, 32'd0, 2, checkpoints_issued);
+            end else if (record[1]) begin
+              enqueue(1'b0, ADDR_FRAME_DROPS, 32'd0, 4, checkpoints_issued, int'(record[31:16]));
               checkpoints_issued++;
+            end else begin
+              enqueue_checkpoint();
             end
           end
           default: begin
@@ -948,20 +1008,20 @@ module blr_tb;
   task automatic write_register(input bit [5:0] address, input bit [31:0] data);
     bit [31:0] unused;
     bit done;
-    register_access(1'b1, address, data, unused, done);
+    register_access(1'b1, address, data, 0, unused, done);
   endtask
 
   task automatic check_register(input bit [5:0] address, input bit [31:0] expected, input string label);
     bit [31:0] value;
     bit done;
-    register_access(1'b0, address, 32'd0, value, done);
+    register_access(1'b0, address, 32'd0, 0, value, done);
     if (done && value !== expected)
       fail($sformatf("%s: address 0x%02h reads 0x%08h, expected 0x%08h", label, address, value, expected));
   endtask
 
   task automatic read_register(input bit [5:0] address, output bit [31:0] value);
     bit done;
-    register_access(1'b0, address, 32'd0, value, done);
+    register_access(1'b0, address, 32'd0, 0, value, done);
   endtask
 
   task automatic pulse_clk_reset(input int cycles);
@@ -1150,6 +1210,7 @@ module blr_tb;
     check_geometry(DEFAULT_LINES, DEFAULT_WIDTH, 0, DEFAULT_DEPTH_GAIN, label);
     check_register(ADDR_DROPS, 0, label);
     check_register(ADDR_STATUS, 0, label);
+    check_register(ADDR_FRAME_DROPS, 0, label);
   endtask
 
   task automatic release_reg_reset();
@@ -1307,13 +1368,16 @@ module blr_tb;
   // reg_rst_n alone, port idle
   task automatic reg_reset_while_idle();
     string label;
+    bit [31:0] frame_drops;
     label = "reg_rst_n with the port idle";
     set_geometry(32'd1234, 32'd345, 32'd2, 32'd200);
+    read_register(ADDR_FRAME_DROPS, frame_drops);
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
     release_reg_reset();
     check_register(ADDR_LINES, 32'd1234, label);
     check_geometry(32'd1234, 32'd345, 32'd2, 32'd200, label);
+    check_register(ADDR_FRAME_DROPS, frame_drops, label);
   endtask
 
   // rst_n in test mode, where the reset synchronizers pass the port straight through
@@ -1587,9 +1651,7 @@ module blr_tb;
     last_expected = expect_count > 0 ? int'(expect_record[expect_count - 1][159:128]) : case_base;
     while (cycle < last_expected + SETTLE_CYCLES) @(negedge clk);
     while (record_clk_reset || record_reg_reset) @(negedge clk);
-    enqueue(1'b0, ADDR_DROPS, 32'd0, 1, checkpoints_issued);
-    enqueue(1'b0, ADDR_STATUS, 32'd0, 2, checkpoints_issued);
-    checkpoints_issued++;
+    enqueue_checkpoint();
     wait_queue_empty();
     if (expect_index != expect_count)
       fail($sformatf("%0d of %0d expected pixels were not seen", expect_count - expect_index, expect_count));
@@ -1599,6 +1661,45 @@ module blr_tb;
 
     if (test_name == "resets") check_resets();
     if (test_name == "registers") check_registers();
+    if (test_name == "frame_drops_number") check_frame_number_wrap();
+  endtask
+
+  // Drive frames of zero pixels, which drop no tap, until the frame number wraps to 0, and then
+  // one more.
+  task automatic check_frame_number_wrap();
+    bit [31:0] value;
+    int frames [2];
+    int index;
+    int first;
+    int wait_until;
+    port_reserved = 1'b1;
+    wait_queue_empty();
+    read_register(ADDR_FRAME_DROPS, value);
+    frames[0] = FRAME_NUMBER_WRAP - int'(value[31:24]);
+    frames[1] = 1;
+    write_register(ADDR_WIDTH, 32'd16);
+    write_register(ADDR_LINES, 32'd8);
+    for (int round = 0; round < 2; round++) begin
+      $display("cycle %0d: frames of zero pixels up to frame number %0d", cycle, round);
+      first = stim_count;
+      index = first;
+      for (int f = 0; f < frames[round]; f++) append_frame(index, f == 0 ? 600 : 6, 8, 30, 6);
+      append_record(index, 2'd2, 1'b0, 1'b0, 1, 6'd0, 64'd1);
+      stim[index] = '1;
+      free_outputs = 1'b1;
+      free_beats = 0;
+      drive_records(first, cycle + 1);
+      wait_until = cycle + 1000;
+      while (cycle < wait_until) @(negedge clk);
+      free_outputs = 1'b0;
+      if (free_beats != 16 * 8 * frames[round])
+        fail($sformatf("zero frames: %0d output beats, expected %0d", free_beats, 16 * 8 * frames[round]));
+      read_register(ADDR_FRAME_DROPS, value);
+      if (value !== {8'(round), 24'd0})
+        fail($sformatf("FRAME_DROPS reads 0x%08h after the zero frames, expected 0x%08h", value,
+                       {8'(round), 24'd0}));
+    end
+    port_reserved = 1'b0;
   endtask
 
   // main sequence
@@ -1619,6 +1720,7 @@ module blr_tb;
     test_mode = 1'b0;
     scan_in = '0;
     void'($value$plusargs("messages=%d", message_limit));
+    void'($value$plusargs("cases=%s", case_root));
     if (!$value$plusargs("test=%s", test_list)) begin
       fail("no +test=NAME given");
       finish_run();
