@@ -108,3 +108,99 @@ build = "tclsh tests/faults/swap_scan_in.tcl"
 command = "make scan-shift -o build/blr/layout/scan_stitched.v -o build/blr/layout/scan_chains.txt"
 says = "SCAN FAIL"
 needs = ["build/blr/layout/scan_stitched.v"]
+
+# deliberate bugs of the FRAME_DROPS logic, each caught by the testbench
+[[fault]]
+name = "frame_drops_armed_at_line_start"
+patch = "tests/faults/frame_drops/armed_at_line_start.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_closed_reset_open"
+patch = "tests/faults/frame_drops/closed_reset_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_count_middle_carry"
+patch = "tests/faults/frame_drops/count_middle_carry.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_count_reset_lost"
+patch = "tests/faults/frame_drops/count_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_first_event_when_closed"
+patch = "tests/faults/frame_drops/first_event_when_closed.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_first_pixel_drops_lost"
+patch = "tests/faults/frame_drops/first_pixel_drops_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_first_pixel_line"
+patch = "tests/faults/frame_drops/first_pixel_line.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_frame_drops_reset_lost"
+patch = "tests/faults/frame_drops/frame_drops_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_last_event_unarmed"
+patch = "tests/faults/frame_drops/last_event_unarmed.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_last_event_when_closed"
+patch = "tests/faults/frame_drops/last_event_when_closed.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_last_pixel_column"
+patch = "tests/faults/frame_drops/last_pixel_column.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_last_pixel_drops_left_out"
+patch = "tests/faults/frame_drops/last_pixel_drops_left_out.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_number_held_first"
+patch = "tests/faults/frame_drops/number_held_first.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_number_reset_lost"
+patch = "tests/faults/frame_drops/number_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_number_step_last"
+patch = "tests/faults/frame_drops/number_step_last.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_pending_dropped_at_pixel_0"
+patch = "tests/faults/frame_drops/pending_dropped_at_pixel_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_pending_without_arm"
+patch = "tests/faults/frame_drops/pending_without_arm.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_read_mux_bit_24"
+patch = "tests/faults/frame_drops/read_mux_bit_24.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_drops_read_word_bit_0"
+patch = "tests/faults/frame_drops/read_word_bit_0.patch"
+fails = "bench"
