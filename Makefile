@@ -291,4 +291,3 @@ include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/power.mk
 include scripts/handoff.mk
-include scripts/eco1.mk

@@ -25,8 +25,6 @@ check() {
 
 check model make model-check
 check function make function-check
-check eco1-model make eco1-model-check
-check eco1-function make eco1-function-check
 check flow make ci-flow
 check equivalence make equivalence EQUIVALENCE_STAGE=4_global_place
 check early make ci-early

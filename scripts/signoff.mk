@@ -1,24 +1,18 @@
 # Whole sign-off of the block
 
-.PHONY: worst-paths signoff signoff-record eco1-signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record
+.PHONY: worst-paths signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record
 
-# rebuild every view of release 1.0 and of the ECO, run the sign-off command on each, whose record
-# check compares the run's figures with the committed runs/signoff.csv, and the project's own
-# scripts after each
-signoff: layout handoff eco1-layout eco1-handoff
+# rebuild every view, run the sign-off command, whose record check compares the run's figures with
+# the committed runs/signoff.csv, and then the project's own scripts
+signoff: layout handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml --out $(SIGNOFF_OUT)/$(DESIGN)_eco1 || status=1; \
-	$(MAKE) eco1-signoff-scripts || status=1; \
 	exit $$status
 
 # renew runs/signoff.csv after a change that moves the figures, then commit it
 signoff-record: layout handoff
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN)
-
-eco1-signoff-record: eco1-layout eco1-handoff
-	signoff run signoff/$(DESIGN)_eco1.toml --record --out $(SIGNOFF_OUT)/$(DESIGN)_eco1
 
 # the checks that the command does not make
 signoff-scripts: layout handoff

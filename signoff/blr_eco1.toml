@@ -1,202 +1,0 @@
-# Ponderosa-BLR ECO 1 (FRAME_DROPS, release 1.1) sign-off configuration
-# The same locked limits as release 1.0. The design is the patched copy in build/eco1/src, and the
-# layout is the ECO on release 1.0's final database.
-include = ["signoff/blr.limits.toml", "signoff/blr_power.toml"]
-design = "build/eco1/src/design.json"
-patience = 3
-
-[files]
-synth = "build/eco1/synth/blr_synth.v"
-def = "build/eco1/final/blr_final.def"
-gds = "build/eco1/final/blr_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/blr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/blr_shift.sdc"]
-
-# the run-time copy of the kit views, without the withdrawn 2048x64 macro
-[platform]
-lef = ["build/blr/kit/lef/sg13g2_tech.lef", "build/blr/kit/lef/sg13g2_stdcell.lef"]
-gds = ["build/blr/kit/gds/sg13g2_stdcell.gds"]
-netlist = ["build/blr/kit/cdl/sg13g2_stdcell.cdl"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-lef = "build/blr/kit/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
-
-# scan chains are stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by placement after global placement"
-
-# both reset ports reach only their reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, released through two-flop reset synchronizers in each domain"
-
-# in scan shift test_mode bypasses the reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes each reset port straight to its flops in shift, and the tester holds both resets inactive while it shifts"
-
-# register port handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_front.req_level", "u_regs.ack_level"]
-reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_front.req_write", "u_reg_front.req_addr", "u_reg_front.req_wdata"]
-reason = "held stable while the request level is high; the clk side uses them only in the cycle after the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-reason = "loaded before the acknowledge level rises and held until the handshake ends; reg_rdata loads it only when the synchronized acknowledge rises"
-
-# cells and ports that the checks would otherwise reject
-[[allow]]
-what = "latch"
-names = ["scan_lockup_3"]
-reason = "scan lockup latch between the reg_clk flops and the clk flops of chain 3"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port is 32 bits wide, and no writable register has a bit above bit 10"
-
-# coverage points that no input reaches
-[[coverage.exclude]]
-module = "blr_kernel"
-text = ["room_right <= (columns_right > 11'sd7)"]
-reason = "an output line has at most out_width pixels and the kernel takes the width with each pixel's request, so x <= W - 1 and columns_right is never negative"
-
-[[coverage.exclude]]
-module = "blr_regs"
-text = ["drops <= drops_sum[32]"]
-reason = "DROPS saturates only after 2^32 - 1 dropped taps, over 3 x 10^9 cycles at the worst 4 drops per slot, and no write can preload it"
-
-# the ECO against release 1.0's final layout
-[frozen]
-start = "build/blr/final/blr_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "fill cells are taken out in the tiles around the new cells to make room for them, and the rows are filled again after routing; the placement keep leaves fill cells out, so they need no except, which would match no change"
-
-[[goal]]
-figure = "cells_added"
-max = 450
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 600
-
-# deliberate bugs of the new logic, each caught by the patched testbench
-[[fault]]
-name = "eco1_armed_at_line_start"
-patch = "tests/faults/eco1/armed_at_line_start.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_closed_reset_open"
-patch = "tests/faults/eco1/closed_reset_open.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_count_middle_carry"
-patch = "tests/faults/eco1/count_middle_carry.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_count_reset_lost"
-patch = "tests/faults/eco1/count_reset_lost.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_first_event_when_closed"
-patch = "tests/faults/eco1/first_event_when_closed.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_first_pixel_drops_lost"
-patch = "tests/faults/eco1/first_pixel_drops_lost.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_first_pixel_line"
-patch = "tests/faults/eco1/first_pixel_line.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_frame_drops_reset_lost"
-patch = "tests/faults/eco1/frame_drops_reset_lost.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_last_event_unarmed"
-patch = "tests/faults/eco1/last_event_unarmed.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_last_event_when_closed"
-patch = "tests/faults/eco1/last_event_when_closed.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_last_pixel_column"
-patch = "tests/faults/eco1/last_pixel_column.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_last_pixel_drops_left_out"
-patch = "tests/faults/eco1/last_pixel_drops_left_out.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_number_held_first"
-patch = "tests/faults/eco1/number_held_first.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_number_reset_lost"
-patch = "tests/faults/eco1/number_reset_lost.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_number_step_last"
-patch = "tests/faults/eco1/number_step_last.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_pending_dropped_at_pixel_0"
-patch = "tests/faults/eco1/pending_dropped_at_pixel_0.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_pending_without_arm"
-patch = "tests/faults/eco1/pending_without_arm.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_read_mux_bit_24"
-patch = "tests/faults/eco1/read_mux_bit_24.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco1_read_word_bit_0"
-patch = "tests/faults/eco1/read_word_bit_0.patch"
-fails = "bench"
