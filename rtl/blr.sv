@@ -261,6 +261,7 @@ module blr
   blr_kernel u_kernel (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .ctr_req             (ctr_req),
     .ctr_x               (ctr_x),
     .ctr_y               (ctr_y),

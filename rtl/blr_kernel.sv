@@ -4,6 +4,7 @@ module blr_kernel
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  ctr_req,
   input  logic [8:0]                            ctr_x,
   input  logic [10:0]                           ctr_y,
@@ -85,7 +86,20 @@ module blr_kernel
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the centre fetch and pixel registers to requests and held fetches
+  logic center_enable;
+  logic center_clk;
+
+  assign center_enable = ctr_req | hold_valid;
+
+  blr_clock_gate u_center_gate (
+    .clk         (clk),
+    .enable      (center_enable),
+    .test_enable (scan_en),
+    .gated_clk   (center_clk)
+  );
+
+  always_ff @(posedge center_clk) begin
     if (ctr_req) begin
       hold_bank <= center_bank_new;
       hold_addr <= center_addr_new;
@@ -105,7 +119,7 @@ module blr_kernel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge center_clk) begin
     if (hold_valid) begin
       fetch_bank <= hold_bank;
       fetch_addr <= hold_addr;
@@ -158,7 +172,7 @@ module blr_kernel
   logic pixel_edge_right;
   logic [7:0] pixel_gain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge center_clk) begin
     if (ctr_req) begin
       pixel_x <= ctr_x;
       pixel_y <= ctr_y;
@@ -194,8 +208,16 @@ module blr_kernel
   logic [5:0] word_above;
   logic checker_odd;
   logic [7:0] stage_gain;
+  logic geometry_clk;
 
-  always_ff @(posedge clk) begin
+  blr_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (request[3]),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
     if (request[3]) begin
       room_up <= (pixel_y > 11'd7) ? 3'd7 : pixel_y[2:0];
       room_down <= (lines_below > 13'sd7) ? 5'sd7 : (lines_below < -13'sd8) ? -5'sd8 : 5'(lines_below);
@@ -281,8 +303,16 @@ module blr_kernel
   logic flip;
   logic [2:0] reach [5];
   logic [2:0] coc_limited;
+  logic direction_clk;
 
-  always_ff @(posedge clk) begin
+  blr_clock_gate u_direction_gate (
+    .clk         (clk),
+    .enable      (center_select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (direction_clk)
+  );
+
+  always_ff @(posedge direction_clk) begin
     if (center_select_valid) begin
       base <= base_new;
       flip <= flip_new;
@@ -434,7 +464,17 @@ module blr_kernel
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the tap banks to the table load
+  logic table_clk;
+
+  blr_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (request[5]),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (request[5]) begin
       for (int p = 0; p < FETCH_TAPS; p++) begin
         tap_bank[p*BANKS +: BANKS] <= bank_new[p];
@@ -444,7 +484,17 @@ module blr_kernel
 
   // Load addresses and distances a cycle later, so they stay valid up to the last grant's macro
   // cycle in S0+3. The stage inputs hold until the next pixel loads them at the end of S0.
-  always_ff @(posedge clk) begin
+  // The centre word for lane 0 loads in the same cycle and shares their gate.
+  logic tap_clk;
+
+  blr_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (request[6]),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     if (request[6]) begin
       for (int p = 0; p < FETCH_TAPS; p++) begin
         tap_addr[p*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= addr_new[p];
@@ -456,7 +506,7 @@ module blr_kernel
   // Carry the centre word and the gain to lane 0
   logic [7:0] lane_gain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tap_clk) begin
     if (request[6]) begin
       center_lane_word <= center_word;
       lane_gain <= stage_gain;
@@ -484,7 +534,17 @@ module blr_kernel
   assign lane_half = 4'((6'(lane_speed) + 6'd1) >> 1);
   assign lane_extent = (lane_coc > lane_half) ? lane_coc : lane_half;
 
-  always_ff @(posedge clk) begin
+  // Gate the lane centre registers to the lane load
+  logic center_lane_clk;
+
+  blr_clock_gate u_center_lane_gate (
+    .clk         (clk),
+    .enable      (request[9]),
+    .test_enable (scan_en),
+    .gated_clk   (center_lane_clk)
+  );
+
+  always_ff @(posedge center_lane_clk) begin
     if (request[9]) begin
       center_depth <= center_lane_word[DEPTH_LSB +: 10];
       center_extent <= (lane_extent > 4'd7) ? 3'd7 : lane_extent[2:0];
