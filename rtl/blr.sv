@@ -208,6 +208,7 @@ module blr
   blr_line_timer u_timer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .line_start      (line_start),
     .line_index      (line_index),
     .line_slot       (line_slot),

@@ -4,6 +4,7 @@ module blr_line_timer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        line_start,
   input  logic [10:0] line_index,
@@ -79,8 +80,21 @@ module blr_line_timer
   assign anchor_launch_y    = anchor_first ? 11'd0 : anchor_y + 11'd1;
   assign anchor_launch_slot = anchor_first ? first_slot : anchor_slot + 4'd1;
 
+  // gate the anchor registers to anchor lines
+  logic anchor_enable;
+  logic anchor_clk;
+
+  assign anchor_enable = anchor_due | ~rst_n;
+
+  blr_clock_gate u_anchor_gate (
+    .clk         (clk),
+    .enable      (anchor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (anchor_clk)
+  );
+
   // line and slot of the latest anchor line
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge anchor_clk or negedge rst_n) begin
     if (!rst_n) begin
       anchor_y    <= 11'd0;
       anchor_slot <= 4'd0;
@@ -92,8 +106,16 @@ module blr_line_timer
 
   // periods of the latest stored lines
   logic [PERIOD_BITS-1:0] history [HISTORY];
+  logic history_clk;
 
-  always_ff @(posedge clk) begin
+  blr_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (line_start),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (line_start) begin
       history[0] <= line_period;
       for (int i = 1; i < HISTORY; i++) begin
@@ -118,7 +140,20 @@ module blr_line_timer
                    |  (tail_count == COUNT_BITS'(2))
                    |  ((tail_count == '0) & (tail_left != 3'd1) & (tail_queue[0] == PERIOD_BITS'(2))));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate the tail counters to the last lines of a frame
+  logic tail_enable;
+  logic tail_clk;
+
+  assign tail_enable = (line_start & line_last) | (tail_left != 3'd0) | ~rst_n;
+
+  blr_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_left  <= 3'd0;
       tail_count <= '0;
@@ -140,7 +175,19 @@ module blr_line_timer
   end
 
   // queue the periods that space the remaining tail lines
-  always_ff @(posedge clk) begin
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = (line_start & line_last) | tail_due;
+
+  blr_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (line_start && line_last) begin
       for (int i = 0; i < HISTORY - 1; i++) begin
         tail_queue[i] <= history[HISTORY-2-i];
@@ -188,35 +235,55 @@ module blr_line_timer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running    <= 1'b0;
-      phase      <= 2'd0;
-      ctr_req    <= 1'b0;
-      ctr_x      <= 9'd0;
-      ctr_y      <= 11'd0;
-      ctr_slot   <= 4'd0;
-      pixel_user <= 1'b0;
-      pixel_last <= 1'b0;
+      running <= 1'b0;
+      phase   <= 2'd0;
+      ctr_req <= 1'b0;
     end else begin
       ctr_req <= issue;
 
       if (launch) begin
-        running    <= ~soon;
-        phase      <= 2'd0;
-        ctr_x      <= 9'd0;
-        ctr_y      <= launch_y;
-        ctr_slot   <= launch_slot;
-        pixel_user <= launch_user;
-        pixel_last <= 1'b0;
+        running <= ~soon;
+        phase   <= 2'd0;
       end else if (step && !soon) begin
-        phase      <= 2'd0;
-        ctr_x      <= x_next;
-        pixel_user <= 1'b0;
-        pixel_last <= x_next == width_last;
+        phase   <= 2'd0;
       end else if (running && phase == 2'd2) begin
         running <= 1'b0;
       end else if (running) begin
         phase <= phase + 2'd1;
       end
+    end
+  end
+
+  // gate the pixel position to launches and steps
+  logic pixel_enable;
+  logic pixel_clk;
+
+  assign pixel_enable = launch | (step & ~soon) | ~rst_n;
+
+  blr_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctr_x      <= 9'd0;
+      ctr_y      <= 11'd0;
+      ctr_slot   <= 4'd0;
+      pixel_user <= 1'b0;
+      pixel_last <= 1'b0;
+    end else if (launch) begin
+      ctr_x      <= 9'd0;
+      ctr_y      <= launch_y;
+      ctr_slot   <= launch_slot;
+      pixel_user <= launch_user;
+      pixel_last <= 1'b0;
+    end else if (step && !soon) begin
+      ctr_x      <= x_next;
+      pixel_user <= 1'b0;
+      pixel_last <= x_next == width_last;
     end
   end
 
