@@ -2,6 +2,7 @@
 module blr_frame_drops (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              table_first,
   input  logic [2:0]        room_up,
   input  logic [2:0]        room_left,
@@ -122,27 +123,60 @@ module blr_frame_drops (
                         middle_carry ? middle_next : running_count[13:4],
                         low_sum[3:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate the running count to drop cycles
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = drop_valid | ~rst_n;
+
+  blr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_count <= '0;
-      frame_drops <= '0;
-      frame_number <= '0;
       frame_closed <= 1'b1;
     end else if (last_event && !frame_closed) begin
       running_count <= '0;
-      frame_drops <= running_sum;
-      frame_number <= frame_number + 8'd1;
       frame_closed <= 1'b1;
     end else if (first_event && !frame_closed) begin
       running_count <= 24'(drop_count);
-      frame_drops <= running_count;
-      frame_number <= frame_number + 8'd1;
       frame_closed <= 1'b0;
     end else if (first_event) begin
       running_count <= running_sum;
       frame_closed <= 1'b0;
     end else if (drop_valid) begin
       running_count <= running_sum;
+    end
+  end
+
+  // gate the closed frame's record to closing events
+  logic frame_enable;
+  logic frame_clk;
+
+  assign frame_enable = ((last_event | first_event) & ~frame_closed) | ~rst_n;
+
+  blr_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_drops <= '0;
+      frame_number <= '0;
+    end else if (last_event && !frame_closed) begin
+      frame_drops <= running_sum;
+      frame_number <= frame_number + 8'd1;
+    end else if (first_event && !frame_closed) begin
+      frame_drops <= running_count;
+      frame_number <= frame_number + 8'd1;
     end
   end
 

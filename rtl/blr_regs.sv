@@ -141,8 +141,23 @@ module blr_regs
   // count dropped taps, saturating
   assign drops_sum = {1'b0, drops} + {29'd0, drop_count};
 
+  // gate the drop counter to drops and writes
+  logic drops_write;
+  logic drops_enable;
+  logic drops_clk;
+
+  assign drops_write = write_start & (req_addr == REG_DROPS);
+  assign drops_enable = drop_valid | drops_write | ~rst_n;
+
+  blr_clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      (drops_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
   // A drop in the cycle of the clearing write is counted after the clear.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
     end else if (write_start && req_addr == REG_DROPS) begin
@@ -168,6 +183,7 @@ module blr_regs
   blr_frame_drops u_frame_drops (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .table_first (table_first),
     .room_up     (room_up),
     .room_left   (room_left),
@@ -196,14 +212,38 @@ module blr_regs
   end
 
   // hold the read value for the reg_clk side
-  always_ff @(posedge clk) begin
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = start & ~req_write;
+
+  blr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (start && !req_write) begin
       read_data <= read_value;
     end
   end
 
   // capture the frame set at the input start of frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic input_side_enable;
+  logic input_side_clk;
+
+  assign input_side_enable = sof_capture | ~rst_n;
+
+  blr_clock_gate u_input_side_gate (
+    .clk         (clk),
+    .enable      (input_side_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_side_clk)
+  );
+
+  always_ff @(posedge input_side_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_width <= 9'(MAX_WIDTH);
       in_lines <= 11'(DEFAULT_LINES);
@@ -219,7 +259,19 @@ module blr_regs
 
   // Load the output side from the frame set, not from the live settings, so a
   // write during the first seven lines of a frame cannot split it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_side_enable;
+  logic output_side_clk;
+
+  assign output_side_enable = out_frame_start | ~rst_n;
+
+  blr_clock_gate u_output_side_gate (
+    .clk         (clk),
+    .enable      (output_side_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_side_clk)
+  );
+
+  always_ff @(posedge output_side_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_width <= 9'(MAX_WIDTH);
       out_lines <= 11'(DEFAULT_LINES);
