@@ -73,3 +73,30 @@ release-1.0: $(RELEASE_FILES_1.0)
 release-1.1: $(RELEASE_FILES_1.1)
 	$(call release_summary,1.1)
 
+# port arcs of the hand-off timing models against release 1.1's, within 50 ps at each corner
+PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.1)/handoff
+PORT_ARCS_BAD_DIR := $(BUILD)/port_arcs_bad
+
+.PHONY: check-port-arcs test-port-arcs
+
+check-port-arcs: $(RELEASE_LIBS_1.1)
+	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
+	@mkdir -p $(REPORTS)
+	python3 scripts/compare_port_arcs.py $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) | tee $(REPORTS)/port_arcs.rpt
+
+# the comparison must fail on a slow model whose clk arcs are all 60 ps late, and on nothing else
+test-port-arcs: $(RELEASE_LIBS_1.1)
+	@mkdir -p $(PORT_ARCS_BAD_DIR)
+	python3 tests/cases/port_arcs_bad/shift_clock_arcs.py $(PORT_ARCS_REFERENCE)/$(DESIGN)_slow.lib \
+	  $(PORT_ARCS_BAD_DIR)/$(DESIGN)_slow.lib 0.060
+	cp $(PORT_ARCS_REFERENCE)/$(DESIGN)_typical.lib $(PORT_ARCS_REFERENCE)/$(DESIGN)_fast.lib $(PORT_ARCS_BAD_DIR)
+	@if python3 scripts/compare_port_arcs.py $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) > $(PORT_ARCS_BAD_DIR)/compare.log; then \
+	  echo "test-port-arcs: the comparison passed a model with shifted clk arcs"; exit 1; fi
+	@grep -E '^Port arcs slow: FAIL, [0-9]+ of [0-9]+ arcs' $(PORT_ARCS_BAD_DIR)/compare.log && \
+	  grep -E '^(s_axis_tdata|m_axis_tvalid) +[0-9]+ +\+60\.0 +FAIL' $(PORT_ARCS_BAD_DIR)/compare.log && \
+	  grep -E '^reg_rdata +[0-9]+ +\+0\.0 +pass' $(PORT_ARCS_BAD_DIR)/compare.log && \
+	  grep -E '^Port arcs typical: pass' $(PORT_ARCS_BAD_DIR)/compare.log && \
+	  grep -E '^Port arcs fast: pass' $(PORT_ARCS_BAD_DIR)/compare.log || \
+	  { cat $(PORT_ARCS_BAD_DIR)/compare.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
+	@echo "test-port-arcs: the comparison failed on the shifted clk arcs alone, as it must"
+
