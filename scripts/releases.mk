@@ -77,7 +77,7 @@ release-1.1: $(RELEASE_FILES_1.1)
 PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.1)/handoff
 PORT_ARCS_BAD_DIR := $(BUILD)/port_arcs_bad
 
-.PHONY: check-port-arcs test-port-arcs
+.PHONY: check-port-arcs test-port-arcs check-feed-points test-feed-points
 
 check-port-arcs: $(RELEASE_LIBS_1.1)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
@@ -100,3 +100,30 @@ test-port-arcs: $(RELEASE_LIBS_1.1)
 	  { cat $(PORT_ARCS_BAD_DIR)/compare.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
 	@echo "test-port-arcs: the comparison failed on the shifted clk arcs alone, as it must"
 
+# supply feed points of the final layout against the committed list
+FEED_LIST := signoff/$(DESIGN)_power.toml
+FEED_POINTS_DEF ?= $(FINAL_STEM).def
+FEED_POINTS_BAD_DIR := $(BUILD)/feed_points_bad
+
+check-feed-points:
+	$(call require_files,$(FEED_POINTS_DEF))
+	python3 scripts/check_feed_points.py $(FEED_POINTS_DEF) $(FEED_LIST)
+
+# the check must pass on straps where the list has them, and fail on one strap moved and on straps
+# that are not on TopMetal1, each for its own reason
+FEED_POINTS_FAULTS := moved_strap:FAIL,.22.points.differ no_straps:FAIL,.power_sources:.no.vertical.TopMetal1.strap
+test-feed-points:
+	python3 tests/cases/feed_points_bad/write_defs.py $(FEED_LIST) $(FEED_POINTS_BAD_DIR)
+	@python3 scripts/check_feed_points.py $(FEED_POINTS_BAD_DIR)/$(DESIGN)_good.def $(FEED_LIST) > $(FEED_POINTS_BAD_DIR)/good.log || \
+	  { cat $(FEED_POINTS_BAD_DIR)/good.log; echo "test-feed-points: the check failed on straps where the list has them"; exit 1; }
+	@echo "test-feed-points: the check passed the straps where the list has them"
+	@for entry in $(FEED_POINTS_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
+	  echo "test-feed-points: $$fault fault"; \
+	  if python3 scripts/check_feed_points.py $(FEED_POINTS_BAD_DIR)/$(DESIGN)_$$fault.def $(FEED_LIST) \
+	      > $(FEED_POINTS_BAD_DIR)/$$fault.log; then \
+	    echo "test-feed-points: the check passed a layout with the $$fault fault"; exit 1; fi; \
+	  grep -E "^Feed points: $$pattern" $(FEED_POINTS_BAD_DIR)/$$fault.log || \
+	    { cat $(FEED_POINTS_BAD_DIR)/$$fault.log; echo "test-feed-points: the check failed for another reason"; exit 1; }; \
+	done
+	@echo "test-feed-points: the check failed on each bad layout as it must"
