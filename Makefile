@@ -291,3 +291,4 @@ include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/releases.mk

@@ -37,6 +37,7 @@ check scan-shift-negative make scan-shift-selftest
 check targets-negative make test-measure-targets
 check rebank-negative make test-rebank-record
 check ir-sensitivity-negative make test-ir-sensitivity
+check feed-points-negative make test-feed-points
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"

@@ -4,14 +4,14 @@
 
 # rebuild every view, run the sign-off command, whose record check compares the run's figures with
 # the committed runs/signoff.csv, and then the project's own scripts
-signoff: layout handoff
+signoff: layout handoff release-1.1
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
 # renew runs/signoff.csv after a change that moves the figures, then commit it
-signoff-record: layout handoff
+signoff-record: layout handoff release-1.1
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # the checks that the command does not make
@@ -28,6 +28,10 @@ signoff-scripts: layout handoff
 	$(MAKE) test-abstract
 	$(MAKE) abstract-trial
 	$(MAKE) test-abstract-trial
+	$(MAKE) check-port-arcs
+	$(MAKE) test-port-arcs
+	$(MAKE) check-feed-points
+	$(MAKE) test-feed-points
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
