@@ -60,3 +60,30 @@ test-ir-sensitivity:
 	elif grep -q "no drop figure for VSS" $(BUILD)/ir_sensitivity_bad.log; then \
 	  echo "test-ir-sensitivity: the report failed as it must"; \
 	else cat $(BUILD)/ir_sensitivity_bad.log; echo "test-ir-sensitivity: the report failed for another reason"; exit 1; fi
+
+# Power split by unit and class
+
+POWER_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)
+POWER_NETLIST ?= $(FINAL_STEM).v
+POWER_SPLIT = python3 scripts/power_split.py $(foreach lib,$(POWER_LIBS),--lib $(lib))
+
+.PHONY: power-split test-power-split
+
+# split the power check of a run by unit and class
+# POWER_RUN names the sign-off folder of the power check, POWER_NETLIST the netlist it measured.
+power-split:
+	@mkdir -p $(REPORTS)
+	$(POWER_SPLIT) $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
+	  | tee $(REPORTS)/power_split.txt
+
+# the split must fail on a flop clocked through logic
+test-power-split:
+	@mkdir -p $(BUILD)
+	@if $(POWER_SPLIT) tests/cases/power_split_bad/netlist.v tests/cases/power_split_bad/instances.tsv \
+	    tests/cases/power_split_bad/report.json > $(BUILD)/power_split_bad.log 2>&1; then \
+	  echo "test-power-split: the split passed a flop clocked through an AND gate"; exit 1; \
+	elif grep -q "neither a buffer nor a clock gate" $(BUILD)/power_split_bad.log; then \
+	  echo "test-power-split: the split failed as it must"; \
+	else cat $(BUILD)/power_split_bad.log; echo "test-power-split: the split failed for another reason"; exit 1; fi

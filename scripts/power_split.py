@@ -1,0 +1,482 @@
+#!/usr/bin/env python3
+# Power split by unit and class
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+UNITS = [
+    ("u_regs.u_frame_drops", r"u_regs\.u_frame_drops\."),
+    ("u_regs", r"u_regs\."),
+    ("u_reg_front", r"u_reg_front\."),
+    ("u_input", r"u_input\."),
+    ("u_writer", r"u_writer\."),
+    ("u_timer", r"u_timer\."),
+    ("u_kernel", r"u_kernel\."),
+    ("u_scheduler", r"u_scheduler\."),
+    ("u_bank (8)", r"g_bank\[\d+\]\.u_bank\."),
+    ("u_return", r"u_return\."),
+    ("u_lane (4)", r"g_lane\[\d+\]\.u_lane\."),
+    ("u_accumulator", r"u_accumulator\."),
+    ("u_normalizer", r"u_normalizer\."),
+    ("u_output", r"u_output\."),
+    ("synchronizers", r"u_(rst_sync|reg_rst_sync|clk_rst_to_reg|reg_rst_to_clk)\."),
+]
+UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
+TOP_UNITS = ["clock tree", "repair buffers", "other"]
+
+# The router's repair passes name their buffers by purpose and a serial number. The ECO's
+# own reset and scan enable buffers were added for fanout in the same way.
+REPAIR_NAME = re.compile(r"^(rebuffer|hold|fanout|load_slew|max_cap|split|wire)\d+$|^eco\d+_\w*buffer$")
+PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
+
+CLASSES = [
+    ("macro", "SRAM macros"),
+    ("tree", "clock tree buffers and inverters"),
+    ("gate", "clock gates"),
+    ("free", "flops on free-running clocks"),
+    ("gated", "flops behind clock gates"),
+    ("logic", "combinational logic"),
+    ("repair", "timing repair buffers"),
+    ("port", "port buffers"),
+    ("physical", "tie, antenna and filler cells"),
+]
+CLASS_TITLE = dict(CLASSES)
+
+
+class SplitError(Exception):
+    pass
+
+
+def pin_name(expression):
+    return re.sub(r"[!()\s\"]", "", expression)
+
+
+# read the cell kinds from Liberty
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise SplitError(f"cannot read Liberty {path}: {error}")
+        lines = re.sub(r"/\*.*?\*/", "", text, flags=re.S).splitlines()
+        stack = []
+        cell = None
+        pin = None
+        for text in lines:
+            group = re.match(r"\s*(\w+)\s*\((.*)\)\s*\{", text)
+            if group:
+                kind, name = group.group(1), group.group(2).strip().strip('"')
+                stack.append(kind)
+                if kind == "cell" and len(stack) == 2:
+                    cell = {"pins": {}, "clock": None, "memory": False, "gate": False}
+                    cells[name] = cell
+                elif cell is not None and kind in ("pin", "bus"):
+                    pin = cell["pins"].setdefault(name, {})
+                elif cell is not None and kind in ("ff", "latch"):
+                    cell["sequential"] = kind
+                elif cell is not None and kind == "memory":
+                    cell["memory"] = True
+                text = text[group.end():]
+            attribute = re.match(r"\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", text)
+            if attribute and cell is not None:
+                key, value = attribute.group(1), attribute.group(2).strip()
+                if key == "clock_gating_integrated_cell":
+                    cell["gate"] = True
+                elif key in ("clocked_on", "enable") and stack and stack[-1] in ("ff", "latch"):
+                    cell["clock"] = pin_name(value)
+                elif stack and stack[-1] in ("pin", "bus") and pin is not None:
+                    pin[key] = value
+            for _ in range(text.count("}")):
+                if not stack:
+                    raise SplitError(f"unbalanced braces in {path}")
+                kind = stack.pop()
+                if kind == "cell":
+                    cell = None
+                elif kind in ("pin", "bus"):
+                    pin = None
+    if not cells:
+        raise SplitError("no cell in the Liberty files")
+    for cell in cells.values():
+        cell["kind"] = cell_kind(cell)
+    return cells
+
+
+def cell_kind(cell):
+    pins = cell["pins"]
+    inputs = [name for name, pin in pins.items() if pin.get("direction") == "input"]
+    outputs = [name for name, pin in pins.items() if pin.get("direction") == "output"]
+    cell["inputs"] = inputs
+    cell["outputs"] = outputs
+    if cell["memory"]:
+        return "macro"
+    if cell["gate"]:
+        cell["clock"] = next((n for n in inputs if pins[n].get("clock_gate_clock_pin") == "true"), None)
+        cell["gated_output"] = next((n for n in outputs if pins[n].get("clock_gate_out_pin") == "true"), None)
+        return "gate"
+    if cell.get("sequential"):
+        return "sequential"
+    if not outputs:
+        return "physical"
+    functions = [pin_name(pins[name].get("function", "?")) for name in outputs]
+    if all(function in ("0", "1") for function in functions):
+        return "physical"
+    if len(inputs) == 1 and len(outputs) == 1:
+        function = pins[outputs[0]].get("function", "").replace(" ", "")
+        if function in (inputs[0], f"({inputs[0]})"):
+            return "buffer"
+        if function in (f"!{inputs[0]}", f"(!{inputs[0]})", f"!({inputs[0]})"):
+            return "buffer"
+    return "logic"
+
+
+# read the instances and nets of the flat netlist
+def read_netlist(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise SplitError(f"cannot read netlist {path}: {error}")
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    start = re.search(r"\bmodule\s+\S+\s*\(.*?\)\s*;", text, flags=re.S)
+    end = text.find("endmodule", start.end() if start else 0)
+    if not start or end < 0:
+        raise SplitError(f"no module in {path}")
+    if re.search(r"\bmodule\s", text[end:]):
+        raise SplitError(f"{path} holds more than one module; a flat netlist is expected")
+
+    ports = {"input": set(), "output": set()}
+    instances = {}
+    for statement in text[start.end():end].split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        declaration = re.match(r"(input|output|inout|wire)\s+(\[[^\]]*\]\s*)?(.*)", statement)
+        if declaration:
+            if declaration.group(1) in ports:
+                for name in declaration.group(3).split(","):
+                    ports[declaration.group(1)].add(name.strip())
+            continue
+        if statement.startswith("assign "):
+            raise SplitError(f"{path}: assign statements are not traced: {statement[:80]}")
+        instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement)
+        if not instance:
+            raise SplitError(f"{path}: cannot parse statement: {statement[:80]}")
+        cell, name, body = instance.groups()
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        instances[name.replace("\\", "")] = {"cell": cell, "pins": pins}
+    if not instances:
+        raise SplitError(f"no instance in {path}")
+    return ports, instances
+
+
+# read the per-instance power table of the power check
+def read_power(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SplitError(f"cannot read power table {path}: {error}")
+    header = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    if not lines or lines[0].split("\t") != header:
+        raise SplitError(f"{path}: header is not {' '.join(header)}")
+    power = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise SplitError(f"{path}:{number}: {len(fields)} fields, expected {len(header)}")
+        try:
+            values = [float(value) for value in fields[2:]]
+        except ValueError:
+            raise SplitError(f"{path}:{number}: a power figure is not a number: {line[:80]}")
+        if any(value != value or abs(value) == float("inf") for value in values):
+            raise SplitError(f"{path}:{number}: undefined power: {line[:80]}")
+        if fields[0] in power:
+            raise SplitError(f"{path}:{number}: instance {fields[0]} is listed twice")
+        power[fields[0]] = {"cell": fields[1], "total": values[3]}
+    if not power:
+        raise SplitError(f"{path} lists no instance")
+    return power
+
+
+def read_report(path):
+    try:
+        return float(json.load(open(path))["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SplitError(f"cannot read power_mw from {path}: {error}")
+
+
+def unit_of(name, kind):
+    for unit, pattern in UNIT_PATTERNS:
+        if pattern.match(name):
+            return unit
+    if "." not in name:
+        if kind == "tree":
+            return "clock tree"
+        if kind == "repair":
+            return "repair buffers"
+    return "other"
+
+
+def split(cells, ports, instances, power, clock_ports):
+    for port in clock_ports:
+        if port not in ports["input"]:
+            raise SplitError(f"clock port {port} is not an input of the netlist")
+
+    # map each net to its driver
+    drivers = {}
+    for name, instance in instances.items():
+        cell = cells.get(instance["cell"])
+        if cell is None:
+            raise SplitError(f"instance {name}: cell {instance['cell']} is in no Liberty file")
+        if cell["kind"] == "macro":
+            continue
+        for pin in cell["outputs"]:
+            net = instance["pins"].get(pin)
+            if net:
+                drivers[net] = (name, pin)
+
+    def input_net(name):
+        instance = instances[name]
+        cell = cells[instance["cell"]]
+        pin = cell["clock"] if cell["kind"] == "gate" else cell["inputs"][0]
+        net = instance["pins"].get(pin)
+        if not net:
+            raise SplitError(f"instance {name}: pin {pin} is not connected")
+        return net
+
+    # find the clock source of a net: a clock port or a clock gate
+    def clock_root(net, start):
+        seen = 0
+        while True:
+            if net in ports["input"]:
+                if net in clock_ports:
+                    return ("port", net)
+                raise SplitError(f"instance {start}: clock comes from input {net}, which is not a clock port")
+            if net not in drivers:
+                raise SplitError(f"instance {start}: clock net {net} has no driver")
+            name, _ = drivers[net]
+            kind = cells[instances[name]["cell"]]["kind"]
+            if kind == "gate":
+                return ("gate", name)
+            if kind != "buffer":
+                raise SplitError(f"instance {start}: clock net {net} is driven by {name} "
+                                 f"({instances[name]['cell']}), neither a buffer nor a clock gate")
+            net = input_net(name)
+            seen += 1
+            if seen > 200:
+                raise SplitError(f"instance {start}: clock path loops at {net}")
+
+    # collect the nets of the clock trees
+    clock_nets = set(clock_ports)
+    loads = defaultdict(list)
+    for name, instance in instances.items():
+        for net in instance["pins"].values():
+            loads[net].append(name)
+    frontier = list(clock_ports)
+    tree = set()
+    while frontier:
+        net = frontier.pop()
+        for name in loads[net]:
+            cell = cells[instances[name]["cell"]]
+            if name in tree or cell["kind"] not in ("buffer", "gate"):
+                continue
+            if input_net(name) != net:
+                continue
+            tree.add(name)
+            output = cell["gated_output"] if cell["kind"] == "gate" else cell["outputs"][0]
+            out_net = instances[name]["pins"].get(output)
+            if out_net and out_net not in clock_nets:
+                clock_nets.add(out_net)
+                frontier.append(out_net)
+
+    # place every instance in a class and a unit
+    placed = {}
+    for name, instance in instances.items():
+        cell = cells[instance["cell"]]
+        kind = cell["kind"]
+        root = None
+        if kind == "macro":
+            group = "macro"
+        elif kind == "gate":
+            if name not in tree:
+                raise SplitError(f"clock gate {name} is not reached from a clock port")
+            group = "gate"
+            root = clock_root(input_net(name), name)
+        elif kind == "sequential":
+            net = instance["pins"].get(cell["clock"])
+            if not net:
+                raise SplitError(f"flop {name}: clock pin {cell['clock']} is not connected")
+            root = clock_root(net, name)
+            group = "free" if root[0] == "port" else "gated"
+        elif kind == "buffer" and name in tree:
+            group = "tree"
+            root = clock_root(input_net(name), name)
+        elif kind == "buffer" and REPAIR_NAME.match(name):
+            group = "repair"
+        elif kind == "buffer" and PORT_BUFFER_NAME.match(name):
+            group = "port"
+        elif kind == "physical":
+            group = "physical"
+        elif kind in ("buffer", "logic"):
+            group = "logic"
+        else:
+            raise SplitError(f"instance {name}: cell {instance['cell']} fits no class")
+        if name not in power:
+            raise SplitError(f"instance {name} of the netlist is not in the power table")
+        if power[name]["cell"] != instance["cell"]:
+            raise SplitError(f"instance {name}: cell {instance['cell']} in the netlist, "
+                             f"{power[name]['cell']} in the power table")
+        placed[name] = {"class": group, "unit": unit_of(name, group), "root": root,
+                        "mw": power[name]["total"] * 1e3}
+
+    # Filler and decap cells are only in the layout, so they may be missing from the netlist.
+    for name, row in power.items():
+        if name in placed:
+            continue
+        cell = cells.get(row["cell"])
+        if cell is None or cell["kind"] != "physical" or row["total"] != 0.0:
+            raise SplitError(f"instance {name} ({row['cell']}) of the power table is not in the netlist")
+        placed[name] = {"class": "physical", "unit": "other", "root": None, "mw": 0.0}
+
+    # share each leaf buffer's power among the flops, gates and macros it drives
+    for name, row in placed.items():
+        row["leaf_mw"] = 0.0
+    for name, row in placed.items():
+        if row["class"] != "tree":
+            continue
+        cell = cells[instances[name]["cell"]]
+        net = instances[name]["pins"].get(cell["outputs"][0])
+        sinks = [load for load in loads[net] if load != name and placed[load]["class"] != "tree"]
+        for load in sinks:
+            placed[load]["leaf_mw"] += row["mw"] / len(sinks)
+    return placed
+
+
+def print_tables(placed, power_mw, source):
+    total = sum(row["mw"] for row in placed.values())
+    print(f"power_split: {source}: {len(placed)} instances, {total:.3f} mW, report power_mw {power_mw:.3f}")
+
+    # class table
+    by_class = defaultdict(lambda: [0, 0.0])
+    for row in placed.values():
+        by_class[row["class"]][0] += 1
+        by_class[row["class"]][1] += row["mw"]
+    print()
+    print(f"{'class':<36} {'cells':>7} {'mW':>8}")
+    for group, title in CLASSES:
+        count, mw = by_class[group]
+        print(f"{title:<36} {count:>7} {mw:>8.3f}")
+    print(f"{'total':<36} {len(placed):>7} {total:>8.3f}")
+
+    # unit table with the classes as columns
+    columns = ["macro", "tree", "gate", "free", "gated", "logic", "repair", "port", "physical"]
+    heads = ["SRAM", "tree", "gates", "free", "gated", "logic", "repair", "port", "tie"]
+    cells = defaultdict(lambda: defaultdict(float))
+    flops = defaultdict(lambda: [0, 0])
+    leaves = defaultdict(float)
+    for row in placed.values():
+        cells[row["unit"]][row["class"]] += row["mw"]
+        if row["class"] == "free":
+            flops[row["unit"]][0] += 1
+            leaves[row["unit"]] += row["leaf_mw"]
+        elif row["class"] == "gated":
+            flops[row["unit"]][1] += 1
+    units = [name for name, _ in UNITS] + TOP_UNITS
+    print()
+    print(f"{'unit (mW)':<22}" + "".join(f"{head:>8}" for head in heads)
+          + f"{'total':>9}{'free':>6}{'gated':>6}{'uW/free':>8}{'leaf uW':>8}")
+    for unit in units:
+        row = cells[unit]
+        free, gated = flops[unit]
+        each = f"{row['free'] / free * 1e3:8.2f}" if free else f"{'':>8}"
+        leaf = f"{leaves[unit] / free * 1e3:8.2f}" if free else f"{'':>8}"
+        print(f"{unit:<22}" + "".join(f"{row[column]:8.3f}" for column in columns)
+              + f"{sum(row.values()):9.3f}{free:6d}{gated:6d}{each}{leaf}")
+    print(f"{'total':<22}" + "".join(f"{by_class[column][1]:8.3f}" for column in columns) + f"{total:9.3f}")
+
+    # clock gates with the flops and tree behind each
+    behind = defaultdict(lambda: {"flops": 0, "flop_mw": 0.0, "tree": 0, "tree_mw": 0.0})
+    for row in placed.values():
+        if row["root"] and row["root"][0] == "gate":
+            entry = behind[row["root"][1]]
+            if row["class"] == "gated":
+                entry["flops"] += 1
+                entry["flop_mw"] += row["mw"]
+            elif row["class"] == "tree":
+                entry["tree"] += 1
+                entry["tree_mw"] += row["mw"]
+    print()
+    print(f"{'clock gate':<44} {'gate uW':>8} {'flops':>6} {'flop mW':>8} {'bufs':>5} {'tree mW':>8}")
+    for name in sorted(name for name, row in placed.items() if row["class"] == "gate"):
+        entry = behind[name]
+        print(f"{name:<44} {placed[name]['mw'] * 1e3:8.2f} {entry['flops']:6d} {entry['flop_mw']:8.3f}"
+              f" {entry['tree']:5d} {entry['tree_mw']:8.3f}")
+
+    # clock tree by root
+    roots = defaultdict(lambda: [0, 0.0])
+    for row in placed.values():
+        if row["class"] == "tree":
+            key = row["root"][1] if row["root"][0] == "port" else "behind gates"
+            roots[key][0] += 1
+            roots[key][1] += row["mw"]
+    print()
+    print(f"{'clock tree root':<24} {'bufs':>6} {'mW':>8}")
+    for key in sorted(roots):
+        print(f"{key:<24} {roots[key][0]:6d} {roots[key][1]:8.3f}")
+
+    # repair buffers by the pass that named them
+    kinds = defaultdict(lambda: [0, 0.0])
+    for name, row in placed.items():
+        if row["class"] == "repair":
+            kind = re.sub(r"\d+$", "", name)
+            kinds[kind][0] += 1
+            kinds[kind][1] += row["mw"]
+    print()
+    print(f"{'repair buffers':<24} {'cells':>6} {'mW':>8}")
+    for kind in sorted(kinds, key=lambda key: -kinds[key][1]):
+        print(f"{kind:<24} {kinds[kind][0]:6d} {kinds[kind][1]:8.3f}")
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="power_split.py")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file, once for each")
+    parser.add_argument("--clock", action="append", help="clock port (default clk and reg_clk)")
+    parser.add_argument("--tolerance", type=float, default=0.005, help="mW allowed against power_mw")
+    parser.add_argument("netlist")
+    parser.add_argument("instances")
+    parser.add_argument("report")
+    args = parser.parse_args()
+    clock_ports = args.clock or ["clk", "reg_clk"]
+
+    try:
+        print(f"power_split: reading {len(args.lib)} Liberty files")
+        cells = read_liberty(args.lib)
+        print(f"power_split: reading {args.netlist}")
+        ports, instances = read_netlist(args.netlist)
+        print(f"power_split: reading {args.instances}")
+        power = read_power(args.instances)
+        power_mw = read_report(args.report)
+        placed = split(cells, ports, instances, power, clock_ports)
+        total = print_tables(placed, power_mw, args.instances)
+    except SplitError as error:
+        print(f"power_split: {error}")
+        print("power_split: FAIL")
+        return 1
+
+    # check the sum against the report
+    print()
+    if abs(total - power_mw) > args.tolerance:
+        print(f"power_split: the instances add up to {total:.4f} mW, the report gives {power_mw:.4f} mW")
+        print("power_split: FAIL")
+        return 1
+    print(f"power_split: the instances add up to the report's power_mw within {args.tolerance} mW")
+    print("power_split: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
