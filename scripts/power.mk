@@ -61,21 +61,23 @@ test-ir-sensitivity:
 	  echo "test-ir-sensitivity: the report failed as it must"; \
 	else cat $(BUILD)/ir_sensitivity_bad.log; echo "test-ir-sensitivity: the report failed for another reason"; exit 1; fi
 
-# Power split by unit and class
+# Power split and activity duty
 
 POWER_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)
 POWER_NETLIST ?= $(FINAL_STEM).v
+POWER_DUTY ?=
 POWER_SPLIT = python3 scripts/power_split.py $(foreach lib,$(POWER_LIBS),--lib $(lib))
 
-.PHONY: power-split test-power-split
+.PHONY: power-split test-power-split duty
 
 # split the power check of a run by unit and class
-# POWER_RUN names the sign-off folder of the power check, POWER_NETLIST the netlist it measured.
+# POWER_RUN names the sign-off folder of the power check, POWER_NETLIST the netlist it measured,
+# and POWER_DUTY a duty table from make duty for the lever estimates.
 power-split:
 	@mkdir -p $(REPORTS)
-	$(POWER_SPLIT) $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
+	$(POWER_SPLIT) $(if $(POWER_DUTY),--duty $(POWER_DUTY)) $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
 	  | tee $(REPORTS)/power_split.txt
 
 # the split must fail on a flop clocked through logic
@@ -87,3 +89,34 @@ test-power-split:
 	elif grep -q "neither a buffer nor a clock gate" $(BUILD)/power_split_bad.log; then \
 	  echo "test-power-split: the split failed as it must"; \
 	else cat $(BUILD)/power_split_bad.log; echo "test-power-split: the split failed for another reason"; exit 1; fi
+
+# Run the workload on the RTL of one commit with a full dump, and measure the load duty of every
+# register and the enable duty of every clock gate. The RTL is taken from the commit, never from
+# the work tree, so that edits in progress are not measured.
+DUTY_COMMIT ?= HEAD
+DUTY_THREADS := 4
+DUTY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+DUTY_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+duty:
+	@commit=$$(git rev-parse --short $(DUTY_COMMIT)); dir=$(BUILD)/duty/$$commit; \
+	echo "duty: RTL of commit $$commit in $$dir"; \
+	mkdir -p $$dir/src $(REPORTS); \
+	git archive $$commit rtl tb tests/cases design.json | tar -x -C $$dir/src; \
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$dir/src/design.json); \
+	if [ ! -x $$dir/obj/bench ]; then \
+	  echo "duty: building the testbench with the dump, log in $$dir/build.log"; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --trace \
+	    --x-initial unique --x-assign unique -j $(DUTY_THREADS) --Mdir $$dir/obj --top-module blr_tb -o bench \
+	    -I$$dir/src/rtl scripts/duty.vlt $(DUTY_CELLS)/sg13g2_udp.v $(DUTY_CELLS)/sg13g2_stdcell.v \
+	    $(DUTY_MEMORIES)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(DUTY_MEMORIES)/$(SRAM).v \
+	    $$(for file in $$files; do echo $$dir/src/$$file; done) $$dir/src/tb/blr_tb.sv scripts/duty_dump.sv \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	fi; \
+	echo "duty: running the workload, log in $$dir/run.log"; \
+	( cd $$dir/src && ../obj/bench +verilator+seed+1 +test=workload +cases=tests/cases +dump=../workload.vcd ) \
+	  > $$dir/run.log 2>&1 || { tail -20 $$dir/run.log; exit 1; }; \
+	grep -q '^BENCH PASS' $$dir/run.log || { tail -20 $$dir/run.log; echo "duty: the workload did not pass"; exit 1; }; \
+	python3 scripts/duty.py --rtl $$dir/src/rtl --commit $$commit --tsv $$dir/duty.tsv $$dir/workload.vcd $$dir/duty.txt; \
+	cp $$dir/duty.txt $$dir/duty.tsv $(REPORTS)/; \
+	echo "duty: report in $(REPORTS)/duty.txt, table for the estimates in $$dir/duty.tsv"
