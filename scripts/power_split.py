@@ -32,6 +32,9 @@ TOP_UNITS = ["clock tree", "repair buffers", "other"]
 REPAIR_NAME = re.compile(r"^(rebuffer|hold|fanout|load_slew|max_cap|split|wire)\d+$|^eco\d+_\w*buffer$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
 
+# Synthesis names a flop after its register and appends its cell kind, in which E marks a load enable.
+ENABLE_FLOP = re.compile(r"\$_(S|AL)?DFF(SR)?E_")
+
 CLASSES = [
     ("macro", "SRAM macros"),
     ("tree", "clock tree buffers and inverters"),
@@ -441,11 +444,163 @@ def print_tables(placed, power_mw, source):
     return total
 
 
+# read the duty table of make duty
+def read_duty(path):
+    registers, gates = {}, {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SplitError(f"cannot read duty table {path}: {error}")
+    header = ["kind", "unit", "name", "clock", "bits", "changes", "cycles"]
+    if not lines or lines[0].split("\t") != header:
+        raise SplitError(f"{path}: header is not {' '.join(header)}")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            kind, unit, name, clock = fields[:4]
+            bits, changes, cycles = (int(field) for field in fields[4:])
+        except ValueError:
+            raise SplitError(f"{path}:{number}: cannot parse: {line[:80]}")
+        if cycles <= 0:
+            raise SplitError(f"{path}:{number}: no cycles")
+        if kind == "register":
+            registers[(unit, name)] = {"duty": changes / cycles, "clock": clock}
+        elif kind == "gate":
+            gates[name] = changes / cycles
+        else:
+            raise SplitError(f"{path}:{number}: unknown kind {kind}")
+
+    # give each gated register the mean enable duty of its gate's copies
+    copies = defaultdict(list)
+    for name, enable in gates.items():
+        copies[re.sub(r"\[\d+\]", "", name)].append(enable)
+    for key, register in registers.items():
+        if register["clock"] in ("clk", "reg_clk"):
+            continue
+        if register["clock"] not in copies:
+            raise SplitError(f"{path}: register {key[0]} {key[1]} is behind {register['clock']}, which has no gate row")
+        register["enable"] = sum(copies[register["clock"]]) / len(copies[register["clock"]])
+    return registers, gates
+
+
+def register_of(name):
+    for unit, pattern in UNIT_PATTERNS:
+        match = pattern.match(name)
+        if match:
+            return unit, re.sub(r"\[\d+\]", "", name[match.end():].split("$")[0])
+    return "other", re.sub(r"\[\d+\]", "", name.split("$")[0])
+
+
+# estimate the gating levers from the load and enable duty
+def print_levers(placed, duty, threshold, gate_uw, smallest):
+    registers, gates = duty
+    groups = defaultdict(lambda: {"flops": 0, "copies": set(), "flop_mw": 0.0, "leaf_mw": 0.0,
+                                  "enable_mw": 0.0, "enable_leaf_mw": 0.0})
+    unmatched = 0
+    for name, row in placed.items():
+        if row["class"] != "free":
+            continue
+        key = register_of(name)
+        if key not in registers:
+            unmatched += 1
+            continue
+        group = groups[key]
+        group["flops"] += 1
+        group["copies"].add(name.split(".")[0])
+        group["flop_mw"] += row["mw"]
+        group["leaf_mw"] += row["leaf_mw"]
+        if ENABLE_FLOP.search(name):
+            group["enable_mw"] += row["mw"]
+            group["enable_leaf_mw"] += row["leaf_mw"]
+
+    # New gates on the free-running groups. A register that the duty table already shows behind
+    # a gate takes that gate's measured enable duty, any other the load duty as a lower bound.
+    units = defaultdict(lambda: {"flops": 0, "gated": 0, "measured": 0, "groups": 0, "gates": set(),
+                                 "flop_mw": 0.0, "leaf_mw": 0.0, "enable_mw": 0.0, "enable_leaf_mw": 0.0})
+    # Synchronizers stay on the free clock, since a gate would add to their settling path.
+    for key, group in groups.items():
+        unit = units[key[0]]
+        unit["flops"] += group["flops"]
+        register = registers[key]
+        copies = len(group["copies"])
+        if key[0] == "synchronizers":
+            continue
+        if "enable" in register:
+            duty = register["enable"]
+            unit["measured"] += group["flops"]
+            unit["gates"].add(register["clock"])
+        elif register["duty"] < threshold and group["flops"] >= smallest * copies:
+            duty = register["duty"]
+            unit["groups"] += copies
+        else:
+            continue
+        unit["gated"] += group["flops"]
+        unit["flop_mw"] += group["flop_mw"] * (1 - duty)
+        unit["leaf_mw"] += group["leaf_mw"] * (1 - duty)
+        measured = "enable" in register
+        unit["enable_mw"] += (group["flop_mw"] if measured else group["enable_mw"]) * (1 - duty)
+        unit["enable_leaf_mw"] += (group["leaf_mw"] if measured else group["enable_leaf_mw"]) * (1 - duty)
+    print()
+    print(f"new gates: groups below a load duty of {threshold} with {smallest} flops or more, "
+          f"{gate_uw:.1f} uW a gate")
+    print("The enable columns count only flops that synthesis gave a load enable, or that are gated already.")
+    print(f"{'unit':<22} {'free':>6} {'gated':>6} {'measured':>9} {'gates':>6} {'flops mW':>9}"
+          f" {'leaves mW':>10} {'net mW':>8} {'enable mW':>10} {'leaves mW':>10}")
+    totals = [0, 0, 0, 0, 0.0, 0.0, 0.0, 0.0, 0.0]
+    for unit_name in [name for name, _ in UNITS] + TOP_UNITS:
+        if unit_name not in units:
+            continue
+        unit = units[unit_name]
+        gates_added = unit["groups"] + len(unit["gates"])
+        net = unit["flop_mw"] - gates_added * gate_uw / 1e3
+        print(f"{unit_name:<22} {unit['flops']:6d} {unit['gated']:6d} {unit['measured']:9d} {gates_added:6d}"
+              f" {unit['flop_mw']:9.3f} {unit['leaf_mw']:10.3f} {net:8.3f} {unit['enable_mw']:10.3f}"
+              f" {unit['enable_leaf_mw']:10.3f}")
+        for index, value in enumerate([unit["flops"], unit["gated"], unit["measured"], gates_added,
+                                       unit["flop_mw"], unit["leaf_mw"], net, unit["enable_mw"],
+                                       unit["enable_leaf_mw"]]):
+            totals[index] += value
+    print(f"{'total':<22} {totals[0]:6d} {totals[1]:6d} {totals[2]:9d} {totals[3]:6d} {totals[4]:9.3f}"
+          f" {totals[5]:10.3f} {totals[6]:8.3f} {totals[7]:10.3f} {totals[8]:10.3f}")
+    if unmatched:
+        print(f"{unmatched} free flops have no register in the duty table and are left out")
+
+    # narrower enables of the existing gates
+    behind = defaultdict(lambda: {"mw": 0.0, "load": 0.0})
+    for name, row in placed.items():
+        if not row["root"] or row["root"][0] != "gate":
+            continue
+        entry = behind[row["root"][1]]
+        entry["mw"] += row["mw"]
+        if row["class"] == "gated":
+            key = register_of(name)
+            if key not in registers:
+                raise SplitError(f"flop {name} behind a gate has no register in the duty table")
+            entry["load"] = max(entry["load"], registers[key]["duty"])
+    print()
+    print("existing gates: enable narrowed to the highest load duty behind it")
+    print(f"{'clock gate':<36} {'enable':>7} {'load':>7} {'behind mW':>10} {'saving mW':>10}")
+    total = 0.0
+    for name in sorted(behind):
+        path = re.sub(r"\.u_cell$", "", name)
+        if path not in gates:
+            raise SplitError(f"clock gate {path} is not in the duty table")
+        enable, load = gates[path], behind[name]["load"]
+        saving = behind[name]["mw"] * (1 - load / enable) if enable > 0 else 0.0
+        total += saving
+        print(f"{path:<36} {enable:7.3f} {load:7.3f} {behind[name]['mw']:10.3f} {saving:10.3f}")
+    print(f"{'total':<36} {'':>7} {'':>7} {'':>10} {total:10.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="power_split.py")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, once for each")
     parser.add_argument("--clock", action="append", help="clock port (default clk and reg_clk)")
     parser.add_argument("--tolerance", type=float, default=0.005, help="mW allowed against power_mw")
+    parser.add_argument("--duty", help="duty table of make duty, for the lever estimates")
+    parser.add_argument("--threshold", type=float, default=0.5, help="load duty below which a group is gated")
+    parser.add_argument("--gate-uw", type=float, default=5.0, help="power of one new gate")
+    parser.add_argument("--smallest", type=int, default=8, help="fewest flops behind a new gate")
     parser.add_argument("netlist")
     parser.add_argument("instances")
     parser.add_argument("report")
@@ -462,6 +617,8 @@ def main():
         power_mw = read_report(args.report)
         placed = split(cells, ports, instances, power, clock_ports)
         total = print_tables(placed, power_mw, args.instances)
+        if args.duty:
+            print_levers(placed, read_duty(args.duty), args.threshold, args.gate_uw, args.smallest)
     except SplitError as error:
         print(f"power_split: {error}")
         print("power_split: FAIL")
