@@ -109,7 +109,7 @@ def collect(modules, node, module, path, registers, gates, missing):
                           "bits": sum(width for _, width in variables), "clock": clock_vars[0][0]})
     if module == "blr_clock_gate":
         gates.append({"path": path, "enable": node["vars"]["enable"][0][0],
-                      "output": node["vars"]["gated_clk"][0][0]})
+                      "clock": node["vars"]["clk"][0][0], "output": node["vars"]["gated_clk"][0][0]})
     for name, child in node["children"].items():
         if name in definition["instances"]:
             collect(modules, child, definition["instances"][name], f"{path}.{name}", registers, gates, missing)
@@ -175,6 +175,10 @@ def main():
                 raise DutyError(f"register {register['path']}: its clock is neither a clock port nor a gate output")
         for gate in gates:
             gate["path"] = gate["path"].lstrip(".")
+            domains = {clocks["clk"]: "clk", clocks["reg_clk"]: "reg_clk"}
+            if gate["clock"] not in domains:
+                raise DutyError(f"clock gate {gate['path']}: its clock is not a clock port")
+            gate["domain"] = domains[gate["clock"]]
 
         # find the SRAM ports of each bank
         banks = []
@@ -205,12 +209,17 @@ def main():
         clk, reg_clk = clocks["clk"], clocks["reg_clk"]
         time = 0
         rise = False
+        reg_rise = False
         print(f"duty: replaying {args.vcd}")
 
-        def sample():
+        # The enables are sampled as they stood before the edge, which the gate's latch holds.
+        def sample_gates(domain):
             for gate in gates:
-                if before[gate["enable"]] == "1":
+                if gate["domain"] == domain and before[gate["enable"]] == "1":
                     high[gate["path"]] += 1
+
+        def sample():
+            sample_gates("clk")
             for bank in banks:
                 if before[bank["enable"]] != "1":
                     continue
@@ -233,6 +242,9 @@ def main():
                 if rise:
                     sample()
                     rise = False
+                if reg_rise:
+                    sample_gates("reg_clk")
+                    reg_rise = False
                 time = int(line[1:])
                 before.update(values)
                 continue
@@ -248,6 +260,7 @@ def main():
                     rise = True
             elif code == reg_clk and value == "1" and time > 0:
                 edges["reg_clk"] += 1
+                reg_rise = True
             if code in values:
                 values[code] = value
             if time > 0 and code in watched:
@@ -257,6 +270,8 @@ def main():
                         changes[index] += 1
         if rise:
             sample()
+        if reg_rise:
+            sample_gates("reg_clk")
         if edges["clk"] == 0:
             raise DutyError("the dump holds no rising edge of clk")
         print(f"duty: {edges['clk']} clk and {edges['reg_clk']} reg_clk cycles, ending at {time / 1e3:.1f} ns")
@@ -280,6 +295,7 @@ def group_name(path):
 
 
 def write_report(args, registers, gates, banks, changes, edges, high, end_ps):
+    gate_domain = {gate["path"]: gate["domain"] for gate in gates}
     groups = {}
     for index, register in enumerate(registers):
         unit, name = group_name(register["path"])
@@ -289,7 +305,7 @@ def write_report(args, registers, gates, banks, changes, edges, high, end_ps):
         entry = groups.setdefault(key, {"bits": 0, "changes": 0, "cycles": 0, "copies": 0})
         entry["bits"] += register["bits"]
         entry["changes"] += changes[index]
-        entry["cycles"] += edges["reg_clk"] if domain == "reg_clk" else edges["clk"]
+        entry["cycles"] += edges[gate_domain.get(domain, domain)]
         entry["copies"] += 1
     order = {name: index for index, (name, _) in enumerate(UNITS)}
     keys = sorted(groups, key=lambda key: (order.get(key[0], len(order)), key[2] != "clk", key[1]))
@@ -300,10 +316,11 @@ def write_report(args, registers, gates, banks, changes, edges, high, end_ps):
     # clock gates
     lines.append(f"{'clock gate':<36} {'enable':>7} {'bits':>6} {'load':>7}")
     for gate in sorted(gates, key=lambda gate: gate["path"]):
+        cycles = edges[gate["domain"]]
         behind = [index for index, register in enumerate(registers) if register["domain"] == gate["path"]]
         bits = sum(registers[index]["bits"] for index in behind)
-        load = max((changes[index] / edges["clk"] for index in behind), default=0.0)
-        lines.append(f"{gate['path']:<36} {high[gate['path']] / edges['clk']:7.3f} {bits:6d} {load:7.3f}")
+        load = max((changes[index] / cycles for index in behind), default=0.0)
+        lines.append(f"{gate['path']:<36} {high[gate['path']] / cycles:7.3f} {bits:6d} {load:7.3f}")
     lines.append("")
 
     # SRAM accesses
@@ -353,7 +370,7 @@ def write_report(args, registers, gates, banks, changes, edges, high, end_ps):
                 out.write("\t".join(str(field) for field in fields) + "\n")
             for gate in sorted(gates, key=lambda gate: gate["path"]):
                 unit, _ = group_name(gate["path"])
-                fields = ["gate", unit, gate["path"], "clk", 0, high[gate["path"]], edges["clk"]]
+                fields = ["gate", unit, gate["path"], gate["domain"], 0, high[gate["path"]], edges[gate["domain"]]]
                 out.write("\t".join(str(field) for field in fields) + "\n")
 
 
