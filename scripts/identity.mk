@@ -1,0 +1,81 @@
+# Identity of the current RTL with release 1.1
+
+include tools/identity.mk
+
+IDENTITY_DIR := build/identity
+IDENTITY_RELEASE := b814256
+IDENTITY_REFERENCE := $(IDENTITY_DIR)/release_1.1
+IDENTITY_CURRENT := $(IDENTITY_DIR)/current
+IDENTITY_PLANTED_RUN := $(IDENTITY_DIR)/planted_run
+IDENTITY_PLANTED_PROOF := $(IDENTITY_DIR)/planted_proof
+IDENTITY_BAD_PIXEL := tests/cases/identity_bad/black_y_sent_as_one.patch
+IDENTITY_BAD_REGISTER := tests/cases/identity_bad/id_bit_cleared.patch
+IDENTITY_SOURCES := scripts/identity_run.py tests/identity/blr_identity_monitor.sv tests/identity/blr_identity_bind.sv
+
+.PHONY: identity identity-run identity-proof test-identity test-identity-run test-identity-proof \
+	identity-copies
+
+identity: identity-run identity-proof
+test-identity: test-identity-run test-identity-proof
+
+# release 1.1's RTL: release 1.0's sources at the release commit with the ECO's RTL patch applied
+$(IDENTITY_REFERENCE)/design.json: scripts/identity.mk
+	@echo "identity: building release 1.1's RTL from commit $(IDENTITY_RELEASE) in $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	git archive $(IDENTITY_RELEASE) rtl design.json eco/10_rtl.patch | tar -x -C $(@D)
+	patch -s -p1 -d $(@D) < $(@D)/eco/10_rtl.patch
+
+# Copy the current RTL at every call, so that both checks see one state of a tree that is being edited.
+identity-copies: $(IDENTITY_REFERENCE)/design.json
+	@echo "identity: copying the current RTL to $(IDENTITY_CURRENT)"
+	@git status --short -- rtl design.json | sed 's/^/identity: not committed: /'
+	@rm -rf $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN) $(IDENTITY_PLANTED_PROOF)
+	@mkdir -p $(IDENTITY_CURRENT)
+	cp -r rtl design.json $(IDENTITY_CURRENT)/
+	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN)
+	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_PROOF)
+	@patch -s -p1 -d $(IDENTITY_PLANTED_RUN) < $(IDENTITY_BAD_PIXEL) \
+	  || { echo "identity: the planted difference $(IDENTITY_BAD_PIXEL) no longer applies"; exit 1; }
+	@patch -s -p1 -d $(IDENTITY_PLANTED_PROOF) < $(IDENTITY_BAD_REGISTER) \
+	  || { echo "identity: the planted difference $(IDENTITY_BAD_REGISTER) no longer applies"; exit 1; }
+
+# synthesis of a copy for the proof
+define identity_synthesize
+	@echo "identity: synthesizing $(1)"
+	$(IDENTITY_SYNTHESIZE) $(KIT) $(1)/synth $(FUNC_SDC) \
+	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(1)) \
+	  > $(1)/synthesis.log 2>&1 || { tail -20 $(1)/synthesis.log; exit 1; }
+endef
+
+define identity_reference_rtl
+$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(IDENTITY_REFERENCE))
+endef
+
+# differential run of both RTLs on every bench run
+identity-run: identity-copies $(IDENTITY_SOURCES)
+	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) \
+	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_CURRENT) --work $(IDENTITY_DIR)/run
+
+# proof of the current RTL's netlist against release 1.1's RTL
+identity-proof: identity-copies $(KIT)/manifest.txt
+	$(call identity_synthesize,$(IDENTITY_CURRENT))
+	$(PROVE_IDENTITY) $(IDENTITY_DIR)/proof $(IDENTITY_CURRENT)/synth/blr_synth.v $(IDENTITY_CURRENT)/synth/stages \
+	  $(identity_reference_rtl)
+	@echo "identity-proof: PASS"
+
+# both checks must fail on their planted differences
+# The proof gets a register bit, because its search finds no trace to a pixel thousands of cycles
+# after reset and ends with no answer there.
+test-identity-run: identity-copies $(IDENTITY_SOURCES)
+	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) --expect-difference \
+	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_RUN) --work $(IDENTITY_DIR)/planted_run_dumps
+
+test-identity-proof: identity-copies $(KIT)/manifest.txt
+	$(call identity_synthesize,$(IDENTITY_PLANTED_PROOF))
+	@status=0; \
+	$(PROVE_IDENTITY) $(IDENTITY_DIR)/planted_proof_job $(IDENTITY_PLANTED_PROOF)/synth/blr_synth.v \
+	  $(IDENTITY_PLANTED_PROOF)/synth/stages \
+	  $(identity_reference_rtl) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "test-identity-proof: the proof found the planted difference, as it must"; \
+	else echo "test-identity-proof: expected exit 1 (not equivalent), got $$status"; exit 1; fi
