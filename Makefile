@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include scripts/identity.mk
 
 DESIGN := blr
 BUILD := build/$(DESIGN)

@@ -25,6 +25,8 @@ check() {
 
 check model make model-check
 check function make function-check
+check identity make identity
+check identity-negative make test-identity
 check flow make ci-flow
 check equivalence make equivalence EQUIVALENCE_STAGE=4_global_place
 check early make ci-early
