@@ -35,20 +35,54 @@ module blr_bank
   // Bank address mux, writer first, then centre fetch, then granted tap
   logic write_here;
   logic fetch_here;
-  logic access;
-  logic [BANK_ADDR_BITS-1:0] addr;
+  logic read_request;
+  logic [BANK_ADDR_BITS-1:0] read_addr;
 
   assign write_here = wr_valid && (wr_bank == 3'(BANK));
   assign fetch_here = fetch_valid && (fetch_bank == 3'(BANK));
-  assign access = write_here || fetch_here || grant_valid;
+  assign read_request = (fetch_here || grant_valid) && !write_here;
+  assign read_addr = fetch_here ? fetch_addr : tap_addr;
 
-  always_comb begin
-    if (write_here) begin
-      addr = wr_addr;
-    end else if (fetch_here) begin
-      addr = fetch_addr;
-    end else begin
-      addr = tap_addr;
+  // Track the word in the read register
+  // A read of the word that the read register already holds leaves the macro idle, because the
+  // register keeps that word until the next read. A write to its address makes the copy stale.
+  logic held_valid;
+  logic [BANK_ADDR_BITS-1:0] held_addr;
+  logic reuse;
+  logic read;
+  logic access;
+  logic [BANK_ADDR_BITS-1:0] addr;
+
+  assign reuse = held_valid && (read_addr == held_addr);
+  assign read = read_request && !reuse;
+  assign access = write_here || read;
+  assign addr = write_here ? wr_addr : read_addr;
+
+  logic held_enable;
+  logic held_clk;
+
+  assign held_enable = write_here || read || !rst_n;
+
+  blr_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (read) begin
+      held_valid <= 1'b1;
+    end else if (write_here && (wr_addr == held_addr)) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge held_clk) begin
+    if (read) begin
+      held_addr <= read_addr;
     end
   end
 
@@ -72,7 +106,7 @@ module blr_bank
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin
-      read_done <= access && !write_here;
+      read_done <= read;
     end
   end
 
