@@ -42,14 +42,20 @@ def read_rtl(folder):
         for match in re.finditer(pattern, body):
             if match.group(1) in bodies:
                 instances[match.group(2)] = match.group(1)
+        gate_outputs = {}
+        for match in re.finditer(r"\bblr_clock_gate\s+(\w+)\s*\((.*?)\)\s*;", body, flags=re.S):
+            output = re.search(r"\.gated_clk\s*\(\s*([^)]*?)\s*\)", match.group(2))
+            if output:
+                gate_outputs[output.group(1).replace(" ", "")] = match.group(1)
         registers = {}
-        for match in re.finditer(r"\balways_ff\s*@\s*\(\s*posedge\s+(\w+)[^)]*\)", body):
+        clock = r"posedge\s+(\w+(?:\s*\[[^\]]*\])?)"
+        for match in re.finditer(r"\balways_ff\s*@\s*\(\s*" + clock + r"[^)]*\)", body):
             block = always_block(body, match.end())
             for line in block.splitlines():
                 target = re.match(r"\s*(\w+)\s*(?:\[[^\]]*\]\s*)*<=", line)
                 if target:
                     registers[target.group(1)] = match.group(1)
-        modules[name] = {"instances": instances, "registers": registers}
+        modules[name] = {"instances": instances, "registers": registers, "gate_outputs": gate_outputs}
     return modules
 
 
@@ -99,41 +105,49 @@ def find_scope(root, path):
 # walk the instance tree and collect registers and clock gates
 def collect(modules, node, module, path, registers, gates, missing):
     definition = modules[module]
-    for register, clock in definition["registers"].items():
-        variables = lookup(node, register, definition["instances"])
-        clock_vars = lookup(node, clock, definition["instances"])
-        if not variables or not clock_vars:
-            missing.append(f"{path}.{register}")
-            continue
-        registers.append({"path": f"{path}.{register}", "codes": [code for code, _ in variables],
-                          "bits": sum(width for _, width in variables), "clock": clock_vars[0][0]})
+    found = set()
+    walk(modules, node, module, path, [(node, path)], registers, gates, missing, found)
+    missing += [f"{path}.{name}" for name in definition["registers"] if name not in found]
     if module == "blr_clock_gate":
         gates.append({"path": path, "enable": node["vars"]["enable"][0][0],
                       "clock": node["vars"]["clk"][0][0], "output": node["vars"]["gated_clk"][0][0]})
-    for name, child in node["children"].items():
-        if name in definition["instances"]:
-            collect(modules, child, definition["instances"][name], f"{path}.{name}", registers, gates, missing)
-        else:
-            generate(modules, child, module, f"{path}.{name}", registers, gates, missing)
 
 
-def generate(modules, node, module, path, registers, gates, missing):
+# A register declared in a generate block is a copy of its own in each of the block's scopes.
+def walk(modules, node, module, path, chain, registers, gates, missing, found):
     definition = modules[module]
+    for register, clock in definition["registers"].items():
+        variables = node["vars"].get(register)
+        if not variables:
+            continue
+        found.add(register)
+        source = resolve_clock(clock, chain, definition)
+        if source is None:
+            raise DutyError(f"register {path}.{register}: cannot find its clock {clock}")
+        registers.append({"path": f"{path}.{register}", "codes": [code for code, _ in variables],
+                          "bits": sum(width for _, width in variables), "clock": source})
     for name, child in node["children"].items():
         if name in definition["instances"]:
             collect(modules, child, definition["instances"][name], f"{path}.{name}", registers, gates, missing)
         else:
-            generate(modules, child, module, f"{path}.{name}", registers, gates, missing)
+            walk(modules, child, module, f"{path}.{name}", chain + [(child, f"{path}.{name}")],
+                 registers, gates, missing, found)
 
 
-def lookup(node, name, instances):
-    if node["vars"].get(name):
-        return node["vars"][name]
-    found = []
-    for child_name, child in node["children"].items():
-        if child_name not in instances:
-            found += lookup(child, name, instances)
-    return found
+# Find a clock by its signal, or by the gate that drives it where it is one bit of a vector.
+def resolve_clock(clock, chain, definition):
+    name = clock.split("[")[0].strip()
+    if "[" not in clock:
+        for node, _ in reversed(chain):
+            variables = node["vars"].get(name)
+            if variables and variables[0][1] == 1:
+                return ("code", variables[0][0])
+    instance = definition["gate_outputs"].get(clock.replace(" ", ""))
+    if instance:
+        for node, path in reversed(chain):
+            if instance in node["children"]:
+                return ("gate", f"{path}.{instance}")
+    return None
 
 
 def main():
@@ -165,12 +179,15 @@ def main():
         gate_of = {gate["output"]: gate["path"].lstrip(".") for gate in gates}
         for register in registers:
             register["path"] = register["path"].lstrip(".")
-            if register["clock"] == clocks["clk"]:
+            kind, source = register["clock"]
+            if kind == "gate":
+                register["domain"] = source.lstrip(".")
+            elif source == clocks["clk"]:
                 register["domain"] = "clk"
-            elif register["clock"] == clocks["reg_clk"]:
+            elif source == clocks["reg_clk"]:
                 register["domain"] = "reg_clk"
-            elif register["clock"] in gate_of:
-                register["domain"] = gate_of[register["clock"]]
+            elif source in gate_of:
+                register["domain"] = gate_of[source]
             else:
                 raise DutyError(f"register {register['path']}: its clock is neither a clock port nor a gate output")
         for gate in gates:
@@ -314,13 +331,13 @@ def write_report(args, registers, gates, banks, changes, edges, high, end_ps):
              f"{edges['clk']} clk cycles, {edges['reg_clk']} reg_clk cycles, {end_ps / 1e3:.1f} ns", ""]
 
     # clock gates
-    lines.append(f"{'clock gate':<36} {'enable':>7} {'bits':>6} {'load':>7}")
+    lines.append(f"{'clock gate':<42} {'enable':>7} {'bits':>6} {'load':>7}")
     for gate in sorted(gates, key=lambda gate: gate["path"]):
         cycles = edges[gate["domain"]]
         behind = [index for index, register in enumerate(registers) if register["domain"] == gate["path"]]
         bits = sum(registers[index]["bits"] for index in behind)
         load = max((changes[index] / cycles for index in behind), default=0.0)
-        lines.append(f"{gate['path']:<36} {high[gate['path']] / cycles:7.3f} {bits:6d} {load:7.3f}")
+        lines.append(f"{gate['path']:<42} {high[gate['path']] / cycles:7.3f} {bits:6d} {load:7.3f}")
     lines.append("")
 
     # SRAM accesses
