@@ -492,7 +492,7 @@ def register_of(name):
 
 
 # estimate the gating levers from the load and enable duty
-def print_levers(placed, duty, threshold, gate_uw, smallest):
+def print_levers(placed, duty, reference, threshold, gate_uw, smallest):
     registers, gates = duty
     groups = defaultdict(lambda: {"flops": 0, "copies": set(), "flop_mw": 0.0, "leaf_mw": 0.0,
                                   "enable_mw": 0.0, "enable_leaf_mw": 0.0})
@@ -565,31 +565,62 @@ def print_levers(placed, duty, threshold, gate_uw, smallest):
     if unmatched:
         print(f"{unmatched} free flops have no register in the duty table and are left out")
 
-    # narrower enables of the existing gates
-    behind = defaultdict(lambda: {"mw": 0.0, "load": 0.0})
+    # Narrower enables of the existing gates. With a reference table from the netlist's own RTL,
+    # the duty table's gated registers take their measured enables, each flop on its own.
+    reference = reference or gates
+    measured = reference is not gates
+    behind = defaultdict(lambda: {"tree_mw": 0.0, "flop_mw": 0.0, "flops": [], "load": 0.0, "renamed": False})
+    renamed = 0
     for name, row in placed.items():
         if not row["root"] or row["root"][0] != "gate":
             continue
         entry = behind[row["root"][1]]
-        entry["mw"] += row["mw"]
-        if row["class"] == "gated":
-            key = register_of(name)
-            if key not in registers:
-                raise SplitError(f"flop {name} behind a gate has no register in the duty table")
-            entry["load"] = max(entry["load"], registers[key]["duty"])
+        if row["class"] != "gated":
+            entry["tree_mw"] += row["mw"]
+            continue
+        key = register_of(name)
+        if key in registers:
+            duty = registers[key].get("enable", registers[key]["duty"]) if measured else registers[key]["duty"]
+        elif measured:
+            duty = None
+            renamed += 1
+        else:
+            raise SplitError(f"flop {name} behind a gate has no register in the duty table")
+        entry["flop_mw"] += row["mw"]
+        entry["flops"].append((row["mw"], duty))
+        if duty is not None:
+            entry["load"] = max(entry["load"], duty)
+        else:
+            entry["renamed"] = True
     print()
-    print("existing gates: enable narrowed to the highest load duty behind it")
+    if measured:
+        print("existing gates: flops at the enables measured in the duty table")
+    else:
+        print("existing gates: enable narrowed to the highest load duty behind it")
     print(f"{'clock gate':<36} {'enable':>7} {'load':>7} {'behind mW':>10} {'saving mW':>10}")
     total = 0.0
     for name in sorted(behind):
         path = re.sub(r"\.u_cell$", "", name)
-        if path not in gates:
-            raise SplitError(f"clock gate {path} is not in the duty table")
-        enable, load = gates[path], behind[name]["load"]
-        saving = behind[name]["mw"] * (1 - load / enable) if enable > 0 else 0.0
+        if path not in reference:
+            raise SplitError(f"clock gate {path} is not in the duty table of the netlist's RTL")
+        entry = behind[name]
+        enable = reference[path]
+        saving = 0.0
+        if entry["renamed"]:
+            entry["load"] = enable
+        if enable > 0:
+            if measured:
+                saving = sum(mw * max(0.0, 1 - duty / enable) for mw, duty in entry["flops"] if duty is not None)
+            else:
+                saving = entry["flop_mw"] * (1 - entry["load"] / enable)
+            saving += entry["tree_mw"] * max(0.0, 1 - entry["load"] / enable)
         total += saving
-        print(f"{path:<36} {enable:7.3f} {load:7.3f} {behind[name]['mw']:10.3f} {saving:10.3f}")
+        print(f"{path:<36} {enable:7.3f} {entry['load']:7.3f} {entry['tree_mw'] + entry['flop_mw']:10.3f}"
+              f" {saving:10.3f}")
     print(f"{'total':<36} {'':>7} {'':>7} {'':>10} {total:10.3f}")
+    if renamed:
+        print(f"{renamed} flops behind existing gates have no register in the duty table, so they and the tree"
+              " behind their gate are counted without a saving")
 
 
 def main():
@@ -598,6 +629,7 @@ def main():
     parser.add_argument("--clock", action="append", help="clock port (default clk and reg_clk)")
     parser.add_argument("--tolerance", type=float, default=0.005, help="mW allowed against power_mw")
     parser.add_argument("--duty", help="duty table of make duty, for the lever estimates")
+    parser.add_argument("--reference-duty", help="duty table of the netlist's own RTL, when --duty is later")
     parser.add_argument("--threshold", type=float, default=0.5, help="load duty below which a group is gated")
     parser.add_argument("--gate-uw", type=float, default=5.0, help="power of one new gate")
     parser.add_argument("--smallest", type=int, default=8, help="fewest flops behind a new gate")
@@ -618,7 +650,8 @@ def main():
         placed = split(cells, ports, instances, power, clock_ports)
         total = print_tables(placed, power_mw, args.instances)
         if args.duty:
-            print_levers(placed, read_duty(args.duty), args.threshold, args.gate_uw, args.smallest)
+            reference = read_duty(args.reference_duty)[1] if args.reference_duty else None
+            print_levers(placed, read_duty(args.duty), reference, args.threshold, args.gate_uw, args.smallest)
     except SplitError as error:
         print(f"power_split: {error}")
         print("power_split: FAIL")
