@@ -68,16 +68,19 @@ POWER_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
 POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)
 POWER_NETLIST ?= $(FINAL_STEM).v
 POWER_DUTY ?=
+POWER_REFERENCE ?=
 POWER_SPLIT = python3 scripts/power_split.py $(foreach lib,$(POWER_LIBS),--lib $(lib))
 
 .PHONY: power-split test-power-split duty
 
 # split the power check of a run by unit and class
 # POWER_RUN names the sign-off folder of the power check, POWER_NETLIST the netlist it measured,
-# and POWER_DUTY a duty table from make duty for the lever estimates.
+# POWER_DUTY a duty table from make duty for the lever estimates, and POWER_REFERENCE the duty
+# table of the netlist's own RTL where POWER_DUTY comes from a later commit.
 power-split:
 	@mkdir -p $(REPORTS)
-	$(POWER_SPLIT) $(if $(POWER_DUTY),--duty $(POWER_DUTY)) $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
+	$(POWER_SPLIT) $(if $(POWER_DUTY),--duty $(POWER_DUTY)) $(if $(POWER_REFERENCE),--reference-duty $(POWER_REFERENCE)) \
+	  $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
 	  | tee $(REPORTS)/power_split.txt
 
 # the split must fail on a flop clocked through logic
