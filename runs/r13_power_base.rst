@@ -192,6 +192,31 @@ layout can start. Without the SRAM lever, gating, the tree leaves and narrower e
 to be built, under the identity checks of the release, or the load-duty groups without an
 enable must be gated from an upstream valid.
 
+Rerun on the datapath commits
+-----------------------------
+
+``make duty DUTY_COMMIT=060af2b`` measures the RTL after the datapath commits (held SRAM words,
+per-lane return registers, lane, accumulator and normalizer enables). The workload still passes
+with the same figures. The SRAMs now take 97,171 reads, 27,375 fewer than release 1.1's RTL, and
+no read fetches a word that its bank's read register holds. The split of the base with this table
+and release 1.1's as the reference (``POWER_DUTY`` and ``POWER_REFERENCE``) gives:
+
+===========================================  ==========  =========================================
+Lever on 060af2b                             mW          Basis
+===========================================  ==========  =========================================
+new gates, flops with a load enable                3.53  1,070 of them at measured enables
+less 34 gates at 5 uW                             -0.17
+clock tree leaves behind the new gates             1.05
+existing gates at the measured enables             1.33  lanes 0.80, sums 0.34, bank reads 0.20
+SRAM reads left out                                4.30  27,375 reads x 92 pJ
+total (mW)                                        10.04
+===========================================  ==========  =========================================
+
+The return mux's lane registers and the lanes' colour registers were renamed, so their 588 flops
+(1.4 mW behind u_return.u_lane_gate alone) are counted without a saving. The held-word registers
+and comparators that the SRAM lever adds to each bank are not in the base's netlist, so their
+power (eight gates and 88 flops, roughly 0.1 mW) is not subtracted.
+
 What is open
 ------------
 
