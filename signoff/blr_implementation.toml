@@ -204,3 +204,51 @@ fails = "bench"
 name = "frame_drops_read_word_bit_0"
 patch = "tests/faults/frame_drops/read_word_bit_0.patch"
 fails = "bench"
+
+# deliberate bugs of the clock gating on the drop counter, FRAME_DROPS and the line timer
+# The same gates shut in reset are caught by no check, as tests/faults/gating/README.rst explains.
+[[fault]]
+name = "gating_drops_write_term"
+patch = "tests/faults/gating/drops_gate_write_term.patch"
+fails = "bench"
+
+[[fault]]
+name = "gating_frame_last_term"
+patch = "tests/faults/gating/frame_gate_last_term.patch"
+fails = "bench"
+
+[[fault]]
+name = "gating_pixel_launch_term"
+patch = "tests/faults/gating/pixel_gate_launch_term.patch"
+fails = "bench"
+
+[[fault]]
+name = "gating_count_late"
+patch = "tests/faults/gating/count_gate_late.patch"
+fails = "bench"
+
+# A tied test enable shows only in shift, so the patched RTL is synthesized, placed and stitched
+# up to the scan netlist, and the scan shift simulation runs on it.
+[[fault]]
+name = "gating_drops_test_tied"
+patch = "tests/faults/gating/drops_gate_test_tied.patch"
+build = "make build/blr/layout/scan_stitched.v THREADS=4"
+command = "make scan-shift THREADS=4 -o build/blr/layout/scan_stitched.v -o build/blr/layout/scan_chains.txt"
+says = "SCAN FAIL"
+needs = ["build/blr/layout/scan_stitched.v", "build/blr/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib", "build/blr/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib", "build/blr/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "gating_frame_test_tied"
+patch = "tests/faults/gating/frame_gate_test_tied.patch"
+build = "make build/blr/layout/scan_stitched.v THREADS=4"
+command = "make scan-shift THREADS=4 -o build/blr/layout/scan_stitched.v -o build/blr/layout/scan_chains.txt"
+says = "SCAN FAIL"
+needs = ["build/blr/layout/scan_stitched.v", "build/blr/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib", "build/blr/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib", "build/blr/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "gating_pixel_test_tied"
+patch = "tests/faults/gating/pixel_gate_test_tied.patch"
+build = "make build/blr/layout/scan_stitched.v THREADS=4"
+command = "make scan-shift THREADS=4 -o build/blr/layout/scan_stitched.v -o build/blr/layout/scan_chains.txt"
+says = "SCAN FAIL"
+needs = ["build/blr/layout/scan_stitched.v", "build/blr/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib", "build/blr/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib", "build/blr/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
