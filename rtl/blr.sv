@@ -94,7 +94,6 @@ module blr
     .reg_clk        (reg_clk),
     .reg_rst_n      (port_rst_n),
     .clk_side_rst_n (clk_side_rst_n),
-    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -3,7 +3,6 @@ module blr_reg_front (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        clk_side_rst_n,
-  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [5:0]  reg_addr,
@@ -62,16 +61,7 @@ module blr_reg_front (
   end
 
   // capture the access, stable while the request level is high
-  logic request_clk;
-
-  blr_clock_gate u_request_gate (
-    .clk         (reg_clk),
-    .enable      (start),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (start) begin
       req_write <= reg_write;
       req_addr <= reg_addr;
