@@ -30,6 +30,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 # names every cell by its unit.
 set_keep_hierarchy -all -across
 
+# Keep the reset synchronizers' borders. The clock gates that open in reset read the synchronized
+# reset as data, and optimized across the border the test bypass merged into their enable logic,
+# where the reset crossing check found the reset port reaching gates and flops as data.
+set_keep_hierarchy blr_reset_sync
+
 # registers
 # Keep every register of the text, even constant or equal ones, so that sign-off's register-by-register
 # comparison with the RTL finds each one. A register may not hold its complement.
