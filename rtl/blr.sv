@@ -154,7 +154,6 @@ module blr
   blr_input u_input (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),

@@ -4,7 +4,6 @@ module blr_input
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        s_axis_tvalid,
   input  logic [63:0] s_axis_tdata,
@@ -123,23 +122,8 @@ module blr_input
     end
   end
 
-  // gate the line and frame registers to line events
-  // The enable takes the port flags directly, wider than the line start, so that the path from
-  // the west port to the gate stays two cells deep after the 4 ns input delay.
-  logic line_enable;
-  logic line_clk;
-
-  assign line_enable = (s_axis_tvalid & (s_axis_tuser | s_axis_tlast | ~line_open)) | ~rst_n;
-
-  blr_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (line_enable),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
-
   // frame and line state
-  always_ff @(posedge line_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started    <= 1'b0;
       line_open  <= 1'b0;
@@ -167,21 +151,8 @@ module blr_input
     end
   end
 
-  // gate the column counter to beats
-  logic column_enable;
-  logic column_clk;
-
-  assign column_enable = s_axis_tvalid | ~rst_n;
-
-  blr_clock_gate u_column_gate (
-    .clk         (clk),
-    .enable      (column_enable),
-    .test_enable (scan_en),
-    .gated_clk   (column_clk)
-  );
-
   // column counter, held one past the last stored column
-  always_ff @(posedge column_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_column <= 9'd0;
     end else if (new_line) begin
@@ -192,7 +163,7 @@ module blr_input
   end
 
   // line slot and line start record
-  always_ff @(posedge line_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_slot   <= 4'd0;
       line_slot   <= 4'd0;
