@@ -40,6 +40,7 @@ check targets-negative make test-measure-targets
 check rebank-negative make test-rebank-record
 check ir-sensitivity-negative make test-ir-sensitivity
 check feed-points-negative make test-feed-points
+check power-split-negative make test-power-split
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"
