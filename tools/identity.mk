@@ -7,7 +7,7 @@ IDENTITY_THREADS := 4
 IDENTITY_SIMULATE = poppy sim +nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1
 
 # synthesis of a copy: script KIT OUT SDC RTL..
-IDENTITY_SYNTHESIZE = THREADS=$(IDENTITY_THREADS) gatesyn tools/synth.tcl
+IDENTITY_SYNTHESIZE = THREADS=$(IDENTITY_THREADS) gatesyn tools/identity_synth.tcl
 
 # proof: folder, netlist, synthesis stages and the reference RTL
 PROVE_IDENTITY = THREADS=$(IDENTITY_THREADS) tclsh tools/identity_equivalence.tcl
