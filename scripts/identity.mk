@@ -8,15 +8,20 @@ IDENTITY_REFERENCE := $(IDENTITY_DIR)/release_1.1
 IDENTITY_CURRENT := $(IDENTITY_DIR)/current
 IDENTITY_PLANTED_RUN := $(IDENTITY_DIR)/planted_run
 IDENTITY_PLANTED_PROOF := $(IDENTITY_DIR)/planted_proof
+IDENTITY_PLANTED_ENABLE := $(IDENTITY_DIR)/planted_enable
+IDENTITY_PLANTED_BANK := $(IDENTITY_DIR)/planted_bank
 IDENTITY_BAD_PIXEL := tests/cases/identity_bad/black_y_sent_as_one.patch
 IDENTITY_BAD_REGISTER := tests/cases/identity_bad/id_bit_cleared.patch
+IDENTITY_BAD_ENABLE := tests/cases/identity_bad/sum_start_term_dropped.patch
+IDENTITY_BAD_BANK := tests/cases/identity_bad/held_copy_kept_on_write.patch
 IDENTITY_SOURCES := scripts/identity_run.py tests/identity/blr_identity_monitor.sv tests/identity/blr_identity_bind.sv
+IDENTITY_BANK_SOURCES := scripts/identity_bank.py $(wildcard tests/identity/bank/*.sv)
 
-.PHONY: identity identity-run identity-proof test-identity test-identity-run test-identity-proof \
-	identity-copies
+.PHONY: identity identity-run identity-proof identity-bank test-identity test-identity-run \
+	test-identity-proof test-identity-bank identity-copies
 
-identity: identity-run identity-proof
-test-identity: test-identity-run test-identity-proof
+identity: identity-run identity-bank identity-proof
+test-identity: test-identity-run test-identity-bank test-identity-proof
 
 # release 1.1's RTL: release 1.0's sources at the release commit with the ECO's RTL patch applied
 $(IDENTITY_REFERENCE)/design.json: scripts/identity.mk
@@ -26,19 +31,28 @@ $(IDENTITY_REFERENCE)/design.json: scripts/identity.mk
 	git archive $(IDENTITY_RELEASE) rtl design.json eco/10_rtl.patch | tar -x -C $(@D)
 	patch -s -p1 -d $(@D) < $(@D)/eco/10_rtl.patch
 
-# Copy the current RTL at every call, so that both checks see one state of a tree that is being edited.
+# Copy the current RTL at every call, so that all checks see one state of a tree that is being edited.
+# The block proof takes every bank as a black box, because the bank has a proof of its own.
 identity-copies: $(IDENTITY_REFERENCE)/design.json
 	@echo "identity: copying the current RTL to $(IDENTITY_CURRENT)"
 	@git status --short -- rtl design.json | sed 's/^/identity: not committed: /'
-	@rm -rf $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN) $(IDENTITY_PLANTED_PROOF)
+	@rm -rf $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN) $(IDENTITY_PLANTED_PROOF) $(IDENTITY_PLANTED_ENABLE) \
+	  $(IDENTITY_PLANTED_BANK)
 	@mkdir -p $(IDENTITY_CURRENT)
 	cp -r rtl design.json $(IDENTITY_CURRENT)/
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN)
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_PROOF)
+	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_ENABLE)
+	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_BANK)
 	@patch -s -p1 -d $(IDENTITY_PLANTED_RUN) < $(IDENTITY_BAD_PIXEL) \
 	  || { echo "identity: the planted difference $(IDENTITY_BAD_PIXEL) no longer applies"; exit 1; }
 	@patch -s -p1 -d $(IDENTITY_PLANTED_PROOF) < $(IDENTITY_BAD_REGISTER) \
 	  || { echo "identity: the planted difference $(IDENTITY_BAD_REGISTER) no longer applies"; exit 1; }
+	@patch -s -p1 -d $(IDENTITY_PLANTED_ENABLE) < $(IDENTITY_BAD_ENABLE) \
+	  || { echo "identity: the planted difference $(IDENTITY_BAD_ENABLE) no longer applies"; exit 1; }
+	@patch -s -p1 -d $(IDENTITY_PLANTED_BANK) < $(IDENTITY_BAD_BANK) \
+	  || { echo "identity: the planted difference $(IDENTITY_BAD_BANK) no longer applies"; exit 1; }
+	python3 scripts/identity_boxes.py $(IDENTITY_REFERENCE) $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_PROOF)
 
 # synthesis of a copy for the proof
 define identity_synthesize
@@ -49,7 +63,7 @@ define identity_synthesize
 endef
 
 define identity_reference_rtl
-$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(IDENTITY_REFERENCE))
+$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(IDENTITY_REFERENCE)_boxed)
 endef
 
 # differential run of both RTLs on every bench run
@@ -57,25 +71,40 @@ identity-run: identity-copies $(IDENTITY_SOURCES)
 	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) \
 	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_CURRENT) --work $(IDENTITY_DIR)/run
 
-# proof of the current RTL's netlist against release 1.1's RTL
-identity-proof: identity-copies $(KIT)/manifest.txt
-	$(call identity_synthesize,$(IDENTITY_CURRENT))
-	$(PROVE_IDENTITY) $(IDENTITY_DIR)/proof $(IDENTITY_CURRENT)/synth/blr_synth.v $(IDENTITY_CURRENT)/synth/stages \
-	  $(identity_reference_rtl)
+# proof of the current RTL's netlist against release 1.1's RTL, banks boxed
+# The kit is made from the recipe, because this file is read before the kit's folder is set.
+identity-proof: identity-copies
+	$(MAKE) --no-print-directory $(KIT)/manifest.txt
+	$(call identity_synthesize,$(IDENTITY_CURRENT)_boxed)
+	$(PROVE_IDENTITY) $(IDENTITY_DIR)/proof $(IDENTITY_CURRENT)_boxed/synth/blr_synth.v \
+	  $(IDENTITY_CURRENT)_boxed/synth/stages $(identity_reference_rtl)
 	@echo "identity-proof: PASS"
 
-# both checks must fail on their planted differences
+# proof of each bank against release 1.1's bank, with the SRAM as an array
+identity-bank: identity-copies $(IDENTITY_BANK_SOURCES)
+	python3 scripts/identity_bank.py --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_CURRENT) \
+	  --work $(IDENTITY_DIR)/bank
+
+# every check must fail on its planted difference
 # The proof gets a register bit, because its search finds no trace to a pixel thousands of cycles
 # after reset and ends with no answer there.
 test-identity-run: identity-copies $(IDENTITY_SOURCES)
 	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) --expect-difference \
 	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_RUN) --work $(IDENTITY_DIR)/planted_run_dumps
+	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) --expect-difference \
+	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_ENABLE) \
+	  --work $(IDENTITY_DIR)/planted_enable_dumps
 
-test-identity-proof: identity-copies $(KIT)/manifest.txt
-	$(call identity_synthesize,$(IDENTITY_PLANTED_PROOF))
+test-identity-proof: identity-copies
+	$(MAKE) --no-print-directory $(KIT)/manifest.txt
+	$(call identity_synthesize,$(IDENTITY_PLANTED_PROOF)_boxed)
 	@status=0; \
-	$(PROVE_IDENTITY) $(IDENTITY_DIR)/planted_proof_job $(IDENTITY_PLANTED_PROOF)/synth/blr_synth.v \
-	  $(IDENTITY_PLANTED_PROOF)/synth/stages \
+	$(PROVE_IDENTITY) $(IDENTITY_DIR)/planted_proof_job $(IDENTITY_PLANTED_PROOF)_boxed/synth/blr_synth.v \
+	  $(IDENTITY_PLANTED_PROOF)_boxed/synth/stages \
 	  $(identity_reference_rtl) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "test-identity-proof: the proof found the planted difference, as it must"; \
 	else echo "test-identity-proof: expected exit 1 (not equivalent), got $$status"; exit 1; fi
+
+test-identity-bank: identity-copies $(IDENTITY_BANK_SOURCES)
+	python3 scripts/identity_bank.py --expect-difference --reference $(IDENTITY_REFERENCE) \
+	  --candidate $(IDENTITY_PLANTED_BANK) --work $(IDENTITY_DIR)/planted_bank_jobs

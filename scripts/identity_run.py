@@ -224,14 +224,20 @@ def run_check(arguments):
     differences = []
     for run in runs:
         pair = {result["label"]: result for result in results if result["run"] is run}
-        for result in pair.values():
-            problems += judge_run(result)
+        reference_problems = judge_run(pair["reference"])
+        candidate_problems = judge_run(pair["candidate"])
+        problems += reference_problems
         if pair["reference"].get("verdict") == "FAIL":
             problems.append(f"reference {run['name']}: the bench fails on release 1.1's RTL")
         if "cycles" not in pair["reference"] or "cycles" not in pair["candidate"]:
+            problems += candidate_problems
             continue
         difference = compare_dumps(pair["reference"], pair["candidate"])
         clk_cycles, reg_cycles = pair["reference"]["cycles"]
+
+        # A planted difference may stop the bench after the first differing record, which is then enough.
+        if not (difference and arguments.expect_difference):
+            problems += candidate_problems
         if difference:
             differences.append(difference)
             say(f"{difference} (bench {pair['candidate']['verdict']} on the candidate)")
