@@ -47,6 +47,11 @@ foreach clock [all_clocks] {
   }
 }
 
+# delay the clk tree to release 1.1's arrival
+set clk_net [[$block findBTerm clk] getNet]
+insert_buffer -buffer_cell $clk_delay_cell -net [$clk_net getName] -buffer_name clk_delay -net_name clk_delay
+puts "cts: clk delayed by $clk_delay_cell at its port"
+
 # time against the built trees
 # The port budgets count from the registers' mean clock arrival, which the constraints find
 # once the tree is built.

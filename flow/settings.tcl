@@ -74,6 +74,10 @@ set cts_root_buffer sg13g2_buf_8
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 set sram_hold_uncertainty 0.15
+# The clock gates take most flops off the free branches, and the tree then reaches the port
+# registers about 70 ps earlier at the slow corner than release 1.1's. One buffer at the clk port
+# brings the mean arrival back within 50 ps of release 1.1's at every corner.
+set clk_delay_cell sg13g2_buf_4
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -83,5 +87,5 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 set extraction_spread {slow 1.12 typical 1.0 fast 0.88}
 
 # timing ECO on the routed layout
-set eco_setup_margin 0.05
+set eco_setup_margin 1.1
 set eco_hold_margin 0.05
