@@ -93,7 +93,7 @@ $(REPORTS)/cells_by_unit.txt: $(NETLIST) scripts/count_cells.tcl
 synth: $(NETLIST) $(REPORTS)/cells_by_unit.txt
 
 # layout stages
-$(STAMPS)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/blr_pins.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(STAMPS)/floorplan.sum

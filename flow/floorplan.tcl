@@ -118,30 +118,21 @@ foreach {west east} {4 5 6 7} {
 }
 
 # pins
-# Pixel ports sit at mid-height on the west and east edges. The register port, clocks, resets and
-# test ports leave through the south gap between banks 5 and 6. Every group keeps its bits in
-# order, so that the pin order is fixed for the abutting warp engine and for chip integration.
-proc bus {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "${name}\[$bit\]"
+# Every signal pin stands where release 1.1 has it, so that the chip takes each release without a
+# change. Release 1.0 placed them by groups in bit order: pixel ports at mid-height on the west and
+# east edges, and the register port, clocks, resets and test ports in the south gap between banks 5
+# and 6. flow/blr_pins.tcl holds those places, written from release 1.1's final DEF.
+source [file join [file dirname [info script]] blr_pins.tcl]
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [llength [$bterm getBPins]] != 1} {
+    lappend unplaced [$bterm getName]
   }
-  return $bits
 }
-set middle [expr {$die_height / 2.0}]
-set pixel_input [concat [bus s_axis_tdata 64] s_axis_tuser s_axis_tlast s_axis_tvalid]
-set pixel_output [concat [bus m_axis_tdata 40] m_axis_tuser m_axis_tlast m_axis_tvalid]
-set_io_pin_constraint -group -order -pin_names $pixel_input \
-  -region left:[expr {$middle - $pixel_span}]-[expr {$middle + $pixel_span}]
-set_io_pin_constraint -group -order -pin_names $pixel_output \
-  -region right:[expr {$middle - $pixel_span}]-[expr {$middle + $pixel_span}]
-
-set gap_left [expr {double([[[dict get $banks 5] getBBox] xMax]) / $dbu + $macro_halo}]
-set gap_right [expr {double([[[dict get $banks 6] getBBox] xMin]) / $dbu - $macro_halo}]
-set south_pins [concat clk rst_n reg_clk reg_rst_n reg_req reg_write [bus reg_addr 6] \
-  [bus reg_wdata 32] reg_ack [bus reg_rdata 32] scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
-set_io_pin_constraint -group -order -pin_names $south_pins -region bottom:$gap_left-$gap_right
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[llength $unplaced] > 0} {
+  error "floorplan: [llength $unplaced] signal pins without a place: [lrange $unplaced 0 9]"
+}
 
 report_design_area
 save_stage 1_floorplan

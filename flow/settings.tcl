@@ -27,11 +27,6 @@ set macro_halo 10.0
 set read_band 40.0
 set read_group 8
 
-# pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-set pixel_span 150.0
-
 # routing
 set min_signal_layer Metal1
 set max_signal_layer TopMetal1
