@@ -2,11 +2,14 @@
 # Port arcs of two hand-off timing models
 
 import argparse
+import csv
 import re
 import sys
 
 CORNERS = ("slow", "typical", "fast")
 LIMIT_PS = 50.0
+# A stated shift covers the group's arcs up to this much more, so that a rerun of the same layout passes.
+STATED_MARGIN_PS = 2.0
 TIME_UNITS_NS = {"1ns": 1.0, "100ps": 0.1, "10ps": 0.01, "1ps": 0.001}
 TABLES = {"cell_rise": "rise", "cell_fall": "fall", "rise_constraint": "rise", "fall_constraint": "fall"}
 PORT_ARC_TYPES = ("setup_rising", "hold_rising", "setup_falling", "hold_falling", "rising_edge", "falling_edge")
@@ -194,7 +197,32 @@ def port_group(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare_corner(corner, reference_path, other_path, limit_ps):
+# Read the shifts stated to chip integration from the table that --write-stated writes: corner,
+# port group, largest shift in ps and the number of arcs that only one model holds.
+FIELDS = ["corner", "port group", "largest shift ps", "arcs in one model", "worst arc"]
+
+
+def read_stated(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise LibertyError(f"cannot read the stated shifts {path}: {error}")
+    rows = [line.strip() for line in lines if line.startswith("   \"")]
+    stated = {}
+    for row in csv.reader(rows, skipinitialspace=True):
+        if len(row) != len(FIELDS):
+            raise LibertyError(f"unreadable row in {path}: {row}")
+        try:
+            stated[(row[0], row[1])] = (float(row[2]), int(row[3]))
+        except ValueError:
+            raise LibertyError(f"unreadable row in {path}: {row}")
+    if not stated:
+        raise LibertyError(f"{path} states no shift")
+    return stated
+
+
+def compare_corner(corner, reference_path, other_path, limit_ps, stated=None, table=None):
     print(f"compare_port_arcs: {corner} corner, {other_path} against {reference_path}")
     reference = read_arcs(reference_path)
     other = read_arcs(other_path)
@@ -218,20 +246,36 @@ def compare_corner(corner, reference_path, other_path, limit_ps):
             entry["worst"] = difference
             entry["arc"] = f"{port} {timing_type} {condition} {edge}"
 
+    # A group beyond the limit passes only where its shift is stated and no larger than stated.
+    beyond = len(failures)
+    stated_groups = set()
+    if stated is not None:
+        for group, entry in groups.items():
+            if not entry["missing"] and abs(entry["worst"]) <= limit_ps:
+                continue
+            bound = stated.get((corner, group))
+            if bound and abs(entry["worst"]) <= abs(bound[0]) + STATED_MARGIN_PS and entry["missing"] == bound[1]:
+                stated_groups.add(group)
+        failures = [failure for failure in failures if failure[1].split(" ")[0] not in
+                    {port for port in {key[0] for key in set(reference) | set(other)} if port_group(port) in stated_groups}]
+
     # print the worst difference of each port group, then the worst arcs
-    print(f"{'port group':<16} {'arcs':>5} {'worst ps':>9}  {'result':<6} worst arc")
+    print(f"{'port group':<16} {'arcs':>5} {'worst ps':>9} {'one model':>9}  {'result':<6} worst arc")
     for group, entry in sorted(groups.items()):
         failed = entry["missing"] or abs(entry["worst"]) > limit_ps
-        worst = "missing" if entry["missing"] else f"{entry['worst']:+.1f}"
-        print(f"{group:<16} {entry['arcs']:>5} {worst:>9}  {'FAIL' if failed else 'pass':<6} {entry['arc']}")
+        result = "stated" if group in stated_groups else ("FAIL" if failed else "pass")
+        print(f"{group:<16} {entry['arcs']:>5} {entry['worst']:>+9.1f} {entry['missing']:>9}  {result:<6} {entry['arc']}")
+        if table is not None and failed:
+            table.append({"corner": corner, "port group": group, "largest shift ps": f"{entry['worst']:+.1f}",
+                          "arcs in one model": entry["missing"], "worst arc": entry["arc"]})
     failures.sort(key=lambda failure: -failure[0])
     for _, failure in failures[:20]:
         print(f"  FAIL {failure}")
     if len(failures) > 20:
         print(f"  ... and {len(failures) - 20} more")
     verdict = "FAIL" if failures else "pass"
-    print(f"Port arcs {corner}: {verdict}, {len(failures)} of {len(set(reference) | set(other))} arcs "
-          f"beyond {limit_ps:g} ps or missing")
+    print(f"Port arcs {corner}: {verdict}, {beyond} of {len(set(reference) | set(other))} arcs "
+          f"beyond {limit_ps:g} ps or missing, {beyond - len(failures)} of them in stated groups")
     return not failures
 
 
@@ -240,19 +284,38 @@ def main():
     parser.add_argument("--design", default="blr")
     parser.add_argument("--limit-ps", type=float, default=LIMIT_PS)
     parser.add_argument("--corners", default=",".join(CORNERS), help="comma-separated corner names")
+    parser.add_argument("--stated", help="CSV of the shifts stated to chip integration")
+    parser.add_argument("--write-stated", help="write the shifts beyond the limit to this CSV")
     parser.add_argument("reference", help="hand-off folder of the reference release")
     parser.add_argument("other", help="hand-off folder to compare with it")
     args = parser.parse_args()
 
     passed = True
+    stated = None
+    if args.stated:
+        try:
+            stated = read_stated(args.stated)
+        except LibertyError as error:
+            print(f"compare_port_arcs: FAIL, {error}")
+            sys.exit(1)
+    table = [] if args.write_stated else None
     for corner in args.corners.split(","):
         reference_path = f"{args.reference}/{args.design}_{corner}.lib"
         other_path = f"{args.other}/{args.design}_{corner}.lib"
         try:
-            passed &= compare_corner(corner, reference_path, other_path, args.limit_ps)
+            passed &= compare_corner(corner, reference_path, other_path, args.limit_ps, stated, table)
         except LibertyError as error:
             print(f"Port arcs {corner}: FAIL, cannot read the models: {error}")
             passed = False
+    if table is not None:
+        with open(args.write_stated, "w") as handle:
+            handle.write(f".. Generated by scripts/compare_port_arcs.py --write-stated from {args.other}\n"
+                         f"   against {args.reference}. Do not edit.\n\n")
+            handle.write(f".. csv-table:: Port arcs more than {args.limit_ps:g} ps from release 1.1's\n")
+            handle.write("   :header: " + ", ".join(f'"{field}"' for field in FIELDS) + "\n\n")
+            for row in table:
+                handle.write("   " + ", ".join(f'"{row[field]}"' for field in FIELDS) + "\n")
+        print(f"compare_port_arcs: {len(table)} shifts beyond {args.limit_ps:g} ps written to {args.write_stated}")
     print(f"compare_port_arcs: {'pass' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
 

@@ -77,12 +77,22 @@ release-1.1: $(RELEASE_FILES_1.1)
 PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.1)/handoff
 PORT_ARCS_BAD_DIR := $(BUILD)/port_arcs_bad
 
-.PHONY: check-port-arcs test-port-arcs check-feed-points test-feed-points
+.PHONY: check-port-arcs port-arc-shifts test-port-arcs check-feed-points test-feed-points
+
+# The shifts beyond 50 ps that chip integration is told of stand in doc/port_arc_shifts.rst, which
+# make port-arc-shifts writes from the current hand-off views; a shift larger than stated fails.
+PORT_ARC_SHIFTS := doc/port_arc_shifts.rst
 
 check-port-arcs: $(RELEASE_LIBS_1.1)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	@mkdir -p $(REPORTS)
-	python3 scripts/compare_port_arcs.py $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) | tee $(REPORTS)/port_arcs.rpt
+	python3 scripts/compare_port_arcs.py --stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) \
+	  | tee $(REPORTS)/port_arcs.rpt
+
+port-arc-shifts: $(RELEASE_LIBS_1.1)
+	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
+	python3 scripts/compare_port_arcs.py --write-stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) || true
+	@test -s $(PORT_ARC_SHIFTS)
 
 # the comparison must fail on a slow model whose clk arcs are all 60 ps late, and on nothing else
 test-port-arcs: $(RELEASE_LIBS_1.1)
@@ -93,12 +103,20 @@ test-port-arcs: $(RELEASE_LIBS_1.1)
 	@if python3 scripts/compare_port_arcs.py $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) > $(PORT_ARCS_BAD_DIR)/compare.log; then \
 	  echo "test-port-arcs: the comparison passed a model with shifted clk arcs"; exit 1; fi
 	@grep -E '^Port arcs slow: FAIL, [0-9]+ of [0-9]+ arcs' $(PORT_ARCS_BAD_DIR)/compare.log && \
-	  grep -E '^(s_axis_tdata|m_axis_tvalid) +[0-9]+ +\+60\.0 +FAIL' $(PORT_ARCS_BAD_DIR)/compare.log && \
-	  grep -E '^reg_rdata +[0-9]+ +\+0\.0 +pass' $(PORT_ARCS_BAD_DIR)/compare.log && \
+	  grep -E '^(s_axis_tdata|m_axis_tvalid) +[0-9]+ +\+60\.0 +[0-9]+ +FAIL' $(PORT_ARCS_BAD_DIR)/compare.log && \
+	  grep -E '^reg_rdata +[0-9]+ +\+0\.0 +[0-9]+ +pass' $(PORT_ARCS_BAD_DIR)/compare.log && \
 	  grep -E '^Port arcs typical: pass' $(PORT_ARCS_BAD_DIR)/compare.log && \
 	  grep -E '^Port arcs fast: pass' $(PORT_ARCS_BAD_DIR)/compare.log || \
 	  { cat $(PORT_ARCS_BAD_DIR)/compare.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
 	@echo "test-port-arcs: the comparison failed on the shifted clk arcs alone, as it must"
+	@echo "test-port-arcs: stated shifts 20 ps smaller than the hand-off views'"
+	python3 tests/cases/port_arcs_bad/understate_shifts.py $(PORT_ARC_SHIFTS) $(PORT_ARCS_BAD_DIR)/understated.rst 20
+	@if python3 scripts/compare_port_arcs.py --stated $(PORT_ARCS_BAD_DIR)/understated.rst $(PORT_ARCS_REFERENCE) \
+	    $(HANDOFF_DIR) > $(PORT_ARCS_BAD_DIR)/understated.log; then \
+	  echo "test-port-arcs: the comparison passed shifts larger than stated"; exit 1; fi
+	@grep -E '^Port arcs slow: FAIL' $(PORT_ARCS_BAD_DIR)/understated.log || \
+	  { cat $(PORT_ARCS_BAD_DIR)/understated.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
+	@echo "test-port-arcs: the comparison failed on shifts larger than stated, as it must"
 
 # supply feed points of the final layout against the committed list
 FEED_LIST := signoff/$(DESIGN)_power.toml
