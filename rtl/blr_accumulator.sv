@@ -22,12 +22,11 @@ module blr_accumulator
   output logic [21:0]         total_key
 );
 
-  // The valid flag's clock also runs in reset, so that it clears in the netlist from any start.
   logic pipe_clk;
 
   blr_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (active || !rst_n),
+    .enable     (active),
     .test_enable(scan_en),
     .gated_clk  (pipe_clk)
   );
@@ -57,21 +56,14 @@ module blr_accumulator
 
   // The totals are held until the next pixel, because the normalizer reads the
   // weight sum and the colour sums over three cycles.
-  logic total_clk;
-
-  blr_clock_gate u_total_gate (
-    .clk        (clk),
-    .enable     (active && lane_valid),
-    .test_enable(scan_en),
-    .gated_clk  (total_clk)
-  );
-
-  always_ff @(posedge total_clk) begin
-    total_weight <= weight_sum;
-    total_y <= y_sum;
-    total_cb <= cb_sum;
-    total_cr <= cr_sum;
-    total_key <= key_sum;
+  always_ff @(posedge pipe_clk) begin
+    if (lane_valid) begin
+      total_weight <= weight_sum;
+      total_y <= y_sum;
+      total_cb <= cb_sum;
+      total_cr <= cr_sum;
+      total_key <= key_sum;
+    end
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin

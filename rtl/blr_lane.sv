@@ -23,36 +23,21 @@ module blr_lane
   output logic [20:0] sum_key
 );
 
-  // The lane clock also runs in reset, so that its flags clear in the netlist from any start.
   logic lane_clk;
 
   blr_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (active || !rst_n),
+    .enable     (active),
     .test_enable(scan_en),
     .gated_clk  (lane_clk)
-  );
-
-  // gate the tap's data stage to valid taps
-  // An empty position takes weight zero, so its word, distance and colour are never read.
-  logic tap_clk;
-
-  blr_clock_gate u_tap_gate (
-    .clk        (clk),
-    .enable     (active && tap_valid),
-    .test_enable(scan_en),
-    .gated_clk  (tap_clk)
   );
 
   // weigh the tap
 
   logic [8:0] weight;
-  logic       weight_valid;
 
   blr_weight u_weight (
     .clk          (lane_clk),
-    .rst_n        (rst_n),
-    .tap_clk      (tap_clk),
     .tap_valid    (tap_valid),
     .tap_dist     (tap_dist),
     .tap_depth    (tap_word[DEPTH_LSB +: 10]),
@@ -62,49 +47,37 @@ module blr_lane
     .center_depth (center_depth),
     .center_extent(center_extent),
     .depth_gain   (depth_gain),
-    .weight_valid (weight_valid),
     .weight       (weight)
   );
 
   // carry the colour and the first flag beside the weight
 
-  logic [39:0] colour_0;
-  logic [39:0] colour_1;
+  logic [39:0] colour [WEIGHT_STAGES];
   logic        first [WEIGHT_STAGES];
 
-  always_ff @(posedge tap_clk) begin
-    colour_0 <= tap_word[39:0];
+  always_ff @(posedge lane_clk) begin
+    colour[0] <= tap_word[39:0];
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       first[0] <= 1'b0;
-      first[1] <= 1'b0;
     end else begin
       first[0] <= tap_first;
-      first[1] <= first[0];
     end
   end
 
-  // The colour beside the weight is cleared by reset, because a lane that has not yet had a
-  // tap multiplies it by weight zero, and an unknown colour would make that product unknown.
-  logic colour_enable;
-  logic colour_clk;
+  for (genvar i = 1; i < WEIGHT_STAGES; i++) begin : g_delay
+    always_ff @(posedge lane_clk) begin
+      colour[i] <= colour[i-1];
+    end
 
-  assign colour_enable = (active && weight_valid) || !rst_n;
-
-  blr_clock_gate u_colour_gate (
-    .clk        (clk),
-    .enable     (colour_enable),
-    .test_enable(scan_en),
-    .gated_clk  (colour_clk)
-  );
-
-  always_ff @(posedge colour_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      colour_1 <= '0;
-    end else begin
-      colour_1 <= colour_0;
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first[i] <= 1'b0;
+      end else begin
+        first[i] <= first[i-1];
+      end
     end
   end
 
@@ -114,24 +87,15 @@ module blr_lane
   logic [9:0] key;
   logic       start;
 
-  assign y = colour_1[Y_LSB +: 10];
-  assign cb = colour_1[CB_LSB +: 10];
-  assign cr = colour_1[CR_LSB +: 10];
-  assign key = colour_1[KEY_LSB +: 10];
+  assign y = colour[WEIGHT_STAGES-1][Y_LSB +: 10];
+  assign cb = colour[WEIGHT_STAGES-1][CB_LSB +: 10];
+  assign cr = colour[WEIGHT_STAGES-1][CR_LSB +: 10];
+  assign key = colour[WEIGHT_STAGES-1][KEY_LSB +: 10];
   assign start = first[WEIGHT_STAGES-1];
 
   // multiply and accumulate the pixel's three taps
-  // A zero weight adds nothing, so the sums load only at a pixel's first tap and on a weight.
-  logic sum_clk;
 
-  blr_clock_gate u_sum_gate (
-    .clk        (clk),
-    .enable     (active && (start || (weight != 9'd0))),
-    .test_enable(scan_en),
-    .gated_clk  (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge lane_clk) begin
     if (start) begin
       sum_weight <= 11'(weight);
       sum_y <= 21'(weight * y);

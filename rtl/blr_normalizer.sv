@@ -45,12 +45,11 @@ module blr_normalizer (
     8'd72, 8'd71, 8'd69, 8'd68, 8'd68, 8'd67, 8'd66, 8'd65
   };
 
-  // The phase clock also runs in reset, so that the phases clear in the netlist from any start.
   logic pipe_clk;
 
   blr_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (active || !rst_n),
+    .enable     (active),
     .test_enable(scan_en),
     .gated_clk  (pipe_clk)
   );
@@ -101,20 +100,12 @@ module blr_normalizer (
   assign {segment, offset} = 11'(total_weight << shift);
   assign line_value = {1'b1, RECIPROCAL_BASE[segment], 5'd0} - 19'(RECIPROCAL_SLOPE[segment]) * 19'(offset);
 
-  // The weight sum is held for the whole pixel, so the reciprocal loads once, with the totals'
-  // valid flag, and serves both product phases. Its leading one is implied.
+  // The weight sum is held for the whole pixel, so the reciprocal reloads freely.
+  // Its leading one is implied.
   logic [12:0] reciprocal;
   logic [1:0]  reciprocal_shift;
-  logic        reciprocal_clk;
 
-  blr_clock_gate u_reciprocal_gate (
-    .clk        (clk),
-    .enable     (active && total_valid),
-    .test_enable(scan_en),
-    .gated_clk  (reciprocal_clk)
-  );
-
-  always_ff @(posedge reciprocal_clk) begin
+  always_ff @(posedge pipe_clk) begin
     reciprocal <= 13'(line_value >> 5);
     reciprocal_shift <= shift;
   end
@@ -161,16 +152,7 @@ module blr_normalizer (
   logic [15:0] first_quotient;
   logic [15:0] second_quotient;
 
-  logic quotient_clk;
-
-  blr_clock_gate u_quotient_gate (
-    .clk        (clk),
-    .enable     (active && (first_phase || second_phase)),
-    .test_enable(scan_en),
-    .gated_clk  (quotient_clk)
-  );
-
-  always_ff @(posedge quotient_clk) begin
+  always_ff @(posedge pipe_clk) begin
     first_quotient <= first_product;
     second_quotient <= second_product;
   end
@@ -188,32 +170,15 @@ module blr_normalizer (
   assign first_code = (first_rounded > 12'd1023) ? 10'd1023 : first_rounded[9:0];
   assign second_code = (second_rounded > 12'd1023) ? 10'd1023 : second_rounded[9:0];
 
-  // load each pair of codes in its own phase
-  logic first_pair_clk;
-  logic second_pair_clk;
-
-  blr_clock_gate u_first_pair_gate (
-    .clk        (clk),
-    .enable     (active && second_phase),
-    .test_enable(scan_en),
-    .gated_clk  (first_pair_clk)
-  );
-
-  blr_clock_gate u_second_pair_gate (
-    .clk        (clk),
-    .enable     (active && third_phase),
-    .test_enable(scan_en),
-    .gated_clk  (second_pair_clk)
-  );
-
-  always_ff @(posedge first_pair_clk) begin
-    norm_y <= first_code;
-    norm_cb <= second_code;
-  end
-
-  always_ff @(posedge second_pair_clk) begin
-    norm_cr <= first_code;
-    norm_key <= second_code;
+  always_ff @(posedge pipe_clk) begin
+    if (second_phase) begin
+      norm_y <= first_code;
+      norm_cb <= second_code;
+    end
+    if (third_phase) begin
+      norm_cr <= first_code;
+      norm_key <= second_code;
+    end
   end
 
 endmodule

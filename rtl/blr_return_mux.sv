@@ -24,48 +24,34 @@ module blr_return_mux
 
   // Route one read register to each lane, and the centre to lane 0 in a slot's first cycle
   logic [WORD_BITS-1:0] routed [LANES];
-  logic [DIST_BITS-1:0] routed_dist [LANES];
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       routed[j] = read_data[lane_select_bank[j*3 +: 3]*WORD_BITS +: WORD_BITS];
-      routed_dist[j] = lane_select_dist[j*DIST_BITS +: DIST_BITS];
     end
     if (center_lane_load) begin
       routed[0] = center_lane_word;
-      routed_dist[0] = '0;
     end
   end
 
   // Lane registers
-  // Each lane register loads only with a tap for its lane, because the lane weighs an empty
-  // position zero and never reads its word.
-  logic [LANES-1:0] lane_load;
-  logic [LANES-1:0] lane_clk;
+  logic lane_clk;
 
-  always_comb begin
-    lane_load = lane_select_valid;
-    lane_load[0] = lane_select_valid[0] || center_lane_load;
-  end
+  blr_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
 
-  for (genvar j = 0; j < LANES; j++) begin : g_lane_register
-    logic [WORD_BITS-1:0] word;
-    logic [DIST_BITS-1:0] distance;
-
-    blr_clock_gate u_lane_gate (
-      .clk         (clk),
-      .enable      (active && lane_load[j]),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk[j])
-    );
-
-    always_ff @(posedge lane_clk[j]) begin
-      word <= routed[j];
-      distance <= routed_dist[j];
+  always_ff @(posedge lane_clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_word[j*WORD_BITS +: WORD_BITS] <= routed[j];
     end
-
-    assign lane_word[j*WORD_BITS +: WORD_BITS] = word;
-    assign lane_dist[j*DIST_BITS +: DIST_BITS] = distance;
+    lane_dist <= lane_select_dist;
+    if (center_lane_load) begin
+      lane_dist[DIST_BITS-1:0] <= '0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,17 +75,10 @@ module blr_return_mux
   // Feed the motion fields to the kernel ahead of the centre register
   assign center_motion = center_routed[VX_LSB +: 14];
 
-  logic center_clk;
-
-  blr_clock_gate u_center_gate (
-    .clk         (clk),
-    .enable      (center_select_valid),
-    .test_enable (scan_en),
-    .gated_clk   (center_clk)
-  );
-
-  always_ff @(posedge center_clk) begin
-    center_word <= center_routed;
+  always_ff @(posedge clk) begin
+    if (center_select_valid) begin
+      center_word <= center_routed;
+    end
   end
 
 endmodule

@@ -3,8 +3,6 @@ module blr_weight
   import blr_pkg::*;
 (
   input  logic       clk,
-  input  logic       rst_n,
-  input  logic       tap_clk,
   input  logic       tap_valid,
   input  logic [2:0] tap_dist,
   input  logic [9:0] tap_depth,
@@ -14,7 +12,6 @@ module blr_weight
   input  logic [9:0] center_depth,
   input  logic [2:0] center_extent,
   input  logic [7:0] depth_gain,
-  output logic       weight_valid,
   output logic [8:0] weight
 );
 
@@ -100,25 +97,15 @@ module blr_weight
   logic       valid_0;
   logic       center_0;
 
-  // The tap's stage loads on valid taps alone, and its valid flag in every cycle.
-  always_ff @(posedge tap_clk) begin
+  always_ff @(posedge clk) begin
     side_share_0 <= side_share;
     middle_share_0 <= 9'd256 - side_share;
     side_cone_0 <= nearer ? tap_cone : center_cone;
     other_cone_0 <= nearer ? center_cone : tap_cone;
     common_cone_0 <= common_cone;
+    valid_0 <= tap_valid;
     center_0 <= (tap_dist == 3'd0);
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_0 <= 1'b0;
-    end else begin
-      valid_0 <= tap_valid;
-    end
-  end
-
-  assign weight_valid = valid_0;
 
   // form the three weight products
 
