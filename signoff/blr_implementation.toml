@@ -252,3 +252,24 @@ build = "make build/blr/layout/scan_stitched.v THREADS=4"
 command = "make scan-shift THREADS=4 -o build/blr/layout/scan_stitched.v -o build/blr/layout/scan_chains.txt"
 says = "SCAN FAIL"
 needs = ["build/blr/layout/scan_stitched.v", "build/blr/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib", "build/blr/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib", "build/blr/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+# A gate shut in reset shows only from a random two-state start whose synchronized reset is held
+# at 0, which the reset start check runs on the RTL. The line timer's pixel gate is left out,
+# because its group is loaded at the first launch before anything reads it.
+[[fault]]
+name = "gating_drops_reset_shut"
+patch = "tests/faults/gating/drops_gate_reset_shut.patch"
+command = "make reset-start"
+says = "RESET START FAIL: bench failed"
+
+[[fault]]
+name = "gating_frame_reset_shut"
+patch = "tests/faults/gating/frame_gate_reset_shut.patch"
+command = "make reset-start"
+says = "RESET START FAIL: bench failed"
+
+[[fault]]
+name = "gating_count_reset_shut"
+patch = "tests/faults/gating/count_gate_reset_shut.patch"
+command = "make reset-start"
+says = "RESET START FAIL: bench failed"
