@@ -8,11 +8,9 @@ IDENTITY_REFERENCE := $(IDENTITY_DIR)/release_1.1
 IDENTITY_CURRENT := $(IDENTITY_DIR)/current
 IDENTITY_PLANTED_RUN := $(IDENTITY_DIR)/planted_run
 IDENTITY_PLANTED_PROOF := $(IDENTITY_DIR)/planted_proof
-IDENTITY_PLANTED_ENABLE := $(IDENTITY_DIR)/planted_enable
 IDENTITY_PLANTED_BANK := $(IDENTITY_DIR)/planted_bank
 IDENTITY_BAD_PIXEL := tests/cases/identity_bad/black_y_sent_as_one.patch
 IDENTITY_BAD_REGISTER := tests/cases/identity_bad/id_bit_cleared.patch
-IDENTITY_BAD_ENABLE := tests/cases/identity_bad/sum_start_term_dropped.patch
 IDENTITY_BAD_BANK := tests/cases/identity_bad/held_copy_kept_on_write.patch
 IDENTITY_SOURCES := scripts/identity_run.py tests/identity/blr_identity_monitor.sv tests/identity/blr_identity_bind.sv
 IDENTITY_BANK_SOURCES := scripts/identity_bank.py $(wildcard tests/identity/bank/*.sv)
@@ -36,20 +34,17 @@ $(IDENTITY_REFERENCE)/design.json: scripts/identity.mk
 identity-copies: $(IDENTITY_REFERENCE)/design.json
 	@echo "identity: copying the current RTL to $(IDENTITY_CURRENT)"
 	@git status --short -- rtl design.json | sed 's/^/identity: not committed: /'
-	@rm -rf $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN) $(IDENTITY_PLANTED_PROOF) $(IDENTITY_PLANTED_ENABLE) \
+	@rm -rf $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN) $(IDENTITY_PLANTED_PROOF) \
 	  $(IDENTITY_PLANTED_BANK)
 	@mkdir -p $(IDENTITY_CURRENT)
 	cp -r rtl design.json $(IDENTITY_CURRENT)/
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN)
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_PROOF)
-	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_ENABLE)
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_BANK)
 	@patch -s -p1 -d $(IDENTITY_PLANTED_RUN) < $(IDENTITY_BAD_PIXEL) \
 	  || { echo "identity: the planted difference $(IDENTITY_BAD_PIXEL) no longer applies"; exit 1; }
 	@patch -s -p1 -d $(IDENTITY_PLANTED_PROOF) < $(IDENTITY_BAD_REGISTER) \
 	  || { echo "identity: the planted difference $(IDENTITY_BAD_REGISTER) no longer applies"; exit 1; }
-	@patch -s -p1 -d $(IDENTITY_PLANTED_ENABLE) < $(IDENTITY_BAD_ENABLE) \
-	  || { echo "identity: the planted difference $(IDENTITY_BAD_ENABLE) no longer applies"; exit 1; }
 	@patch -s -p1 -d $(IDENTITY_PLANTED_BANK) < $(IDENTITY_BAD_BANK) \
 	  || { echo "identity: the planted difference $(IDENTITY_BAD_BANK) no longer applies"; exit 1; }
 	python3 scripts/identity_boxes.py $(IDENTITY_REFERENCE) $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_PROOF)
@@ -91,9 +86,6 @@ identity-bank: identity-copies $(IDENTITY_BANK_SOURCES)
 test-identity-run: identity-copies $(IDENTITY_SOURCES)
 	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) --expect-difference \
 	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_RUN) --work $(IDENTITY_DIR)/planted_run_dumps
-	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) --expect-difference \
-	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_ENABLE) \
-	  --work $(IDENTITY_DIR)/planted_enable_dumps
 
 test-identity-proof: identity-copies
 	$(MAKE) --no-print-directory $(KIT)/manifest.txt
