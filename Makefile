@@ -293,3 +293,4 @@ include scripts/signoff.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/releases.mk
+include scripts/reset_start.mk

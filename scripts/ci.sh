@@ -27,6 +27,8 @@ check model make model-check
 check function make function-check
 check identity make identity
 check identity-negative make test-identity
+check reset-start make reset-start
+check reset-start-negative make test-reset-start
 check flow make ci-flow
 check equivalence make equivalence EQUIVALENCE_STAGE=4_global_place
 check early make ci-early
