@@ -6,8 +6,10 @@ The findings DR-1 to DR-11 and R2-1 to R2-3 are cases found by reading the
 requirements and the plan: DR-1 to DR-11 before design work, R2-1 to R2-3 in
 a second reading of the plan. E1-1 to E1-6 come from the review of ECO 1
 (FRAME_DROPS, release 1.1): E1-1 to E1-3 are its faults and E1-4 to E1-6 its
-lesser remarks, and they apply to the patched design in eco/. Each row names
-the test or run that shows the case on the design as built.
+lesser remarks. The ECO is now part of the sources, so they apply to the RTL
+as it stands. P-1 to P-10 come from the review of release 1.2 (power
+recovery): P-1 to P-5 are its faults and P-6 to P-10 its lesser remarks. Each
+row names the test or run that shows the case on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,93 @@ the test or run that shows the case on the design as built.
      - Repair works on the new cells only, and every start cell is kept in
        place.
      - [frozen] placement of signoff/blr_eco1.toml, goal cells_moved = 0
+   * - P-1
+     - A narrowed lane or read-register enable changes a pixel that reads an
+       overwritten word, or moves one rounding by a code. The testbench
+       leaves such pixels unchecked and accepts one code either way, so it,
+       the mutants and the netlist proof all pass while the compositor
+       receives other pixels.
+     - high
+     - Release 1.2 is compared with release 1.1's RTL (commit b814256) at
+       every output in every cycle, dont-care pixels included, and proved
+       equal to it with each clock gate taken as its registers' enable. A
+       narrowed enable or a saved SRAM read stands only where both hold.
+     - make identity: the differential run of all 12 bench runs, the block
+       proof with the banks as black boxes, and the bank proof with the SRAM
+       as a shared array; make test-identity (planted differences)
+   * - P-2
+     - Spare flops outside the chains, with their clock tied off, and tied
+       spare gates fail the scan count, the every-flop-scanned rule, the
+       constrained check and both equivalence proofs.
+     - medium
+     - The base carries no spare cells.
+     - sign-off structure, constrained, equiv and rtl checks; the floorplan
+       script's chain count
+   * - P-3
+     - From a random start with rst_n low from time zero, the synchronized
+       reset never falls, so a gated group with reset (DROPS, FRAME_DROPS)
+       sees no clock edge in reset and keeps its start value.
+     - high
+     - A gate whose flops have a reset is also open while the block's reset
+       is asserted, as the settings gate already was. Gates whose flops have
+       no reset are not.
+     - make reset-start (the bench from random two-state starts); the
+       gating faults that remove a gate's reset term (tests/faults/gating)
+   * - P-4
+     - Balancing the free branches against the gated ones moves the mean clk
+       arrival at the port registers, so the abutting warp engine loses hold
+       margin and the output reaches the compositor later.
+     - medium
+     - One buffer at the clk port brings the mean arrival at the port
+       registers back within 50 ps of release 1.1's at each corner. The
+       register port's request registers and the input stage's frame and
+       line registers stay on the free clock, since their gates moved the
+       reg_clk arrival and the s_axis arcs. The port arcs are compared with
+       release 1.1's, and the shifts that remain are stated to chip
+       integration.
+     - sign-off clocks check (mean arrival at the port registers);
+       make check-port-arcs and test-port-arcs; doc/integration.rst,
+       Release 1.2
+   * - P-5
+     - The plan did not show that 43.0 mW can be reached: gating alone was
+       estimated at 3.5 to 4.5 mW against the 5.07 mW needed.
+     - medium
+     - Each lever was estimated from the workload's enable duties before the
+       first layout of a change, and measured on its own layout.
+     - runs/r13_power_base.rst (estimates, 9.0 mW before layout);
+       runs/r14_levers.rst (measured layouts)
+   * - P-6
+     - A new case in the workload run would change the activity that gives
+       the power figure.
+     - low
+     - New cases join existing runs and never the workload run.
+     - design.json; tests/cases/README.rst
+   * - P-7
+     - The frozen check needs release 1.1's final DEF, and releases 1.0 and
+       1.1 no longer pass the current lock or the power goal at their own
+       commits.
+     - low
+     - make release-1.0 and make release-1.1 rebuild both releases from
+       their commits in worktrees, and the README says that their sign-off
+       was judged against the limits and testbench of their time.
+     - [frozen] of signoff/blr.toml; README, Releases
+   * - P-8
+     - The new gates' test enables load scan_en, whose tree once failed its
+       slew.
+     - low
+     - scan_en keeps its buffer tree, repaired within its budget.
+     - sign-off electrical and slack checks in shift; make scan-shift
+   * - P-9
+     - The apron is not idle: with edges clear, the first and last seven
+       output pixels read apron words, so a gate that closed on the apron
+       would change them.
+     - low
+     - Every narrowed enable follows a tap's valid flag, a pixel's first tap,
+       a non-zero weight or a pipeline phase, never the pixel's column.
+     - make identity (every output pixel of every case, apron reads
+       included)
+   * - P-10
+     - The frozen keep does not cover the supply straps.
+     - low
+     - The TopMetal1 feed points are compared with the committed feed list.
+     - make check-feed-points and test-feed-points

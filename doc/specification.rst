@@ -775,6 +775,193 @@ scan_en) gate each bank's read registers, the lane and normalizer pipelines
 outside active lines, and the register file. reg_clk has a small local tree
 near the south gap for its 80 or so flops.
 
+Clock gating
+------------
+
+Every register group on clk of at least eight flops whose load enable is low
+in at least half the workload's cycles has its own clock gate. The gate's
+enable is the group's own load condition, or a superset of it, and the
+registers keep that condition in their own logic, so a gated register holds
+exactly what it held on the free clock. A gate whose flops have a reset is
+also open while the block's reset is asserted. A reset held from power-up
+then still clears its flops, because the synchronized reset of a two-state
+start may never fall. Every gate is transparent while scan_en is high.
+
+Registers that load every cycle stay on the free clock: the scheduler, the
+output stage, the line writer, the line timer's delay lines, the input
+stage and the register port. The input stage's frame and line registers
+and the register port's request registers load rarely, but their gates took
+their enables straight from the ports and moved the port timing, so they
+stay free (see the integration notes).
+
+The duty is the share of the workload run's 58,611 clk cycles in which the
+enable is high, measured by ``make duty`` at commit 70a020a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 30 8 16 8
+
+   * - Unit
+     - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Duty
+   * - u_kernel
+     - u_center_gate
+     - centre fetch bank and address, held fetch, pixel fields
+     - 80
+     - centre request or held fetch
+     - 0.27
+   * - u_kernel
+     - u_geometry_gate
+     - room, edge flags, gain, centre slot, column and word fields
+     - 52
+     - request stage 3
+     - 0.26
+   * - u_kernel
+     - u_direction_gate
+     - base, flip, reach, limited circle of confusion
+     - 24
+     - centre select valid
+     - 0.26
+   * - u_kernel
+     - u_table_gate
+     - tap banks
+     - 88
+     - request stage 5
+     - 0.26
+   * - u_kernel
+     - u_tap_gate
+     - tap addresses, distances, centre lane word, lane gain
+     - 215
+     - request stage 6
+     - 0.26
+   * - u_kernel
+     - u_center_lane_gate
+     - centre depth, extent and gain
+     - 21
+     - request stage 9
+     - 0.26
+   * - u_timer
+     - u_history_gate
+     - line period history
+     - 96
+     - line start
+     - 0.00
+   * - u_timer
+     - u_queue_gate
+     - tail queue
+     - 96
+     - last line start or tail due
+     - 0.00
+   * - u_timer
+     - u_tail_gate
+     - tail count, line and slot
+     - 35
+     - last line start, tail left, or reset
+     - 0.36
+   * - u_timer
+     - u_anchor_gate
+     - anchor line and slot
+     - 15
+     - anchor due, or reset
+     - 0.00
+   * - u_timer
+     - u_pixel_gate
+     - centre x, y, slot, user and last flags
+     - 26
+     - launch or step, or reset
+     - 0.26
+   * - u_regs
+     - u_drops_gate
+     - DROPS
+     - 32
+     - drop valid, DROPS write, or reset
+     - 0.26
+   * - u_regs
+     - u_read_gate
+     - read-hold register
+     - 32
+     - read start
+     - 0.00
+   * - u_regs
+     - u_input_side_gate, u_output_side_gate
+     - input-side and output-side settings copies
+     - 30 each
+     - start of frame on each side, or reset
+     - 0.00
+   * - u_regs.u_frame_drops
+     - u_count_gate
+     - running count, closed flag
+     - 25
+     - drop valid, or reset
+     - 0.26
+   * - u_regs.u_frame_drops
+     - u_frame_gate
+     - FRAME_DROPS count and frame number
+     - 32
+     - frame closing event, or reset
+     - 0.00
+   * - g_bank[0..7]
+     - u_held_gate
+     - address and valid flag of the word in the read register
+     - 11
+     - an access of the bank
+     - 0.24
+   * - g_lane[0..3]
+     - u_tap_gate, u_colour_gate
+     - tap stage and colour beside the weight
+     - 86, 40
+     - valid tap (colour: weight stage valid)
+     - 0.42 to 0.65
+   * - g_lane[0..3]
+     - u_sum_gate
+     - lane sums
+     - 95
+     - first tap of a pixel or non-zero weight
+     - 0.48 to 0.64
+   * - u_return
+     - g_lane_register[0..3].u_lane_gate
+     - lane word and distance
+     - 67
+     - a tap or the centre enters the lane
+     - 0.42 to 0.65
+   * - u_return
+     - u_center_gate
+     - centre word
+     - 64
+     - centre select valid
+     - 0.26
+   * - u_accumulator
+     - u_total_gate
+     - totals
+     - 100
+     - lane sums valid
+     - 0.26
+   * - u_normalizer
+     - u_reciprocal_gate, u_quotient_gate
+     - reciprocal, quotients
+     - 15, 32
+     - their pipeline phases
+     - 0.26, 0.52
+   * - u_normalizer
+     - u_first_pair_gate, u_second_pair_gate
+     - output code pairs
+     - 20 each
+     - their pipeline phases
+     - 0.26
+
+The gates of releases 1.0 and 1.1 stay: the bank read registers (open in the
+cycle after a read, 0.21 now that a held word is not read again), the lane,
+accumulator and normalizer pipeline gates (0.80, open in reset) for their
+valid and phase flags, and the settings gate.
+
+A bank keeps the address of the word in its read register. A granted tap or
+centre fetch of that word leaves the SRAM idle and takes the held word, and a
+write to the address clears the copy. The grants and drops are those of
+release 1.1. On the workload run this leaves out 27,375 of 124,546 reads.
+
 Power
 =====
 
