@@ -206,7 +206,7 @@ patch = "tests/faults/frame_drops/read_word_bit_0.patch"
 fails = "bench"
 
 # deliberate bugs of the clock gating on the drop counter, FRAME_DROPS and the line timer
-# The same gates shut in reset are caught by no check, as tests/faults/gating/README.rst explains.
+# The same gates shut in reset are caught by the reset start check, in the entries at the end of this file.
 [[fault]]
 name = "gating_drops_write_term"
 patch = "tests/faults/gating/drops_gate_write_term.patch"
