@@ -1,20 +1,20 @@
 name,figure,value
-blr,bench_cycles,58531
+blr,bench_cycles,58547
 blr,bench_cycles_per_pixel,3
 blr,bench_latency_offset_cycles,46
-blr,cell_area_um2,580750
+blr,cell_area_um2,607594
 blr,core_area_um2,3.9177e+06
 blr,die_area_um2,5.148e+06
-blr,excepted_endpoints,306
+blr,excepted_endpoints,308
 blr,exceptions,10
-blr,hold_slack_ns,0.123145
+blr,hold_slack_ns,0.113048
 blr,max_delays_ns,10
 blr,period_ns,10
-blr,power_mw,47.6943
-blr,setup_slack_ns,1.6712
-blr,synth_cells,33232
-blr,timed_endpoints,16497
-blr,wire_length_um,3.05573e+06
+blr,power_mw,41.4993
+blr,setup_slack_ns,1.57545
+blr,synth_cells,34202
+blr,timed_endpoints,17292
+blr,wire_length_um,3.0988e+06
 blr_eco1,bench_cycles,58547
 blr_eco1,bench_cycles_per_pixel,3
 blr_eco1,bench_latency_offset_cycles,46
