@@ -152,14 +152,14 @@ row names the test or run that shows the case on the design as built.
      - The frame is closed by events aligned with the drop count, the drop
        cycle of its last pixel or of the next frame's pixel 0, never by the
        settings strobe.
-     - frame_drops_back_to_back (patched bench)
+     - frame_drops_back_to_back
    * - E1-2
      - Software that reads once a frame from its own timer, 0.1% slower than
        the frame, skips one frame in about a thousand and cannot see it,
        since two frames with equal counts read the same.
      - medium
      - FRAME_DROPS[31:24] is a frame number that increments at each load.
-     - frame_drops_number (patched bench: a skipped read and a read in the
+     - frame_drops_number (a skipped read and a read in the
        cycle of a load)
    * - E1-3
      - With the load at the next frame's line 0, a source that stops after
@@ -170,7 +170,7 @@ row names the test or run that shows the case on the design as built.
        that never reaches its last pixel is closed at the next frame's
        pixel 0, and a flag keeps a frame from being closed twice.
      - frame_drops_stop, frame_drops_early, frame_drops_short,
-       frame_drops_tuser (patched bench)
+       frame_drops_tuser
    * - E1-4
      - The 0x07 word ORed in at the read-hold register's D pin would OR two
        frames' counts into a held read.

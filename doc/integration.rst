@@ -12,6 +12,147 @@ a channel. The register port, the clocks, the resets and the test ports enter
 from the south. The ports and registers are specified in the interface
 specification, and the timing and structure behind them in the specification.
 
+Release 1.2
+===========
+
+Release 1.2 takes the block's power on the workload run from 48.07 mW to
+41.50 mW at the typical corner, with the same function at the ports cycle
+for cycle and the same footprint, so that the chip takes it without a change to
+its netlist, floorplan or grid. The block was implemented again from RTL with
+41 clock gates (25 new) and a bank that leaves its SRAM idle when it already
+holds the word a tap asks for (see the specification, Clock gating).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Change for the chip
+   * - Power, workload run, typical corner
+     - 48.07 mW
+     - 41.50 mW
+     - -6.57 mW per instance
+   * - Power of eight instances
+     - 384.6 mW
+     - 332.0 mW
+     - -52.6 mW
+   * - Static IR drop, worst rail, assumed grid
+     - 0.17%
+     - 0.14%
+     - none
+   * - Ports, pins, pin order, outline
+     - as release 1.0
+     - equal to release 1.1 (sign-off frozen check)
+     - none
+   * - Supply pins and feed points
+     - 363 VDD, 330 VSS
+     - equal to the committed list (``make check-feed-points``)
+     - none
+   * - Mean clk arrival at the port registers, slow, typical, fast
+     - 1.546, 0.994, 0.678 ns
+     - 1.570, 1.009, 0.695 ns
+     - within 50 ps
+   * - Mean reg_clk arrival at the port registers
+     - 0.424, 0.266, 0.180 ns
+     - 0.468, 0.295, 0.199 ns
+     - within 50 ps
+   * - Scan chains
+     - 461 (0 to 2), 460 (3 to 7)
+     - 472 (0 to 2), 471 (3 to 7)
+     - longer shift, 3,771 scan flops
+
+The Liberty models change. The mean clock arrival at the port registers stays
+within 50 ps of release 1.1's at every corner, but each port's first or last
+register, its repair buffers and its wire are placed anew, so single arcs move
+by more, and the pixel ports' worst arcs moved as below. The outputs leave
+0.14 to 0.21 ns later and the inputs need up to 0.28 ns more hold, so re-time
+the chip with release 1.2's models, above all the warp engine's hold into the
+block and the compositor's setup from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Worst arc of the pixel ports (ns)
+     - Corner
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - s_axis setup requirement
+     - slow
+     - 2.061
+     - 2.673
+     - +612 ps
+   * - s_axis hold requirement
+     - slow
+     - 1.359
+     - 1.635
+     - +277 ps
+   * - m_axis clock to output, latest
+     - slow
+     - 4.032
+     - 4.199
+     - +167 ps
+   * - m_axis clock to output, earliest
+     - slow
+     - 3.595
+     - 3.800
+     - +205 ps
+   * - s_axis setup requirement
+     - typical
+     - 1.317
+     - 1.684
+     - +367 ps
+   * - s_axis hold requirement
+     - typical
+     - 0.944
+     - 1.143
+     - +199 ps
+   * - m_axis clock to output, latest
+     - typical
+     - 2.607
+     - 2.755
+     - +148 ps
+   * - m_axis clock to output, earliest
+     - typical
+     - 2.290
+     - 2.461
+     - +171 ps
+   * - s_axis setup requirement
+     - fast
+     - 0.871
+     - 1.093
+     - +222 ps
+   * - s_axis hold requirement
+     - fast
+     - 0.694
+     - 0.850
+     - +156 ps
+   * - m_axis clock to output, latest
+     - fast
+     - 1.747
+     - 1.887
+     - +140 ps
+   * - m_axis clock to output, earliest
+     - fast
+     - 1.564
+     - 1.714
+     - +149 ps
+
+The port groups whose arcs moved by more than 50 ps at a corner are these,
+with the largest shift of each (positive: later output, or a larger setup or
+hold requirement at the port). ``make check-port-arcs`` fails when a shift
+grows beyond what the table states.
+
+.. include:: port_arc_shifts.rst
+
+The port budgets of the table under Port timing are unchanged and met in both
+modes. The hand-off views of release 1.2 are built by ``make handoff`` from its
+own routed database. Releases 1.0 and 1.1 are rebuilt with ``make release-1.0``
+and ``make release-1.1`` (see the README).
+
 Release 1.1
 ===========
 
@@ -29,8 +170,8 @@ releases differ only inside the register file:
 * The scan chains are longer: chains 0 to 2 have 461 flops, chains 3 to 7
   have 460 (see Clocks, resets and test).
 * The timing views, netlist, SPEF and GDS of release 1.1 come from the ECO
-  database. ``make eco1-handoff`` builds them into ``build/eco1/handoff/``,
-  with the same files and checks as release 1.0's hand-off below.
+  database. ``make release-1.1`` rebuilds them from the release's commit into
+  ``build/releases/1.1/build/eco1/handoff/``.
 
 Hand-off views
 ==============
@@ -200,16 +341,17 @@ the final netlist holds them. The RTL ties scan_out low.
      - Flops each
      - Notes
    * - 0 to 3
-     - 453 (release 1.0); 461 for 0 to 2 and 460 for 3 (release 1.1)
+     - 453 (release 1.0); 461 for 0 to 2 and 460 for 3 (release 1.1); 472 for
+       0 to 2 and 471 for 3 (release 1.2)
      - Chain 3 starts with the reg_clk flops, followed by the lockup latch
        ``scan_lockup_3`` (sg13g2_dllrq_1 on reg_clk) and then clk flops
    * - 4 to 7
-     - 452 (release 1.0); 460 (release 1.1)
+     - 452 (release 1.0); 460 (release 1.1); 471 (release 1.2)
      -
 
-The chain lengths and order are in ``build/blr/layout/scan_chains.txt``, and
-for release 1.1 in ``build/eco1/layout/scan_chains.txt``, where the 63 new
-flops sit 7 or 8 to a chain between two clk flops near the register file. Every
+The chain lengths and order are in ``build/blr/layout/scan_chains.txt``.
+Release 1.2 has 3,771 scan flops, 88 more than release 1.1: the held address
+and flag of each bank. Every
 chain ends on a flop with a reset, never on a synchronizer. To shift, you hold
 scan_en and test_mode high, hold rst_n and reg_rst_n high, and clock clk and
 reg_clk together at 25 MHz from the same tester edge; data on scan_in is
