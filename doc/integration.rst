@@ -44,8 +44,9 @@ holds the word a tap asks for (see the specification, Clock gating).
      - none
    * - Ports, pins, pin order, outline
      - as release 1.0
-     - equal to release 1.1 (sign-off frozen check)
-     - none
+     - equal to release 1.1 (sign-off frozen check); the LEF abstract differs
+       only in the pins' antenna areas
+     - new antenna figures for the chip's router
    * - Supply pins and feed points
      - 363 VDD, 330 VSS
      - equal to the committed list (``make check-feed-points``)

@@ -32,6 +32,12 @@ signoff-scripts: layout handoff
 	$(MAKE) test-port-arcs
 	$(MAKE) check-feed-points
 	$(MAKE) test-feed-points
+	$(MAKE) identity
+	$(MAKE) test-identity
+	$(MAKE) reset-start
+	$(MAKE) test-reset-start
+	$(MAKE) power-split
+	$(MAKE) test-power-split
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
