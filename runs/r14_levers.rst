@@ -89,6 +89,17 @@ and repair. The pin placer also moved 110 pins on the new netlist, which the fro
 so the pins now come from release 1.1's DEF (bb95402). The shifts that remain are stated to chip
 integration in ``doc/port_arc_shifts.rst``, which ``make check-port-arcs`` holds the views to.
 
+Clock tree of inverters
+-----------------------
+
+Release 1.2's tree (R15) came out of buffers only, and costs 6.09 mW, where layout L2's held 382
+sg13g2_inv_4 and cost 4.47 mW. A trial at 650c25e that gave the tree builder inverters and
+buffers (``-buf_list`` with sg13g2_inv_2 to inv_16 and buf_4 to buf_16) came to 40.20 mW,
+1.30 mW below R15, with setup +1.433 ns and hold +0.105 ns in the flow's figures. Its tree was
+later, though: the mean clk arrival at the port registers read 1.622, 1.028 and 0.695 ns, 76 ps
+beyond release 1.1's at the slow corner with the port buffer in place. It was not taken into the
+release, which needed neither the power nor the change of clock.
+
 Other fixes found on the way
 ----------------------------
 
