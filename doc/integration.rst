@@ -67,7 +67,7 @@ holds the word a tap asks for (see the specification, Clock gating).
 The Liberty models change. The mean clock arrival at the port registers stays
 within 50 ps of release 1.1's at every corner, but each port's first or last
 register, its repair buffers and its wire are placed anew, so single arcs move
-by more, and the pixel ports' worst arcs moved as below. The outputs leave
+by more, and the pixel ports' worst arcs moved as below (run R15). The outputs leave
 0.14 to 0.21 ns later and the inputs need up to 0.28 ns more hold, so re-time
 the chip with release 1.2's models, above all the warp engine's hold into the
 block and the compositor's setup from it.
@@ -544,6 +544,12 @@ TopMetal2 grid, and it is not a sign-off figure.
      - 1.92 mV (0.160%)
      - ``make ir-sensitivity``, with ``signoff/blr_sparse_feed.toml``
 
+Release 1.2's static drop on the assumed grid, at its workload power of
+41.50 mW, is 1.65 mV (0.138%) on VDD and 1.53 mV (0.127%) on VSS, by the
+sign-off's IR check of run R15, with the worst point at a clk tree buffer. The
+coarser grid was not analysed again for release 1.2; its figures above are
+release 1.0's.
+
 On both grids the worst point is at the root buffer of the clk tree, and
 removing half of the chip's straps raises the drop there by less than 5%. The
 target writes both figures to ``build/blr/reports/ir_sensitivity.rpt``. It
@@ -648,28 +654,29 @@ hand-off GDS must pass it as well.
 Status and open items
 =====================
 
-The block is released as 1.0 at commit 72e24a9. From a clean checkout, ``make signoff`` ran
-the whole sign-off on the routed block, in both modes at the slow, typical and fast corners,
-and it ended SIGNOFF PASS with the record check passing (run R10 in ``runs/``). The
-project's own scripts, the hand-off checks among them, passed on the same build. Worst slack:
-setup +1.671 ns at the slow corner, hold +0.123 ns at the fast corner. The README's table of
-targets gives the other figures.
+Release 1.2 is commit 650c25e (run R15, ``runs/r15_release.rst``). From a clean
+checkout, ``make signoff`` ran the whole sign-off on the routed block in both modes at the slow,
+typical and fast corners, with the frozen check against release 1.1's final DEF and the power
+goal, and it ended SIGNOFF PASS with the record check passing. The project's own scripts, the
+hand-off checks among them, passed on the same build, and ``signoff run signoff/blr.toml
+--release`` ended SIGNOFF PASS. Worst slack: setup +1.575 ns at the slow corner, hold +0.120 ns
+at the fast corner in the functional mode. Each corner's Liberty model matches flat timing
+within 15.2 ps, and the abstract matches the routed DEF.
 
-Release 1.1 is commit b814256 (run R12). ``make signoff`` from a clean checkout signed
-off release 1.0 and the ECO, each with a whole sign-off run that ended SIGNOFF PASS with its
-record check, and the project's own scripts passed on both. The ECO kept every port, pin and
-cell of release 1.0 in place, and its worst slack is that of release 1.0: setup +1.671 ns at
-the slow corner, hold +0.123 ns at the fast corner. Its timing models match flat timing within
-11.3 ps, and its abstract matches its routed DEF.
+The block was released as 1.0 at commit 72e24a9 (run R10) and as 1.1 at commit b814256 (run
+R12), each signed off by ``make signoff`` from a clean checkout against the limits and
+testbench of its time. ``make release-1.0`` and ``make release-1.1`` rebuild them.
 
 These limits of what sign-off showed stay open:
 
 * Sign-off did not check metal or active density. The chip's fill must bring the block's area
   within the kit's density rules.
 * The SRAMs are the kit's black boxes in DRC and LVS.
-* 270 of 13,212 compare points of the equivalence check rest on 20,000 random cycles, not on
-  a proof. The project's own proof of the final netlist against the RTL passes with scan_en
-  held at 0.
+* 280 of 13,665 compare points of the equivalence check of release 1.2 rest on 20,000 random
+  cycles, not on a proof. The project's own proof of the final netlist against the RTL passes
+  with scan_en held at 0.
+* Release 1.2's port arcs differ from release 1.1's as stated under Release 1.2, so the chip
+  must be timed again with its models.
 * Power comes from activity without cell delays, so glitch power is left out.
 * The LEF abstract covers each layer from Metal1 to TopMetal1 with one obstruction over the
   whole die, pins included. In a scratch top, ``make abstract-trial`` routed a wire to all 205

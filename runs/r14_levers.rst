@@ -10,16 +10,40 @@ about 15 ps below the sign-off's own slack check.
 Levers
 ------
 
-=====  =======  ================================================  ==========  ==========  =========
-Run    Commit   RTL                                               Power mW    Setup ns    Hold ns
-=====  =======  ================================================  ==========  ==========  =========
-base   87206b7  release 1.1's RTL folded into the sources          47.708     +0.930      +0.106
-L1     62c5e46  new gates on the kernel, line timer, input stage,  44.087     +1.246      +0.102
-                register file, FRAME_DROPS and register port
-L2     5425317  L1 and the SRAM read of a held word left out       39.614     +1.079      +0.104
-L3     060af2b  L2 and the narrowed enables of the return mux,     38.087     +1.461      +0.106
-                lanes, accumulator and normalizer
-=====  =======  ================================================  ==========  ==========  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - RTL
+     - Power mW
+     - Setup ns
+     - Hold ns
+   * - base
+     - 87206b7
+     - release 1.1's RTL folded into the sources
+     - 47.708
+     - +0.930
+     - +0.106
+   * - L1
+     - 62c5e46
+     - new gates on the kernel, line timer, input stage, register file, FRAME_DROPS and register
+       port
+     - 44.087
+     - +1.246
+     - +0.102
+   * - L2
+     - 5425317
+     - L1 and the SRAM read of a held word left out
+     - 39.614
+     - +1.079
+     - +0.104
+   * - L3
+     - 060af2b
+     - L2 and the narrowed enables of the return mux, lanes, accumulator and normalizer
+     - 38.087
+     - +1.461
+     - +0.106
 
 By class, from ``make power-split`` on each run's per-instance table (mW):
 
@@ -65,7 +89,7 @@ Run      Change                                  clk mean, slow/typ/fast    reg_
 =======  ======================================  =========================  =========================
 L3       none                                    1.476  0.948  0.649        0.542  0.337  0.221
 L3       sg13g2_buf_4 at the clk port            1.596  1.020  0.697        0.532  0.331  0.218
-RD_b8    register port gate taken out (5085664), 1.602  1.009  0.673        0.440  0.276  0.187
+RD_b8    register port gate taken out (5085664)  1.602  1.009  0.673        0.440  0.276  0.187
          sg13g2_buf_8 at the clk port
 RD_b16   as RD_b8 with sg13g2_buf_16             1.614  1.019  0.681        0.441  0.277  0.187
 RD_b2    c76410e with sg13g2_buf_2               1.624  1.034  0.696        0.453  0.286  0.194
