@@ -32,6 +32,11 @@ SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 # The SRAM's layout holds empty placeholder cells.
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# speed grade of the flow
+# The layout closes at the 125 MHz grade, and the 100 MHz grade follows on the same layout, since
+# every clk path gains 2.0 ns. Sign-off sets the period of each level itself.
+export CLK_PERIOD := 8.0
+
 export KIT
 export RESULTS := $(LAYOUT_DIR)
 export REPORTS
@@ -78,7 +83,7 @@ kit: $(KIT)/manifest.txt
 
 # synthesis
 $(STAMPS)/synth.sum: $(KIT)/manifest.txt $(RTL) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
-	$(call stamp_inputs,$^,$(SYNTHESIS_VERSION) threads $(THREADS) rtl $(RTL))
+	$(call stamp_inputs,$^,$(SYNTHESIS_VERSION) threads $(THREADS) period $(CLK_PERIOD) rtl $(RTL))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	@rm -rf $(SYNTH_DIR)
@@ -94,7 +99,7 @@ synth: $(NETLIST) $(REPORTS)/cells_by_unit.txt
 
 # layout stages
 $(STAMPS)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/blr_pins.tcl $(LAYOUT_COMMON) FORCE
-	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS) period $(CLK_PERIOD))
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,$(PLACE_ROUTE) flow/floorplan.tcl)

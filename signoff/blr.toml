@@ -1,5 +1,16 @@
-# Ponderosa-BLR sign-off configuration
+# Ponderosa-BLR sign-off configuration, 100 MHz grade
 include = ["signoff/blr.limits.toml", "signoff/blr_power.toml", "signoff/blr_implementation.toml"]
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/blr_func.sdc"]
+vars = { CLK_PERIOD = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/blr_shift.sdc"]
+vars = { CLK_PERIOD = "10.0" }
 
 # the footprint of release 1.1
 [frozen]

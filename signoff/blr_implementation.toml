@@ -1,19 +1,10 @@
 # Ponderosa-BLR sign-off settings that follow the implementation
-design = "design.json"
 patience = 3
 
 [files]
 synth = "build/blr/synth/blr_synth.v"
 def = "build/blr/final/blr_final.def"
 gds = "build/blr/final/blr_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/blr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/blr_shift.sdc"]
 
 # the run-time copy of the kit views, without the withdrawn 2048x64 macro
 [platform]

@@ -1,7 +1,19 @@
 # Ponderosa-BLR functional mode
 
+# speed grade
+# The level blr runs clk at 10.0 ns and blr_125 at 8.0 ns, from one layout. The period comes from
+# CLK_PERIOD, a Tcl or environment variable, and no default is taken, so that no tool times the
+# block at a grade that it was not given.
+if {[info exists ::CLK_PERIOD]} {
+  set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+} else {
+  error "blr_func.sdc: CLK_PERIOD is not set"
+}
+
 # clocks
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -53,21 +65,21 @@ set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
 # Both resets are asynchronous and reach only the reset synchronizers of the two domains in this
-# mode, so each port is bounded to 10 ns and loses its hold check. The zero input delay only
+# mode, so each port is bounded to one clk period and loses its hold check. The zero input delay only
 # makes every input timed, and the bound replaces its requirement.
 set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival reg_clk] 0.0 [get_ports reg_rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# Bound the register port crossings from reg_clk to clk to 10 ns and drop their hold checks,
+# Bound the register port crossings from reg_clk to clk to one clk period and drop their hold checks,
 # because the request level passes a two-flop synchronizer and its address, data and write flag
 # are held stable while it is high.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# Bound the crossings from clk to reg_clk to 10 ns and drop their hold checks, because the
+# Bound the crossings from clk to reg_clk to one clk period and drop their hold checks, because the
 # acknowledge level passes a two-flop synchronizer and the read-hold register is stable until
 # the handshake ends.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
