@@ -542,7 +542,7 @@ TopMetal2 grid, and it is not a sign-off figure.
      - 198, 165
      - 1.77 mV (0.148%)
      - 1.92 mV (0.160%)
-     - ``make ir-sensitivity``, with ``signoff/blr_sparse_feed.toml``
+     - ``make ir-sensitivity``, with ``signoff/blr_125_sparse_feed.toml``
 
 Release 1.2's static drop on the assumed grid, at its workload power of
 41.50 mW, is 1.65 mV (0.138%) on VDD and 1.53 mV (0.127%) on VSS, by the

@@ -40,11 +40,12 @@ define ir_run
 	if [ $$status -gt 1 ]; then echo "$(1): the sign-off command could not run"; exit $$status; fi
 endef
 
+# Both grids are judged at the 125 MHz grade, whose power is the higher.
 ir-assumed: check-power-sources
-	$(call ir_run,ir_assumed,signoff/$(DESIGN).toml,$(IR_ASSUMED_OUT))
+	$(call ir_run,ir_assumed,signoff/$(DESIGN)_125.toml,$(IR_ASSUMED_OUT))
 
 ir-sparse: check-power-sources
-	$(call ir_run,ir_sparse,signoff/$(DESIGN)_sparse_feed.toml,$(IR_SPARSE_OUT))
+	$(call ir_run,ir_sparse,signoff/$(DESIGN)_125_sparse_feed.toml,$(IR_SPARSE_OUT))
 
 # worst drop of each net on both grids; make -j 2 runs the two in parallel
 ir-sensitivity: ir-assumed ir-sparse
