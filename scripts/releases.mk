@@ -1,7 +1,7 @@
-# Rebuilds of releases 1.0 and 1.1
+# Rebuilds of releases 1.0, 1.1 and 1.2
 
 RELEASES := build/releases
-RELEASE_VERSIONS := 1.0 1.1
+RELEASE_VERSIONS := 1.0 1.1 1.2
 
 RELEASE_COMMIT_1.0 := 72e24a9
 RELEASE_GOALS_1.0 := layout handoff
@@ -14,16 +14,23 @@ RELEASE_COMMIT_1.1 := b814256
 RELEASE_GOALS_1.1 := layout eco1-layout eco1-handoff
 RELEASE_BUILD_1.1 := $(RELEASES)/1.1/build/eco1
 
+RELEASE_COMMIT_1.2 := 650c25e
+RELEASE_GOALS_1.2 := layout handoff
+RELEASE_BUILD_1.2 := $(RELEASES)/1.2/build/$(DESIGN)
+
 # The release trees pin eight threads in their tool settings. A command-line THREADS overrides that,
 # so the rebuilds keep to four.
 RELEASE_THREADS := 4
 
 RELEASE_DEF_1.0 := $(RELEASE_BUILD_1.0)/final/$(DESIGN)_final.def
 RELEASE_DEF_1.1 := $(RELEASE_BUILD_1.1)/final/$(DESIGN)_final.def
+RELEASE_DEF_1.2 := $(RELEASE_BUILD_1.2)/final/$(DESIGN)_final.def
 RELEASE_LIBS_1.0 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.0)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_LIBS_1.1 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.1)/handoff/$(DESIGN)_$(corner).lib)
+RELEASE_LIBS_1.2 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.2)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_FILES_1.0 := $(RELEASE_DEF_1.0) $(RELEASE_LIBS_1.0)
 RELEASE_FILES_1.1 := $(RELEASE_DEF_1.1) $(RELEASE_LIBS_1.1)
+RELEASE_FILES_1.2 := $(RELEASE_DEF_1.2) $(RELEASE_LIBS_1.2)
 
 # The inner make must not see this make's flags or command-line variables, which would override the
 # release tree's own folders.
@@ -59,7 +66,8 @@ $(RELEASES)/%/build/release.stamp:
 # files of the releases that other rules read
 $(RELEASE_FILES_1.0): | $(RELEASES)/1.0/build/release.stamp
 $(RELEASE_FILES_1.1): | $(RELEASES)/1.1/build/release.stamp
-$(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1):
+$(RELEASE_FILES_1.2): | $(RELEASES)/1.2/build/release.stamp
+$(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2):
 	@test -s $@ || { echo "$@ is missing, remove the release's stamp to rebuild it"; exit 1; }
 
 # Report the commit and the time of the rebuild, which the stamp keeps.
@@ -72,6 +80,13 @@ release-1.0: $(RELEASE_FILES_1.0)
 
 release-1.1: $(RELEASE_FILES_1.1)
 	$(call release_summary,1.1)
+
+release-1.2: $(RELEASE_FILES_1.2)
+	$(call release_summary,1.2)
+
+# Release 1.2's final DEF is the start of the frozen check of both grades, and its hand-off models
+# the reference of the port arcs.
+signoff signoff-record: release-1.2
 
 # port arcs of the hand-off timing models against release 1.1's, within 50 ps at each corner
 PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.1)/handoff
