@@ -88,34 +88,38 @@ release-1.2: $(RELEASE_FILES_1.2)
 # the reference of the port arcs.
 signoff signoff-record: release-1.2
 
-# port arcs of the hand-off timing models against release 1.1's, within 50 ps at each corner
-PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.1)/handoff
+# port arcs of the hand-off timing models against release 1.2's, within 50 ps at each corner
+PORT_ARCS_RELEASE := 1.2
+PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.2)/handoff
 PORT_ARCS_BAD_DIR := $(BUILD)/port_arcs_bad
+COMPARE_PORT_ARCS = python3 scripts/compare_port_arcs.py --release $(PORT_ARCS_RELEASE)
 
 .PHONY: check-port-arcs port-arc-shifts test-port-arcs check-feed-points test-feed-points
 
 # The shifts beyond 50 ps that chip integration is told of stand in doc/port_arc_shifts.rst, which
-# make port-arc-shifts writes from the current hand-off views; a shift larger than stated fails.
+# make port-arc-shifts writes from the current hand-off views; a shift larger than stated fails, and
+# so does a table measured from another release.
 PORT_ARC_SHIFTS := doc/port_arc_shifts.rst
 
-check-port-arcs: $(RELEASE_LIBS_1.1)
+check-port-arcs: $(RELEASE_LIBS_1.2)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	@mkdir -p $(REPORTS)
-	python3 scripts/compare_port_arcs.py --stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) \
-	  | tee $(REPORTS)/port_arcs.rpt
+	$(COMPARE_PORT_ARCS) --stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) | tee $(REPORTS)/port_arcs.rpt
 
-port-arc-shifts: $(RELEASE_LIBS_1.1)
+port-arc-shifts: $(RELEASE_LIBS_1.2)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
-	python3 scripts/compare_port_arcs.py --write-stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) || true
+	$(COMPARE_PORT_ARCS) --write-stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) || true
 	@test -s $(PORT_ARC_SHIFTS)
 
-# the comparison must fail on a slow model whose clk arcs are all 60 ps late, and on nothing else
-test-port-arcs: $(RELEASE_LIBS_1.1)
+# The comparison must fail on a slow model whose clk arcs are all 60 ps late, and on nothing else.
+# Stated at their size, those shifts pass; stated 20 ps smaller, or as measured from another release,
+# they fail.
+test-port-arcs: $(RELEASE_LIBS_1.2)
 	@mkdir -p $(PORT_ARCS_BAD_DIR)
 	python3 tests/cases/port_arcs_bad/shift_clock_arcs.py $(PORT_ARCS_REFERENCE)/$(DESIGN)_slow.lib \
 	  $(PORT_ARCS_BAD_DIR)/$(DESIGN)_slow.lib 0.060
 	cp $(PORT_ARCS_REFERENCE)/$(DESIGN)_typical.lib $(PORT_ARCS_REFERENCE)/$(DESIGN)_fast.lib $(PORT_ARCS_BAD_DIR)
-	@if python3 scripts/compare_port_arcs.py $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) > $(PORT_ARCS_BAD_DIR)/compare.log; then \
+	@if $(COMPARE_PORT_ARCS) $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) > $(PORT_ARCS_BAD_DIR)/compare.log; then \
 	  echo "test-port-arcs: the comparison passed a model with shifted clk arcs"; exit 1; fi
 	@grep -E '^Port arcs slow: FAIL, [0-9]+ of [0-9]+ arcs' $(PORT_ARCS_BAD_DIR)/compare.log && \
 	  grep -E '^(s_axis_tdata|m_axis_tvalid) +[0-9]+ +\+60\.0 +[0-9]+ +FAIL' $(PORT_ARCS_BAD_DIR)/compare.log && \
@@ -124,14 +128,32 @@ test-port-arcs: $(RELEASE_LIBS_1.1)
 	  grep -E '^Port arcs fast: pass' $(PORT_ARCS_BAD_DIR)/compare.log || \
 	  { cat $(PORT_ARCS_BAD_DIR)/compare.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
 	@echo "test-port-arcs: the comparison failed on the shifted clk arcs alone, as it must"
-	@echo "test-port-arcs: stated shifts 20 ps smaller than the hand-off views'"
-	python3 tests/cases/port_arcs_bad/understate_shifts.py $(PORT_ARC_SHIFTS) $(PORT_ARCS_BAD_DIR)/understated.rst 20
-	@if python3 scripts/compare_port_arcs.py --stated $(PORT_ARCS_BAD_DIR)/understated.rst $(PORT_ARCS_REFERENCE) \
-	    $(HANDOFF_DIR) > $(PORT_ARCS_BAD_DIR)/understated.log; then \
+	@echo "test-port-arcs: the shifted clk arcs, stated"
+	$(COMPARE_PORT_ARCS) --write-stated $(PORT_ARCS_BAD_DIR)/stated.rst $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) \
+	  > /dev/null || true
+	@$(COMPARE_PORT_ARCS) --stated $(PORT_ARCS_BAD_DIR)/stated.rst $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) \
+	    > $(PORT_ARCS_BAD_DIR)/stated.log || \
+	  { cat $(PORT_ARCS_BAD_DIR)/stated.log; echo "test-port-arcs: the comparison failed on stated shifts"; exit 1; }
+	@grep -E '^s_axis_tdata +[0-9]+ +\+60\.0 +[0-9]+ +stated' $(PORT_ARCS_BAD_DIR)/stated.log
+	@echo "test-port-arcs: the comparison passed the stated shifts"
+	@echo "test-port-arcs: the shifted clk arcs, stated 20 ps smaller"
+	python3 tests/cases/port_arcs_bad/understate_shifts.py $(PORT_ARCS_BAD_DIR)/stated.rst $(PORT_ARCS_BAD_DIR)/understated.rst 20
+	@if $(COMPARE_PORT_ARCS) --stated $(PORT_ARCS_BAD_DIR)/understated.rst $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) \
+	    > $(PORT_ARCS_BAD_DIR)/understated.log; then \
 	  echo "test-port-arcs: the comparison passed shifts larger than stated"; exit 1; fi
-	@grep -E '^Port arcs slow: FAIL' $(PORT_ARCS_BAD_DIR)/understated.log || \
+	@grep -E '^Port arcs slow: FAIL' $(PORT_ARCS_BAD_DIR)/understated.log && \
+	  grep -E '^Port arcs typical: pass' $(PORT_ARCS_BAD_DIR)/understated.log || \
 	  { cat $(PORT_ARCS_BAD_DIR)/understated.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
 	@echo "test-port-arcs: the comparison failed on shifts larger than stated, as it must"
+	@echo "test-port-arcs: the shifted clk arcs, stated from release 1.1"
+	python3 tests/cases/port_arcs_bad/restate_release.py $(PORT_ARCS_BAD_DIR)/stated.rst $(PORT_ARCS_BAD_DIR)/stale.rst 1.1
+	@if $(COMPARE_PORT_ARCS) --stated $(PORT_ARCS_BAD_DIR)/stale.rst $(PORT_ARCS_REFERENCE) $(PORT_ARCS_BAD_DIR) \
+	    > $(PORT_ARCS_BAD_DIR)/stale.log; then \
+	  echo "test-port-arcs: the comparison passed shifts stated from another release"; exit 1; fi
+	@grep -E '^compare_port_arcs: FAIL, .* states shifts from release 1\.1, not from release $(PORT_ARCS_RELEASE)$$' \
+	    $(PORT_ARCS_BAD_DIR)/stale.log || \
+	  { cat $(PORT_ARCS_BAD_DIR)/stale.log; echo "test-port-arcs: the comparison failed for another reason"; exit 1; }
+	@echo "test-port-arcs: the comparison failed on shifts stated from another release, as it must"
 
 # supply feed points of the final layout against the committed list
 FEED_LIST := signoff/$(DESIGN)_power.toml
