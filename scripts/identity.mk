@@ -1,10 +1,28 @@
-# Identity of the current RTL with release 1.1
+# Identity of the current RTL with a release
 
 include tools/identity.mk
 
+# releases to compare with
+# Release 1.1's RTL is release 1.0's sources at its commit with the ECO's RTL patch applied.
+IDENTITY_RELEASE := 1.2
+IDENTITY_COMMIT_1.2 := 650c25e
+IDENTITY_PATCH_1.2 :=
+IDENTITY_COMMIT_1.1 := b814256
+IDENTITY_PATCH_1.1 := eco/10_rtl.patch
+IDENTITY_COMMIT := $(IDENTITY_COMMIT_$(IDENTITY_RELEASE))
+IDENTITY_PATCH := $(IDENTITY_PATCH_$(IDENTITY_RELEASE))
+ifeq ($(IDENTITY_COMMIT),)
+$(error IDENTITY_RELEASE=$(IDENTITY_RELEASE) is not a release that the identity checks know (1.1 or 1.2))
+endif
+
+# The differential run takes the 10 ns testbench, its bench runs and cases from release 1.2's commit
+# for every release, so that a bench changed for the 125 MHz grade or new case folders cannot
+# change what is compared.
+IDENTITY_BENCH_COMMIT := 650c25e
+
 IDENTITY_DIR := build/identity
-IDENTITY_RELEASE := b814256
-IDENTITY_REFERENCE := $(IDENTITY_DIR)/release_1.1
+IDENTITY_REFERENCE := $(IDENTITY_DIR)/release_$(IDENTITY_RELEASE)
+IDENTITY_BENCH := $(IDENTITY_DIR)/bench_$(IDENTITY_BENCH_COMMIT)
 IDENTITY_CURRENT := $(IDENTITY_DIR)/current
 IDENTITY_PLANTED_RUN := $(IDENTITY_DIR)/planted_run
 IDENTITY_PLANTED_PROOF := $(IDENTITY_DIR)/planted_proof
@@ -21,17 +39,25 @@ IDENTITY_BANK_SOURCES := scripts/identity_bank.py $(wildcard tests/identity/bank
 identity: identity-run identity-bank identity-proof
 test-identity: test-identity-run test-identity-bank test-identity-proof
 
-# release 1.1's RTL: release 1.0's sources at the release commit with the ECO's RTL patch applied
+# the release's RTL from its commit
 $(IDENTITY_REFERENCE)/design.json: scripts/identity.mk
-	@echo "identity: building release 1.1's RTL from commit $(IDENTITY_RELEASE) in $(@D)"
+	@echo "identity: building release $(IDENTITY_RELEASE)'s RTL from commit $(IDENTITY_COMMIT) in $(@D)"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	git archive $(IDENTITY_RELEASE) rtl design.json eco/10_rtl.patch | tar -x -C $(@D)
-	patch -s -p1 -d $(@D) < $(@D)/eco/10_rtl.patch
+	git archive $(IDENTITY_COMMIT) rtl design.json $(IDENTITY_PATCH) | tar -x -C $(@D)
+	$(if $(IDENTITY_PATCH),patch -s -p1 -d $(@D) < $(@D)/$(IDENTITY_PATCH))
+
+# the testbench with its bench runs and cases
+$(IDENTITY_BENCH)/design.json: scripts/identity.mk
+	@echo "identity: taking the testbench and cases from commit $(IDENTITY_BENCH_COMMIT) into $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	git archive $(IDENTITY_BENCH_COMMIT) tb design.json tests/cases | tar -x -C $(@D)
 
 # Copy the current RTL at every call, so that all checks see one state of a tree that is being edited.
 # The block proof takes every bank as a black box, because the bank has a proof of its own.
-identity-copies: $(IDENTITY_REFERENCE)/design.json
+identity-copies: $(IDENTITY_REFERENCE)/design.json $(IDENTITY_BENCH)/design.json
+	@echo "identity: comparing with release $(IDENTITY_RELEASE) ($(IDENTITY_COMMIT))"
 	@echo "identity: copying the current RTL to $(IDENTITY_CURRENT)"
 	@git status --short -- rtl design.json | sed 's/^/identity: not committed: /'
 	@rm -rf $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN) $(IDENTITY_PLANTED_PROOF) \
@@ -64,9 +90,10 @@ endef
 # differential run of both RTLs on every bench run
 identity-run: identity-copies $(IDENTITY_SOURCES)
 	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) \
-	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_CURRENT) --work $(IDENTITY_DIR)/run
+	  --release $(IDENTITY_RELEASE) --bench $(IDENTITY_BENCH) --reference $(IDENTITY_REFERENCE) \
+	  --candidate $(IDENTITY_CURRENT) --work $(IDENTITY_DIR)/run
 
-# proof of the current RTL's netlist against release 1.1's RTL, banks boxed
+# proof of the current RTL's netlist against the release's RTL, banks boxed
 # The kit is made from the recipe, because this file is read before the kit's folder is set.
 identity-proof: identity-copies
 	$(MAKE) --no-print-directory $(KIT)/manifest.txt
@@ -75,17 +102,18 @@ identity-proof: identity-copies
 	  $(IDENTITY_CURRENT)_boxed/synth/stages $(identity_reference_rtl)
 	@echo "identity-proof: PASS"
 
-# proof of each bank against release 1.1's bank, with the SRAM as an array
+# proof of each bank against the release's bank, with the SRAM as an array
 identity-bank: identity-copies $(IDENTITY_BANK_SOURCES)
-	python3 scripts/identity_bank.py --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_CURRENT) \
-	  --work $(IDENTITY_DIR)/bank
+	python3 scripts/identity_bank.py --release $(IDENTITY_RELEASE) --reference $(IDENTITY_REFERENCE) \
+	  --candidate $(IDENTITY_CURRENT) --work $(IDENTITY_DIR)/bank
 
 # every check must fail on its planted difference
 # The proof gets a register bit, because its search finds no trace to a pixel thousands of cycles
 # after reset and ends with no answer there.
 test-identity-run: identity-copies $(IDENTITY_SOURCES)
 	SIMULATE='$(IDENTITY_SIMULATE)' python3 scripts/identity_run.py --jobs $(IDENTITY_THREADS) --expect-difference \
-	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_RUN) --work $(IDENTITY_DIR)/planted_run_dumps
+	  --release $(IDENTITY_RELEASE) --bench $(IDENTITY_BENCH) --reference $(IDENTITY_REFERENCE) \
+	  --candidate $(IDENTITY_PLANTED_RUN) --work $(IDENTITY_DIR)/planted_run_dumps
 
 test-identity-proof: identity-copies
 	$(MAKE) --no-print-directory $(KIT)/manifest.txt
@@ -98,5 +126,5 @@ test-identity-proof: identity-copies
 	else echo "test-identity-proof: expected exit 1 (not equivalent), got $$status"; exit 1; fi
 
 test-identity-bank: identity-copies $(IDENTITY_BANK_SOURCES)
-	python3 scripts/identity_bank.py --expect-difference --reference $(IDENTITY_REFERENCE) \
-	  --candidate $(IDENTITY_PLANTED_BANK) --work $(IDENTITY_DIR)/planted_bank_jobs
+	python3 scripts/identity_bank.py --expect-difference --release $(IDENTITY_RELEASE) \
+	  --reference $(IDENTITY_REFERENCE) --candidate $(IDENTITY_PLANTED_BANK) --work $(IDENTITY_DIR)/planted_bank_jobs

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Bank proof against release 1.1
+# Bank proof against a release
 
 import argparse
 import os
@@ -12,9 +12,13 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PROOF = os.path.join(ROOT, "tests", "identity", "bank")
 MODELS = ["blr_sram_macro_model.sv", "blr_clock_cell_model.sv", "blr_bank_proof.sv"]
-SHARED = ["rtl/blr_pkg.sv", "rtl/blr_clock_gate.sv", "rtl/blr_sram_1024x64.sv"]
 BANK = "rtl/blr_bank.sv"
+SOURCES = ["rtl/blr_pkg.sv", "rtl/blr_clock_gate.sv", "rtl/blr_sram_1024x64.sv", BANK]
+RENAMED = r"\b(blr_pkg|blr_clock_gate|blr_sram_1024x64|blr_bank)\b"
 BANKS = 8
+
+# Release 1.2 saves SRAM reads as the current bank does, so its held copy gets lemmas of its own.
+RELEASES = {"1.1": [], "1.2": ["REFERENCE_SAVES_READS"]}
 
 # The port check runs without the lemmas, so that a planted difference shows at the bank's pins.
 TASKS = {
@@ -44,26 +48,26 @@ def header(text):
     return re.sub(r"\s+", " ", text.split(");", 1)[0].split("module", 1)[-1]).strip()
 
 
-# Both banks share the package, the clock gate and the SRAM wrapper, so these must not have changed.
-def check_copies(reference, candidate):
-    for name in SHARED:
-        if read(os.path.join(reference, name)) != read(os.path.join(candidate, name)):
-            raise CheckError(f"{name} differs between the copies, and the proof reads only one of them")
+def check_ports(reference, candidate):
     old, new = read(os.path.join(reference, BANK)), read(os.path.join(candidate, BANK))
     if header(old) != header(new):
         raise CheckError("the ports or parameters of blr_bank differ between the copies")
-    say("package, clock gate, SRAM wrapper and bank ports are unchanged")
-    return old
+    say("blr_bank has the same ports and parameters in both copies")
 
 
-def write_sources(work, reference, candidate, old_text):
-    renamed, count = re.subn(r"^module blr_bank\b", "module blr_bank_release", old_text, flags=re.MULTILINE)
-    if count != 1:
-        raise CheckError(f"{reference}/{BANK} declares blr_bank {count} times")
-    release = os.path.join(work, "blr_bank_release.sv")
-    with open(release, "w") as handle:
-        handle.write(renamed)
-    sources = [os.path.join(candidate, name) for name in SHARED] + [release, os.path.join(candidate, BANK)]
+# Read the release's bank with its own package, clock gate and SRAM wrapper, each renamed, so that
+# the current package may change.
+def write_sources(work, reference, candidate):
+    sources = []
+    for name in SOURCES:
+        text = read(os.path.join(reference, name))
+        if not re.search(r"^(module|package) " + RENAMED, text, re.MULTILINE):
+            raise CheckError(f"{reference}/{name} declares none of the renamed units")
+        release = os.path.join(work, "release_" + os.path.basename(name))
+        with open(release, "w") as handle:
+            handle.write(re.sub(RENAMED, r"\1_release", text))
+        sources.append(release)
+    sources += [os.path.join(candidate, name) for name in SOURCES]
     sources += [os.path.join(PROOF, name) for name in MODELS]
     for source in sources:
         if not os.path.isfile(source):
@@ -71,13 +75,13 @@ def write_sources(work, reference, candidate, old_text):
     return sources
 
 
-def write_job(path, bank, sources):
+def write_job(path, bank, sources, release):
     lines = ["[tasks]"] + list(TASKS) + ["", "[options]"]
     for name, task in TASKS.items():
         lines += [f"{name}: mode {task['mode']}", f"{name}: depth {task['depth']}"]
     lines += ["multiclock on", "", "[engines]", "smtbmc yices", "", "[script]"]
     for name, task in TASKS.items():
-        defines = " ".join(f"-D {define}" for define in task["defines"])
+        defines = " ".join(f"-D {define}" for define in task["defines"] + RELEASES[release])
         lines.append(f"{name}: read_slang --top blr_bank_proof -G BANK={bank} {defines} {' '.join(sources)}")
     lines += ["prep -top blr_bank_proof", ""]
     with open(path, "w") as handle:
@@ -111,22 +115,22 @@ def assertion_text(line):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove each bank of the candidate equal to release 1.1's bank.")
-    parser.add_argument("--reference", required=True, help="copy with rtl/ of release 1.1")
+    parser = argparse.ArgumentParser(description="Prove each bank of the candidate equal to a release's bank.")
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES), help="the reference release")
+    parser.add_argument("--reference", required=True, help="copy with rtl/ of the release")
     parser.add_argument("--candidate", required=True, help="copy with rtl/ under test")
     parser.add_argument("--work", required=True, help="folder for the jobs and logs")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one task")
     parser.add_argument("--expect-difference", action="store_true",
-                        help="pass only when every bank's ports differ from release 1.1's")
+                        help="pass only when every bank's ports differ from the release's")
     arguments = parser.parse_args()
 
     try:
-        old_text = check_copies(arguments.reference, arguments.candidate)
+        check_ports(arguments.reference, arguments.candidate)
         shutil.rmtree(arguments.work, ignore_errors=True)
         os.makedirs(arguments.work)
         work = os.path.abspath(arguments.work)
-        sources = write_sources(work, os.path.abspath(arguments.reference), os.path.abspath(arguments.candidate),
-                                old_text)
+        sources = write_sources(work, os.path.abspath(arguments.reference), os.path.abspath(arguments.candidate))
     except CheckError as error:
         say(str(error))
         say("FAIL")
@@ -138,7 +142,7 @@ def main():
     differences = 0
     for bank in range(BANKS):
         job = os.path.join(work, f"bank{bank}.sby")
-        write_job(job, bank, sources)
+        write_job(job, bank, sources, arguments.release)
         for task in tasks:
             result = run_task(job, task, arguments.timeout)
             say(f"bank {bank} {task}: {result['verdict']} after {result['seconds']:.1f} s")
@@ -166,9 +170,9 @@ def main():
         say("FAIL")
         return 1
     if arguments.expect_difference:
-        say(f"all {differences} banks differ from release 1.1's bank, as they must")
+        say(f"all {differences} banks differ from release {arguments.release}'s bank, as they must")
         return 0
-    say(f"all {BANKS} banks proved equal to release 1.1's bank from reset")
+    say(f"all {BANKS} banks proved equal to release {arguments.release}'s bank from reset")
     say("PASS")
     return 0
 

@@ -52,7 +52,7 @@ def output_ports(copy):
 
 
 # list the bench's runs and make sure that every case folder is in one
-def bench_runs(design):
+def bench_runs(design, bench):
     plusargs = design.get("bench", {}).get("plusargs") or []
     if not plusargs:
         raise CheckError("design.json lists no bench runs")
@@ -66,8 +66,10 @@ def bench_runs(design):
         cases = tests[0].split(",")
         named.update(cases)
         runs.append({"name": tests[0].replace(",", "+"), "plusargs": words, "cases": cases})
-    folders = sorted(name for name in os.listdir(os.path.join(ROOT, CASES))
-                     if os.path.isfile(os.path.join(ROOT, CASES, name, "stim.hex")))
+    cases = os.path.join(bench, CASES)
+    if not os.path.isdir(cases):
+        raise CheckError(f"no case folder {cases}")
+    folders = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "stim.hex")))
     missing = [name for name in folders if name not in named]
     if missing:
         raise CheckError(f"case folders in no bench run: {', '.join(missing)}")
@@ -77,8 +79,8 @@ def bench_runs(design):
     return runs, folders
 
 
-def write_file_list(path, models, sources):
-    entries = models + sources + [os.path.join(ROOT, BENCH)] + [os.path.join(ROOT, name) for name in MONITOR]
+def write_file_list(path, models, sources, bench):
+    entries = models + sources + [os.path.join(bench, BENCH)] + [os.path.join(ROOT, name) for name in MONITOR]
     for entry in entries:
         if not os.path.isfile(entry) or os.path.getsize(entry) == 0:
             raise CheckError(f"missing input {entry}")
@@ -86,7 +88,7 @@ def write_file_list(path, models, sources):
         handle.write("\n".join(entries) + "\n")
 
 
-def simulate(simulator, file_list, run, work, label, period_ns, limit):
+def simulate(simulator, file_list, run, bench, work, label, period_ns, limit):
     dump = os.path.join(work, f"{run['name']}.dump")
     log = os.path.join(work, f"{run['name']}.log")
     for stale in (dump, log):
@@ -99,7 +101,7 @@ def simulate(simulator, file_list, run, work, label, period_ns, limit):
         handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
         handle.flush()
         try:
-            status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+            status = subprocess.run(command, cwd=bench, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=limit).returncode
         except subprocess.TimeoutExpired:
             status = "timeout"
@@ -189,25 +191,26 @@ def run_check(arguments):
               os.path.join(memories, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
               os.path.join(memories, "RM_IHPSG13_1P_1024x64_c2_bm_bist.v")]
 
-    # runs and cases of the current bench
-    design, _ = read_design(ROOT)
-    runs, folders = bench_runs(design)
+    # runs and cases of the bench
+    bench = os.path.abspath(arguments.bench)
+    design, _ = read_design(bench)
+    runs, folders = bench_runs(design, bench)
     period_ns = design["clocks"][0]["period_ns"]
-    say(f"{len(runs)} bench runs cover all {len(folders)} cases, clk period {period_ns} ns")
+    say(f"{len(runs)} bench runs of {bench} cover all {len(folders)} cases, clk period {period_ns} ns")
 
     # both copies and their outputs
     copies = {"reference": arguments.reference, "candidate": arguments.candidate}
     file_lists = {}
     for label, copy in copies.items():
-        _, sources = read_design(copy)
+        _, sources = read_design(os.path.abspath(copy))
         ports = output_ports(copy)
         unwatched = sorted(set(ports) - set(CLK_FIELDS))
         if unwatched or not ports:
             raise CheckError(f"{label} {copy}: outputs of blr outside the dump: {', '.join(unwatched) or 'none found'}")
-        work = os.path.join(arguments.work, label)
+        work = os.path.join(os.path.abspath(arguments.work), label)
         os.makedirs(work, exist_ok=True)
         file_lists[label] = os.path.join(work, "files.f")
-        write_file_list(file_lists[label], models, sources)
+        write_file_list(file_lists[label], models, sources, bench)
         say(f"{label}: {len(sources)} RTL files from {copy}")
 
     # simulate both copies on every run
@@ -215,8 +218,9 @@ def run_check(arguments):
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for run in runs:
             for label in copies:
-                jobs.append(pool.submit(simulate, simulator, file_lists[label], run,
-                                        os.path.join(arguments.work, label), label, period_ns, arguments.timeout))
+                jobs.append(pool.submit(simulate, simulator, file_lists[label], run, bench,
+                                        os.path.join(os.path.abspath(arguments.work), label), label, period_ns,
+                                        arguments.timeout))
         results = [job.result() for job in jobs]
 
     # judge the runs and compare them
@@ -228,7 +232,7 @@ def run_check(arguments):
         candidate_problems = judge_run(pair["candidate"])
         problems += reference_problems
         if pair["reference"].get("verdict") == "FAIL":
-            problems.append(f"reference {run['name']}: the bench fails on release 1.1's RTL")
+            problems.append(f"reference {run['name']}: the bench fails on release {arguments.release}'s RTL")
         if "cycles" not in pair["reference"] or "cycles" not in pair["candidate"]:
             problems += candidate_problems
             continue
@@ -250,7 +254,9 @@ def run_check(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the ports of two RTL copies on every bench run.")
-    parser.add_argument("--reference", required=True, help="copy with design.json and rtl/ (release 1.1)")
+    parser.add_argument("--release", required=True, help="name of the reference release, for the messages")
+    parser.add_argument("--bench", required=True, help="folder with tb/, tests/cases and the design.json of the bench runs")
+    parser.add_argument("--reference", required=True, help="copy with design.json and rtl/ of the release")
     parser.add_argument("--candidate", required=True, help="copy with design.json and rtl/ under test")
     parser.add_argument("--work", required=True, help="folder for file lists, logs and dumps")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once, one thread each")

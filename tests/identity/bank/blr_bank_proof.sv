@@ -1,4 +1,4 @@
-// Bank proof against release 1.1
+// Bank proof against a release
 module blr_bank_proof
   import blr_pkg::*;
 #(
@@ -17,6 +17,13 @@ module blr_bank_proof
   input logic [TAP_INDEX_BITS-1:0]            grant_tap,
   input logic [FETCH_TAPS*BANK_ADDR_BITS-1:0] grant_addr
 );
+
+  // Stop on port widths that differ between the packages
+  // Each bank is read with its own package, but the harness drives both from this one.
+  if (blr_pkg_release::WORD_BITS != WORD_BITS || blr_pkg_release::BANK_ADDR_BITS != BANK_ADDR_BITS ||
+      blr_pkg_release::FETCH_TAPS != FETCH_TAPS || blr_pkg_release::TAP_INDEX_BITS != TAP_INDEX_BITS) begin : g_widths
+    $error("blr_bank_proof: the bank's port widths differ between the release's package and the current one");
+  end
 
   // Hold scan_en low, as the block proof does
   logic scan_en;
@@ -83,7 +90,7 @@ module blr_bank_proof
   assign release_out = u_release.u_sram.u_macro.A_DOUT;
   assign current_out = u_current.u_sram.u_macro.A_DOUT;
 
-  // Write the array from the release 1.1 bank
+  // Write the array from the release's bank
   always_ff @(posedge clk) begin
     if (release_write) begin
       words[release_addr] <= release_word;
@@ -105,7 +112,7 @@ module blr_bank_proof
     end
   end
 
-  // The current bank's words track the release bank's
+  // The current bank's writes track the release's
   // Both banks write the same word to the same address in the same cycle, so the one array stands
   // for both macros as long as they powered up alike.
   always_comb begin
@@ -150,12 +157,25 @@ module blr_bank_proof
       assert (current_data == current_out);
     end
   end
+
+  // Tie the held copies of both banks
+  // A release that saves reads has a held copy of its own, which induction must pair with the
+  // current bank's, or it starts from copies that differ.
+`ifdef REFERENCE_SAVES_READS
+  always_comb begin
+    assert (release_done == current_done);
+    assert (u_release.held_valid == held_valid);
+    if (held_valid) begin
+      assert (u_release.held_addr == held_addr);
+    end
+  end
+`endif
 `endif
 
   // Reach a saved read and a write that clears the held copy
   always_comb begin
     if (started && rst_n) begin
-      cover (release_done && !current_done);
+      cover (u_current.read_request && u_current.reuse);
       cover (held_valid && release_write && release_addr == held_addr);
     end
   end

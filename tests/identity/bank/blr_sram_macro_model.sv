@@ -20,7 +20,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 );
 
   // The words live in the proof's one array, which both banks read. The proof writes that array from
-  // the release 1.1 bank's pins and checks that the other bank's pins write exactly the same.
+  // the release's bank pins and checks that the current bank's pins write exactly the same.
   logic [63:0] written;
 
   assign written = (blr_bank_proof.words[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
