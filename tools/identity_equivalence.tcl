@@ -1,4 +1,4 @@
-# Proof of a netlist against release 1.1's RTL by eqcheck
+# Proof of a netlist against a release's RTL by eqcheck
 
 lassign [lmap path [lrange $argv 0 2] {file normalize $path}] folder netlist stages
 set sources [lmap source [lrange $argv 3 end] {file normalize $source}]
@@ -26,7 +26,7 @@ foreach library $libraries {
 file copy $stages in/stages
 file copy $netlist in/net.v
 
-# write the reference from release 1.1's RTL
+# write the reference from the release's RTL
 puts "identity proof: writing the reference from [llength $sources] files"
 exec gatesyn ref --top $top {*}[concat {*}[lmap library $libraries {list --lib $library}]] \
   --findings in/ref.findings -o in/ref.v {*}$sources >@ stdout 2>@ stderr
