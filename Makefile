@@ -47,7 +47,7 @@ export HANDOFF := $(HANDOFF_DIR)
 .PHONY: all kit synth floorplan scan grid global_place detail_place flow ci-flow \
 	check-withdrawn test-withdrawn check-floorplan test-floorplan-check check-placed \
 	signoff-early equivalence clean FORCE \
-	cts global_route detail_route finish gds final_timing fetch_paths picture layout handoff eco
+	cts global_route detail_route finish gds final_timing fetch_paths clock_arrivals picture layout handoff eco
 
 all: detail_place
 
@@ -187,6 +187,15 @@ $(REPORTS)/11_final_summary.rpt $(FINAL_STEM)_slow.spef $(FINAL_STEM)_typical.sp
   $(FINAL_STEM)_fast.spef &: $(STAMPS)/final_timing.sum
 	$(call run_stage,final_timing,LAYOUT=$(FINAL_STEM) TIMING_STAGE=11_final $(PLACE_ROUTE) flow/final_timing.tcl)
 
+# clock arrival at each SRAM and its read registers, one session a corner
+ARRIVAL_CORNERS := slow typical fast
+ARRIVAL_REPORTS := $(foreach corner,$(ARRIVAL_CORNERS),$(REPORTS)/clock_arrivals_$(corner).rpt)
+
+$(REPORTS)/clock_arrivals_%.rpt: $(REPORTS)/11_final_summary.rpt flow/clock_arrivals.tcl flow/settings.tcl $(FUNC_SDC)
+	$(call run_stage,arrivals_$*,LAYOUT=$(FINAL_STEM) ARRIVAL_CORNER=$* $(PLACE_ROUTE) flow/clock_arrivals.tcl)
+
+clock_arrivals: $(ARRIVAL_REPORTS)
+
 # fetch path slack of the final layout, stage by stage
 $(STAMPS)/fetch_paths.sum: $(REPORTS)/11_final_summary.rpt flow/fetch_paths.tcl $(ROUTE_COMMON) FORCE
 	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
@@ -214,7 +223,7 @@ gds: $(FINAL_STEM).gds
 final_timing: $(REPORTS)/11_final_summary.rpt
 picture: $(FINAL_STEM).png
 fetch_paths: $(REPORTS)/fetch_paths.rpt
-layout: gds final_timing fetch_paths picture
+layout: gds final_timing fetch_paths clock_arrivals picture
 
 # hand-off views
 # Each corner's timing model comes from a session with that corner's views alone.

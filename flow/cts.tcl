@@ -21,11 +21,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# clock the SRAMs early
+# The macro's access takes most of the 8.0 ns cycle, so each A_CLK is built earlier than the balanced
+# tree by the skew that the specification derives from the read stage and the address stage. The
+# read registers stay on the balanced tree, which keeps the hold of their scan entries and the mean
+# arrival that the port budgets count from.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_macro"] -filter "name == A_CLK"]
+if {[llength $macro_clock_pins] != 8} {
+  error "cts: [llength $macro_clock_pins] SRAM clock pins found, 8 expected"
+}
+set_clock_latency -[expr {$sram_clock_skew}] $macro_clock_pins
+
 # build the trees
 # Liberty limits every fanout to 8, clock nets included, so no cluster of sinks takes more. The
-# tool settings may add the tree builder's own options, such as a bound on skew.
+# pin latencies above are built as skew and then removed. The tool settings may add the tree
+# builder's own options, such as a bound on skew.
 set tree_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_cells -root_buf $cts_root_buffer \
+  -latency_as_skew {*}$tree_options
 report_cts -out_file $reports/6_cts_tree.rpt
 
 # give every clock a tree

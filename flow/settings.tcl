@@ -65,7 +65,14 @@ set scan_synchronizers {u_rst_sync u_reg_rst_sync u_clk_rst_to_reg u_reg_rst_to_
 # clock tree
 set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
-set cts_root_buffer sg13g2_buf_8
+set cts_root_buffer sg13g2_buf_16
+# Inverters switch one stage where a buffer switches two, so a tree mostly of inverters costs less
+# power for the same slew. Sizes below 4 are left to the leaves' own repair, because the fanout
+# limit of 8 already keeps each cluster small.
+set cts_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# SRAM clock ahead of the balanced tree at the slow corner, derived in the specification from the read
+# stage (A_CLK to A_DOUT into the read registers) and the address stage (into A_MEN and A_ADDR)
+set sram_clock_skew 0.55
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 set sram_hold_uncertainty 0.15
@@ -82,5 +89,5 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 set extraction_spread {slow 1.12 typical 1.0 fast 0.88}
 
 # timing ECO on the routed layout
-set eco_setup_margin 1.1
+set eco_setup_margin 0.25
 set eco_hold_margin 0.05
