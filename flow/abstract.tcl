@@ -12,10 +12,16 @@ read_modes
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 
 # constraints as timed, with the port budgets fixed to this layout's clock tree
-foreach mode {func shift} {
-  set_mode $mode
-  write_sdc $handoff/${design}_$mode.sdc
+# The functional constraints take the clk period from CLK_PERIOD, so each speed grade is read into
+# a mode of its own and written under its level's name.
+foreach {level period} {blr 10.0 blr_125 8.0} {
+  set ::CLK_PERIOD $period
+  set_mode func_$level
+  setup_design
+  write_sdc $handoff/${level}_func.sdc
 }
+unset ::CLK_PERIOD
+write_sdc -mode shift $handoff/${design}_shift.sdc
 set_mode func
 
 # pin order

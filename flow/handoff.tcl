@@ -20,8 +20,11 @@ foreach library [dict get $views $corner] {
 read_db $final/${design}_final.odb
 read_spef $final/${design}_final_$corner.spef
 
-# read the constraints without driving cells
-# A driving cell on the clock port would be counted into every arc of the model.
+# read the constraints of the 125 MHz grade without driving cells
+# One set of models serves both grades, because the port arcs do not depend on the clk period: the
+# models written at 8.0 and at 10.0 ns are the same. A driving cell on the clock port would be
+# counted into every arc of the model.
+set ::CLK_PERIOD 8.0
 set channel [open [file join $flow_dir constraints ${design}_func.sdc]]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell\s}]
 close $channel

@@ -8,6 +8,14 @@ ABSTRACT_BAD_DIR := $(BUILD)/abstract_bad
 
 .PHONY: check-timing-model test-timing-model check-abstract test-abstract abstract-trial test-abstract-trial
 
+# functional constraints of the 125 MHz grade
+# The abstract session writes those of both grades, blr_func.sdc at 10.0 ns and blr_125_func.sdc
+# at 8.0 ns.
+HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_125_func.sdc
+$(HANDOFF_DIR)/$(DESIGN)_125_func.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@test -s $@ || { echo "$@ is missing: the abstract session wrote $< alone"; exit 1; }
+$(HANDOFF_DIR)/$(DESIGN)_rebank.rst: $(HANDOFF_DIR)/$(DESIGN)_125_func.sdc
+
 # manifest of the views, written at every hand-off so that it names the current commit
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN)_rebank.rst scripts/handoff_manifest.tcl FORCE
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $@
@@ -22,18 +30,25 @@ define require_files
 	done
 endef
 
-# time each corner's model in the functional constraints and compare it port by port with flat
-# timing of the routed netlist, each side in a session with that corner alone
+# time each corner's model in the functional constraints of each grade and compare it port by port
+# with flat timing of the routed netlist, each side in a session with that corner alone
+# The models are written at 8.0 ns and serve the 100 MHz grade too, which this check shows.
+MODEL_CLK_PERIOD := 8.0
+MODEL_CHECK_GRADES := blr_125:8.0 blr:10.0
 check-timing-model:
 	$(call require_files,$(FINAL_STEM).v $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_STEM)_$(corner).spef \
 	  $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	@status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  echo "check-timing-model: $$corner corner"; \
-	  SIDE=flat CORNER=$$corner NETLIST=$(FINAL_STEM).v SPEF=$(FINAL_STEM)_$$corner.spef SDC=$(FUNC_SDC) \
-	    FIGURES=$(MODEL_CHECK_DIR)/flat_$$corner.txt $(MODEL_CHECK) || { status=1; continue; }; \
-	  SIDE=model CORNER=$$corner NETLIST=$(FINAL_STEM).v MODEL=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib SDC=$(FUNC_SDC) \
-	    FIGURES=$(MODEL_CHECK_DIR)/flat_$$corner.txt REPORT=$(REPORTS)/timing_model_$$corner.rpt $(MODEL_CHECK) || status=1; \
+	for grade in $(MODEL_CHECK_GRADES); do \
+	  level=$${grade%%:*}; period=$${grade#*:}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "check-timing-model: $$level at $$period ns, $$corner corner"; \
+	    CLK_PERIOD=$$period SIDE=flat CORNER=$$corner NETLIST=$(FINAL_STEM).v SPEF=$(FINAL_STEM)_$$corner.spef \
+	      SDC=$(FUNC_SDC) FIGURES=$(MODEL_CHECK_DIR)/flat_$${level}_$$corner.txt $(MODEL_CHECK) || { status=1; continue; }; \
+	    CLK_PERIOD=$$period SIDE=model CORNER=$$corner NETLIST=$(FINAL_STEM).v MODEL=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	      SDC=$(FUNC_SDC) FIGURES=$(MODEL_CHECK_DIR)/flat_$${level}_$$corner.txt \
+	      REPORT=$(REPORTS)/timing_model_$${level}_$$corner.rpt $(MODEL_CHECK) || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -44,9 +59,10 @@ test-timing-model:
 	@mkdir -p $(MODEL_BAD_DIR)
 	tclsh tests/cases/model_bad/shift_arc.tcl $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(MODEL_BAD_DIR)/$(DESIGN)_slow.lib \
 	  '$(MODEL_BAD_PORT)' setup_rising 0.1
-	SIDE=flat CORNER=slow NETLIST=$(FINAL_STEM).v SPEF=$(FINAL_STEM)_slow.spef SDC=$(FUNC_SDC) \
-	  FIGURES=$(MODEL_BAD_DIR)/flat_slow.txt $(MODEL_CHECK)
-	@if SIDE=model CORNER=slow NETLIST=$(FINAL_STEM).v MODEL=$(MODEL_BAD_DIR)/$(DESIGN)_slow.lib SDC=$(FUNC_SDC) \
+	CLK_PERIOD=$(MODEL_CLK_PERIOD) SIDE=flat CORNER=slow NETLIST=$(FINAL_STEM).v SPEF=$(FINAL_STEM)_slow.spef \
+	  SDC=$(FUNC_SDC) FIGURES=$(MODEL_BAD_DIR)/flat_slow.txt $(MODEL_CHECK)
+	@if CLK_PERIOD=$(MODEL_CLK_PERIOD) SIDE=model CORNER=slow NETLIST=$(FINAL_STEM).v \
+	    MODEL=$(MODEL_BAD_DIR)/$(DESIGN)_slow.lib SDC=$(FUNC_SDC) \
 	    FIGURES=$(MODEL_BAD_DIR)/flat_slow.txt REPORT=$(MODEL_BAD_DIR)/timing_model_slow.rpt $(MODEL_CHECK) \
 	    > $(MODEL_BAD_DIR)/check.log 2>&1; then \
 	  echo "test-timing-model: the check passed a model with a shifted arc"; exit 1; fi

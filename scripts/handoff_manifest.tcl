@@ -20,7 +20,8 @@ set views [list \
   ${design}_slow.spef "parasitics" "slow (capacitance x[dict get $extraction_spread slow])" \
   ${design}_typical.spef "parasitics" "typical (capacitance x[dict get $extraction_spread typical])" \
   ${design}_fast.spef "parasitics" "fast (capacitance x[dict get $extraction_spread fast])" \
-  ${design}_func.sdc "constraints" "functional mode" \
+  ${design}_func.sdc "constraints" "functional mode, clk 10.0 ns" \
+  ${design}_125_func.sdc "constraints" "functional mode, clk 8.0 ns" \
   ${design}_shift.sdc "constraints" "scan shift mode" \
   ${design}_pin_order.cfg "pin order" "every corner" \
   ${design}_rebank.rst "rebank record" "slow and fast"]
