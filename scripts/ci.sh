@@ -43,6 +43,7 @@ check rebank-negative make test-rebank-record
 check ir-sensitivity-negative make test-ir-sensitivity
 check feed-points-negative make test-feed-points
 check power-split-negative make test-power-split
+check path-groups-negative make test-path-groups
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"

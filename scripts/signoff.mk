@@ -1,6 +1,6 @@
 # Whole sign-off of the block
 
-.PHONY: worst-paths signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record
+.PHONY: worst-paths signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record test-path-groups
 
 # rebuild every view, run the sign-off command, whose record check compares the run's figures with
 # the committed runs/signoff.csv, and then the project's own scripts
@@ -72,3 +72,11 @@ test-rebank-record: $(LAYOUT_DIR)/4_global_place.def
 worst-paths: $(REPORTS)/11_final_summary.rpt scripts/worst_paths.py
 	python3 scripts/worst_paths.py $(REPORTS)/11_final_setup_func_slow.rpt $(REPORTS)/11_final_hold_func_fast.rpt \
 	  "the final layout" $(REPORTS)/worst_paths.rst
+
+# path groups of a sign-off timing table, for the run records
+test-path-groups:
+	@if python3 scripts/path_groups.py tests/cases/path_groups_bad/sta.tsv > $(BUILD)/path_groups_bad.log 2>&1; then \
+	  echo "test-path-groups: the grouping passed a table with a short slack line"; exit 1; \
+	elif grep -q "fields, 7 expected" $(BUILD)/path_groups_bad.log; then \
+	  echo "test-path-groups: the grouping failed as it must"; \
+	else cat $(BUILD)/path_groups_bad.log; echo "test-path-groups: the grouping failed for another reason"; exit 1; fi
