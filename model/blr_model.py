@@ -59,8 +59,22 @@ FRAME_NUMBER_MASK = 0xFF
 
 # The testbench raises a request at the first falling reg_clk edge after its
 # record's cycle, and the block performs the access 4 clk cycles after the even
-# cycle at or before the record's cycle.
+# cycle at or before the record's cycle, at a clk period of 10 ns.
 READ_DELAY = 4
+
+# testbench clocks
+# clk falls at whole periods from time 0, the fall of cycle c at (c + 64) periods,
+# and reg_clk rises 3.3 ns in. Times are in ps.
+BENCH_FIRST_CYCLE = -64
+REG_CLK_PERIOD_PS = 20000
+REG_CLK_START_PS = 3300
+DEFAULT_CLK_PERIOD_NS = 10.0
+clk_period_ps = 10000
+
+
+def set_clk_period(period_ns):
+    global clk_period_ps
+    clk_period_ps = round(period_ns * 1000)
 
 
 # Pixel words
@@ -341,8 +355,26 @@ def frame_read(cycle, hold=0):
     return Record(cycle, KIND_CHECK, data=(hold << 16) | 2, frame_read=True, hold=hold)
 
 
+# The request rises at the first falling reg_clk edge after the record's cycle and
+# starts at the next rising edge. The first clk edge after that loads the request
+# synchronizer, the second its output, and the third ends the access cycle.
 def access_cycle(cycle):
-    return cycle - cycle % 2 + READ_DELAY
+    period = clk_period_ps
+    record_time = (cycle - BENCH_FIRST_CYCLE) * period
+    fall = REG_CLK_START_PS + REG_CLK_PERIOD_PS // 2
+    raise_time = fall + ((record_time - fall) // REG_CLK_PERIOD_PS + 1) * REG_CLK_PERIOD_PS
+    start_time = raise_time + REG_CLK_PERIOD_PS // 2
+    first_edge = (start_time - period // 2) // period + 1
+    return first_edge + 2 + BENCH_FIRST_CYCLE
+
+
+# record cycles whose access the block performs in the given cycle
+def record_cycles_for(access):
+    return [cycle for cycle in range(access - 16, access + 1) if access_cycle(cycle) == access]
+
+
+def reachable(access):
+    return bool(record_cycles_for(access))
 
 
 def reset(cycle, which, length):

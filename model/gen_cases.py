@@ -12,7 +12,14 @@ import blr_model as bm
 import normalizer as nz
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES_DIR = os.path.join(ROOT, "tests", "cases")
+PERIOD_FILE = "clk_period_ns.txt"
+
+# case folders of each clk period that the testbench runs
+CASE_FOLDERS = {
+    10.0: os.path.join(ROOT, "tests", "cases"),
+    8.0: os.path.join(ROOT, "tests", "cases_125"),
+}
+
 REGISTER_GUARD = 400
 LEAD_IN = 64
 READ_SPACING = 100
@@ -77,10 +84,11 @@ class Case:
     # Place a FRAME_DROPS read so that the block performs it `offset` cycles after
     # a load, or holds reg_req over the load when `hold` is given.
     def read_at_load(self, load, offset=0, hold=0):
-        cycle = load + offset - bm.READ_DELAY
-        if cycle % 2:
-            raise SystemExit(f"{self.name}: a read {offset} cycles from the load in cycle {load} "
-                             f"needs an odd record cycle")
+        cycles = bm.record_cycles_for(load + offset)
+        if not cycles:
+            raise SystemExit(f"{self.name}: no record cycle puts a read {offset} cycles from the load "
+                             f"in cycle {load}")
+        cycle = cycles[0]
         self.read_frame_drops(cycle, hold)
         self.read_meetings[cycle] = load
 
@@ -186,7 +194,7 @@ def frame_read_violations(case, load_cycles, resets):
     return problems
 
 
-def write_case(case):
+def write_case(case, cases_dir):
     start = time.time()
     model = bm.BlockModel(case.lanes, case.skew)
     result = model.run(case.records)
@@ -198,7 +206,7 @@ def write_case(case):
             print(f"  {case.name}: {problem}")
         raise SystemExit(f"case {case.name} breaks the generator's guards")
 
-    folder = os.path.join(CASES_DIR, case.name)
+    folder = os.path.join(cases_dir, case.name)
     os.makedirs(folder, exist_ok=True)
     files = {
         "stim.hex": bm.stim_lines(case.records),
@@ -405,6 +413,27 @@ def case_workload(lanes, skew):
     for frame_index in range(2):
         words = natural_frame(case.rng, lines, width + 14, frame_index)
         _, start = case.frame(start, words, (1481, 1482))
+    case.end()
+    return case
+
+
+# A 1080p60 line takes 400/27 us, 1,851.85 cycles of 8 ns. Line n starts in the cycle
+# that holds its own time, so the periods are 1,851 or 1,852 cycles.
+LINE_1080P60_PS_NUMERATOR = 400_000_000
+LINE_1080P60_PS_DENOMINATOR = 27
+
+
+def case_lines_1080p60(lanes, skew):
+    case = Case("lines_1080p60", 121, lanes, skew)
+    width, lines = 480, 16
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    start = cycle + REGISTER_GUARD
+    cycle_ps = LINE_1080P60_PS_DENOMINATOR * bm.clk_period_ps
+    times = [n * LINE_1080P60_PS_NUMERATOR // cycle_ps for n in range(2 * lines + 1)]
+    periods = [later - earlier for earlier, later in zip(times, times[1:])]
+    for frame_index in range(2):
+        words = natural_frame(case.rng, lines, width + 14, frame_index + 2)
+        _, start = case.frame(start, words, periods[frame_index * lines:(frame_index + 1) * lines])
     case.end()
     return case
 
@@ -734,9 +763,8 @@ def case_registers(lanes, skew):
     case.checkpoint(quiet + 300)
 
     # Frame 3 is static but for one blurred pixel, whose drops this RTL counts in
-    # S0 + 4. The bench performs a write 4 cycles after an even record cycle, so
-    # a DROPS clear placed in S0 meets the drops in one cycle, and DROPS must
-    # then hold exactly those drops.
+    # S0 + 4. A DROPS clear that the block performs in that cycle meets the drops
+    # in one cycle, and DROPS must then hold exactly those drops.
     start = quiet + 300 + REGISTER_GUARD
     words = pack_array(*case.rng.integers(0, 1024, size=(4, lines, columns)), 300, 0, 0, 0)
     blurred = bm.pack_pixel(900, 100, 800, 1000, 500, -16, -10, 7)
@@ -744,9 +772,10 @@ def case_registers(lanes, skew):
     x = first_dropping_pixel(case, start, words, period, y, blurred)
     words[y, x + bm.APRON] = blurred
     starts_3, _ = case.frame(start, words, (period,))
-    clear = starts_3[y + bm.APRON] + bm.GRANT_OFFSET + 3 * x
+    drop_cycle = starts_3[y + bm.APRON] + bm.GRANT_OFFSET + 3 * x + bm.DROP_OFFSET
+    clear = bm.record_cycles_for(drop_cycle)[0]
     case.write(clear, bm.REG_DROPS, 0)
-    case.drop_meetings[clear] = clear + bm.DROP_OFFSET
+    case.drop_meetings[clear] = drop_cycle
     case.checkpoint(clear + REGISTER_GUARD + 10)
     case.end()
     return case
@@ -764,7 +793,7 @@ def first_dropping_pixel(case, start, words, period, y, blurred):
     result = bm.BlockModel(case.lanes, case.skew).run(trial.records)
     frame = max(p.frame for p in result.pixels)
     for pixel in result.pixels:
-        if pixel.frame == frame and pixel.y == y and pixel.drops and pixel.start % 2 == 0:
+        if pixel.frame == frame and pixel.y == y and pixel.drops and bm.reachable(pixel.start + bm.DROP_OFFSET):
             return pixel.x
     raise SystemExit(f"{case.name}: no pixel of line {y} drops taps")
 
@@ -993,7 +1022,8 @@ def case_frame_drops_back_to_back(lanes, skew):
     # last line, and the drops of A's pixels 477 to 479 come in S0' - 5, S0' - 2
     # and S0' + 1 of B's pixel 0.
     start = cycle + REGISTER_GUARD
-    start += 1 - start % 2
+    while not bm.reachable(last_pixel_load([start + period * n for n in range(lines)], width)):
+        start += 1
     words = [random_words(case.rng, (lines, columns), speed=4, coc_max=3) for _ in range(2)]
 
     def build(target, words):
@@ -1029,15 +1059,14 @@ def case_frame_drops_number(lanes, skew):
     blur = lambda: random_words(case.rng, (lines, width + 14), speed=14, coc_max=7)
     cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
 
-    # Six frames, each closed by its last pixel. The loads of frames 4 and 6 must
-    # fall in even cycles and that of frame 5 in an odd one, so the reads can meet
-    # them.
+    # Six frames, each closed by its last pixel. The loads of frames 4 to 6 are
+    # moved to cycles in which the reads below can meet them.
     start = cycle + REGISTER_GUARD
     loads = []
     for index in range(6):
-        wanted = {3: 0, 4: 1, 5: 0}.get(index)
-        starts = [start + period * n for n in range(lines)]
-        if wanted is not None and last_pixel_load(starts, width) % 2 != wanted:
+        offset = {3: 0, 4: 1, 5: -20}.get(index)
+        while offset is not None and not bm.reachable(
+                last_pixel_load([start + period * n for n in range(lines)], width) + offset):
             start += 1
         starts, _ = case.frame(start, blur(), (period,))
         loads.append(last_pixel_load(starts, width))
@@ -1081,7 +1110,8 @@ def case_frame_drops_stop(lanes, skew):
 
     # frame 2 is the last, read as its last pixels leave and after them
     start = blanking + 600
-    start += last_pixel_load([start + period * n for n in range(lines)], width) % 2
+    while not bm.reachable(last_pixel_load([start + period * n for n in range(lines)], width) + 2):
+        start += 1
     starts_2, _ = case.frame(start, blur(), (period,))
     load = last_pixel_load(starts_2, width)
     case.read_at_load(load, 2)
@@ -1168,7 +1198,8 @@ def case_frame_drops_short(lanes, skew):
         starts_s, start = target.frame(start + 400, words[1], (period,))
         _, start = target.frame(start + 400, words[2], (period,))
         start += 2000
-        start += (start + 7 * period) % 2
+        while not bm.reachable(first_pixel_load([start + period * n for n in range(8)])):
+            start += 1
         starts_n, _ = target.frame(start, words[3], (period,))
         return starts_s, starts_n
 
@@ -1276,7 +1307,11 @@ CASES = {
     "frame_drops_short": case_frame_drops_short,
     "frame_drops_tuser": case_frame_drops_tuser,
     "frame_drops_resets": case_frame_drops_resets,
+    "lines_1080p60": case_lines_1080p60,
 }
+
+# cases that only the 125 MHz grade needs
+GRADE_CASES = {8.0: ["lines_1080p60"]}
 
 
 def main():
@@ -1285,17 +1320,30 @@ def main():
     parser.add_argument("--lanes", type=int, default=4, choices=(3, 4, 5))
     parser.add_argument("--skew", default=",".join(str(v) for v in bm.BANK_SKEW),
                         help="bank skew F as eight comma-separated values")
+    parser.add_argument("--clk-period-ns", type=float, default=bm.DEFAULT_CLK_PERIOD_NS,
+                        choices=sorted(CASE_FOLDERS), help="clk period of the testbench runs")
     args = parser.parse_args()
     skew = tuple(int(v) for v in args.skew.split(","))
     if sorted(skew) != list(range(8)):
         raise SystemExit("the bank skew must be a permutation of 0 .. 7")
-    names = args.names or list(CASES)
-    print(f"writing {len(names)} cases to {CASES_DIR} with LANES = {args.lanes}, skew {skew}", flush=True)
+    period = args.clk_period_ns
+    bm.set_clk_period(period)
+    cases_dir = CASE_FOLDERS[period]
+    grade_cases = GRADE_CASES.get(period, [])
+    other_grades = [name for names in GRADE_CASES.values() for name in names if name not in grade_cases]
+    names = args.names or [name for name in CASES if name not in other_grades]
+    print(f"writing {len(names)} cases to {cases_dir} for a clk period of {period} ns with LANES = {args.lanes}, "
+          f"skew {skew}", flush=True)
     total = 0
     for name in names:
         print(f"case {name}", flush=True)
-        outcome = write_case(CASES[name](args.lanes, skew))
+        outcome = write_case(CASES[name](args.lanes, skew), cases_dir)
         total += outcome[6]
+
+    # The testbench takes a folder without this file for the default period.
+    if period != bm.DEFAULT_CLK_PERIOD_NS:
+        with open(os.path.join(cases_dir, PERIOD_FILE), "w") as handle:
+            handle.write(f"{period:.1f}\n")
     print(f"done, {total / 1024 / 1024:.2f} MiB written")
 
 
