@@ -38,6 +38,14 @@ module blr_tb;
   localparam int PROCEDURE_CYCLES = 400000;
   localparam real REG_CLK_HALF_NS = 10.0;
   localparam real REG_CLK_START_NS = 3.3;
+  localparam real CASE_PERIOD_NS = 10.0;
+  localparam int PHASE_SEARCH_CYCLES = 1000;
+
+  // register port timing
+  // A request held over a reset starts at the fifth or sixth reg_clk edge after the reset port
+  // rises: two edges for the reset synchronizer, two to refill the acknowledge synchronizer, then
+  // the starting edge.
+  localparam int RESET_START_EDGE = 5;
 
   // ports
   logic clk;
@@ -108,6 +116,9 @@ module blr_tb;
   // clocks
   real period_ns = 10.0;
   int cycle = -64;
+  int ack_edges_min = 4;
+  int ack_edges_max = 5;
+  bit clock_ready = 1'b0;
 
   // bench state
   bit checks_armed = 1'b0;
@@ -157,6 +168,8 @@ module blr_tb;
   bit frame_ok [0:FRAME_DEPTH-1];
   string frame_reason [0:FRAME_DEPTH-1];
   bit frame_measured [0:FRAME_DEPTH-1];
+  int frame_case [0:FRAME_DEPTH-1];
+  int case_index = 0;
   int line_start [0:LINE_DEPTH-1];
   int line_count = 0;
   int current_frame = -1;
@@ -196,10 +209,10 @@ module blr_tb;
     $finish;
   endtask
 
-  // clock generation
+  // clock generation, once the main sequence has taken the period
   initial begin
     clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
+    wait (clock_ready);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -269,6 +282,30 @@ module blr_tb;
     else $fclose(handle);
   endtask
 
+  // Case folders are generated for one clk period, because a register access is performed a
+  // number of clk cycles after its record that depends on the clk period. A folder without the
+  // file holds cases for 10 ns.
+  task automatic check_case_period();
+    int handle;
+    int found;
+    real case_period;
+    string path;
+    case_period = CASE_PERIOD_NS;
+    path = {case_root, "/clk_period_ns.txt"};
+    handle = $fopen(path, "r");
+    if (handle != 0) begin
+      found = $fscanf(handle, "%f", case_period);
+      $fclose(handle);
+      if (found != 1) fail({path, " holds no clk period"});
+    end
+    if (case_period - period_ns > 0.001 || period_ns - case_period > 0.001)
+      fail($sformatf("the cases in %s are generated for a clk period of %0.3f ns, the run has %0.3f ns", case_root,
+                     case_period, period_ns));
+    if (period_ns > 2.0 * REG_CLK_HALF_NS)
+      fail($sformatf("a clk period of %0.3f ns is longer than reg_clk's, which the register port windows assume",
+                     period_ns));
+  endtask
+
   // load the case
   task automatic load_case();
     string folder;
@@ -321,6 +358,22 @@ module blr_tb;
     $display("case %s: %0d stimulus records up to cycle %0d, %0d expected pixels up to cycle %0d, %0d summaries",
              test_name, stim_count, due, expect_count, last_expected, summary_count);
   endtask
+
+  // The access cycle ends two to three clk periods after the starting edge. That window is
+  // shorter than a reg_clk period, so the acknowledge level is first sampled at one of two
+  // reg_clk edges, and reg_ack rises two edges after it.
+  function automatic void set_ack_window();
+    ack_edges_min = 3 + int'($floor(2.0 * period_ns / (2.0 * REG_CLK_HALF_NS) + 0.0001));
+    ack_edges_max = ack_edges_min + 1;
+  endfunction
+
+  function automatic int reset_ack_earliest();
+    return RESET_START_EDGE + ack_edges_min;
+  endfunction
+
+  function automatic int reset_ack_latest();
+    return RESET_START_EDGE + 1 + ack_edges_max;
+  endfunction
 
   // Number reg_clk edges from simulation time, so that no process order matters.
   function automatic int reg_edge_at(input realtime moment);
@@ -517,12 +570,15 @@ module blr_tb;
     reg_req = 1'b1;
     rises = ack_rise_count;
 
-    // The access starts once the front end is idle and out of reset, and takes 4 or 5 edges.
+    // The access starts once the front end is idle and out of reset, and takes ack_edges_min or
+    // ack_edges_max edges.
     raise_time = $realtime;
     raise_edge = reg_edge_at(raise_time);
     reset_edge = reg_edge_at(reset_end_time);
-    earliest = larger(larger(raise_edge + 1, last_rise_edge + 4), reset_edge + 5) + 4;
-    latest = larger(larger(raise_edge + 1, last_rise_edge + 5), reset_edge + 6) + 5;
+    earliest = larger(larger(raise_edge + 1, last_rise_edge + ack_edges_min), reset_edge + RESET_START_EDGE)
+               + ack_edges_min;
+    latest = larger(larger(raise_edge + 1, last_rise_edge + ack_edges_max), reset_edge + RESET_START_EDGE + 1)
+             + ack_edges_max;
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -542,8 +598,8 @@ module blr_tb;
     // take the response
     // A request pending through a reset is sent again after it.
     if (reset_end_time > raise_time) begin
-      earliest = reg_edge_at(reset_end_time) + 9;
-      latest = reg_edge_at(reset_end_time) + 11;
+      earliest = reg_edge_at(reset_end_time) + reset_ack_earliest();
+      latest = reg_edge_at(reset_end_time) + reset_ack_latest();
     end
     if (last_rise_edge < earliest || last_rise_edge > latest)
       fail($sformatf("access to 0x%02h acknowledged at reg_clk edge %0d, specified %0d to %0d (request at edge %0d)",
@@ -744,6 +800,7 @@ module blr_tb;
       frame_width[current_frame] = live_width;
       frame_height[current_frame] = live_lines;
       frame_measured[current_frame] = 1'b0;
+      frame_case[current_frame] = case_index;
       frame_ok[current_frame] = 1'b1;
       if (rst_n !== 1'b1 || cycle - clk_reset_release_cycle < 4) spoil_frame(current_frame, "SOF in the reset window");
       if (cycle - geometry_write_cycle < 400) spoil_frame(current_frame, "SOF near a geometry write");
@@ -899,7 +956,17 @@ module blr_tb;
     return best;
   endfunction
 
-  task automatic measure_timing(input bit required);
+  // cases whose run must measure latency and cadence on at least one of their frames
+  function automatic bit timing_required(input string name);
+    return name == "workload" || name == "shapes" || name == "lines_1080p60";
+  endfunction
+
+  function automatic bit case_measured(input int index);
+    for (int f = 0; f < frame_count; f++) if (frame_case[f] == index && frame_measured[f]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic measure_timing();
     int begin_index;
     int end_index;
     int frame;
@@ -999,8 +1066,12 @@ module blr_tb;
     if (measured > 0) begin
       $display("FIGURE cycles_per_pixel %0.3f", spacing_count > 0 ? real'(spacing_sum) / real'(spacing_count) : 0.0);
       $display("FIGURE latency_offset_cycles %0d", worst_latency);
-    end else if (required) begin
-      fail("no conforming frame to measure latency and cadence on");
+    end
+    for (int k = 0; k < case_names.size(); k++) begin
+      if (timing_required(case_names[k]) && !case_measured(k)) begin
+        if (case_names.size() == 1) fail("no conforming frame to measure latency and cadence on");
+        else fail($sformatf("case %s: no conforming frame to measure latency and cadence on", case_names[k]));
+      end
     end
   endtask
 
@@ -1026,6 +1097,10 @@ module blr_tb;
 
   task automatic pulse_clk_reset(input int cycles);
     @(negedge clk);
+    hold_clk_reset(cycles);
+  endtask
+
+  task automatic hold_clk_reset(input int cycles);
     rst_n = 1'b0;
     note_clk_reset();
     repeat (cycles) @(negedge clk);
@@ -1106,9 +1181,10 @@ module blr_tb;
         wait_ack(1'b0, seen);
         continue;
       end
-      if (last_rise_edge < reg_edge_at(reset_end_time) + 9 || last_rise_edge > reg_edge_at(reset_end_time) + 11)
-        fail($sformatf("%s: acknowledged %0d reg_clk edges after rst_n rose, specified 9 to 11", label,
-                       last_rise_edge - reg_edge_at(reset_end_time)));
+      if (last_rise_edge < reg_edge_at(reset_end_time) + reset_ack_earliest() ||
+          last_rise_edge > reg_edge_at(reset_end_time) + reset_ack_latest())
+        fail($sformatf("%s: acknowledged %0d reg_clk edges after rst_n rose, specified %0d to %0d", label,
+                       last_rise_edge - reg_edge_at(reset_end_time), reset_ack_earliest(), reset_ack_latest()));
       repeat (3) begin
         @(negedge reg_clk);
         if (reg_ack !== 1'b1) fail($sformatf("%s: reg_ack fell while reg_req is high", label));
@@ -1295,9 +1371,10 @@ module blr_tb;
   task automatic check_reset_window(input string label);
     if (reg_ack !== 1'b1) begin
       fail({label, ": the request held through the reset hangs"});
-    end else if (last_rise_edge < reg_edge_at(reset_end_time) + 9 || last_rise_edge > reg_edge_at(reset_end_time) + 11) begin
-      fail($sformatf("%s: acknowledged %0d reg_clk edges after the reset rose, specified 9 to 11", label,
-                     last_rise_edge - reg_edge_at(reset_end_time)));
+    end else if (last_rise_edge < reg_edge_at(reset_end_time) + reset_ack_earliest() ||
+                 last_rise_edge > reg_edge_at(reset_end_time) + reset_ack_latest()) begin
+      fail($sformatf("%s: acknowledged %0d reg_clk edges after the reset rose, specified %0d to %0d", label,
+                     last_rise_edge - reg_edge_at(reset_end_time), reset_ack_earliest(), reset_ack_latest()));
     end
   endtask
 
@@ -1631,9 +1708,21 @@ module blr_tb;
 
   // A later case starts from an rst_n pulse that ends 40 cycles before its cycle 0, as the first one does.
   task automatic start_next_case();
+    int waited;
     wait_queue_empty();
     $display("cycle %0d: rst_n before case %s", cycle, test_name);
-    pulse_clk_reset(CASE_RESET_CYCLES);
+
+    // Start the case at the reg_clk phase of the first case, so that its register accesses are
+    // performed in the clk cycles for which the case was generated.
+    @(negedge clk);
+    waited = 0;
+    while (!on_case_phase(cycle + CASE_RESET_CYCLES - RESET_RELEASE_CYCLE) && waited < PHASE_SEARCH_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == PHASE_SEARCH_CYCLES)
+      fail($sformatf("no clk cycle within %0d meets the reg_clk phase of the first case", PHASE_SEARCH_CYCLES));
+    hold_clk_reset(CASE_RESET_CYCLES);
     case_base = cycle - RESET_RELEASE_CYCLE;
     expect_index = 0;
     expect_frame = -1;
@@ -1642,6 +1731,15 @@ module blr_tb;
     checkpoints_issued = 0;
     checkpoints_done = 0;
   endtask
+
+  // A case whose cycle 0 lies a whole number of reg_clk periods after the first case's sees the
+  // same reg_clk phase in every cycle.
+  function automatic bit on_case_phase(input int base);
+    real periods;
+    periods = real'(base) * period_ns / (2.0 * REG_CLK_HALF_NS);
+    periods = periods - $floor(periods + 0.5);
+    return periods < 0.00001 && periods > -0.00001;
+  endfunction
 
   // run one case file and the procedural checks that go with it
   task automatic run_case();
@@ -1705,7 +1803,6 @@ module blr_tb;
   // main sequence
   initial begin : main
     string test_list;
-    bit required;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -1719,6 +1816,14 @@ module blr_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+
+    // +clk_period_ns wins over +period_ns, which the sign-off appends to every run with the
+    // design's own clk period, so that one design can run the bench at both speed grades.
+    if (!$value$plusargs("clk_period_ns=%f", period_ns))
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
+    set_ack_window();
+    clock_ready = 1'b1;
+
     void'($value$plusargs("messages=%d", message_limit));
     void'($value$plusargs("cases=%s", case_root));
     if (!$value$plusargs("test=%s", test_list)) begin
@@ -1728,7 +1833,8 @@ module blr_tb;
     split_names(test_list);
     test_name = case_names[0];
     idle_garbage = test_list != "workload";
-    $display("test %s, clk period %0.3f ns", test_list, period_ns);
+    $display("test %s, clk period %0.3f ns, cases in %s", test_list, period_ns, case_root);
+    check_case_period();
     load_case();
     if (error_count > 0) finish_run();
 
@@ -1747,14 +1853,14 @@ module blr_tb;
     run_case();
     for (int k = 1; k < case_names.size(); k++) begin
       test_name = case_names[k];
+      case_index = k;
       start_next_case();
       load_case();
       if (error_count > 0) finish_run();
       run_case();
     end
 
-    required = test_list == "workload" || test_list == "shapes";
-    measure_timing(required);
+    measure_timing();
     finish_run();
   end
 
