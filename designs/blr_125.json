@@ -61,18 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=tests/cases",
-      "+test=shapes +cases=tests/cases",
-      "+test=random +cases=tests/cases",
-      "+test=flat +cases=tests/cases",
-      "+test=depth_edge +cases=tests/cases",
-      "+test=diagonal +cases=tests/cases",
-      "+test=static +cases=tests/cases",
-      "+test=min_period,frame_drops_back_to_back +cases=tests/cases",
-      "+test=frames,frame_drops_early,frame_drops_short,frame_drops_tuser,frame_drops_stop +cases=tests/cases",
-      "+test=resets,line_resets,frame_drops_resets +cases=tests/cases",
-      "+test=registers,frame_drops_number +cases=tests/cases",
-      "+test=errors +cases=tests/cases"
+      "+clk_period_ns=8.0 +test=workload +cases=tests/cases_125",
+      "+clk_period_ns=8.0 +test=shapes,frame_drops_back_to_back,frame_drops_stop +cases=tests/cases_125",
+      "+clk_period_ns=8.0 +test=lines_1080p60,random,flat,depth_edge,diagonal,static +cases=tests/cases_125",
+      "+clk_period_ns=8.0 +test=resets,line_resets,frame_drops_resets,errors,min_period +cases=tests/cases_125",
+      "+clk_period_ns=8.0 +test=frame_drops_early,frames,frame_drops_short,frame_drops_tuser +cases=tests/cases_125",
+      "+clk_period_ns=8.0 +test=frame_drops_number,registers +cases=tests/cases_125",
+      "+clk_period_ns=10.0 +test=workload +cases=tests/cases",
+      "+clk_period_ns=10.0 +test=shapes,frame_drops_back_to_back,frame_drops_stop +cases=tests/cases",
+      "+clk_period_ns=10.0 +test=random,flat,depth_edge,diagonal,static +cases=tests/cases",
+      "+clk_period_ns=10.0 +test=resets,line_resets,frame_drops_resets,errors,min_period +cases=tests/cases",
+      "+clk_period_ns=10.0 +test=frames,frame_drops_early,frame_drops_short,frame_drops_tuser +cases=tests/cases",
+      "+clk_period_ns=10.0 +test=registers,frame_drops_number +cases=tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
