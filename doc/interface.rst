@@ -510,26 +510,87 @@ one access is in flight at a time.
    access at the first reg_clk edge at which it samples reg_req high while it
    is idle, and captures reg_write, reg_addr and reg_wdata at that edge.
 2. Acknowledge. The request crosses into clk through a two-flop
-   synchronizer. On its rising edge the clk side performs the access in one
-   clk cycle, loads a read-hold register for a read, and raises its
-   acknowledge level, which crosses back through a two-flop synchronizer.
-   The first clk edge that samples the request loads the synchronizer's
-   first flop and the next edge its second flop. The access is performed in
-   the clk cycle after that second edge, and a read returns the register
-   values of that cycle.
-   reg_ack rises 4 or 5 reg_clk cycles after the starting edge, with
-   reg_rdata holding the read value for a read and 0 for a write.
+   synchronizer. The first clk edge that samples the request loads the
+   synchronizer's first flop and the next edge its second flop. The access
+   is performed in the clk cycle after that second edge, and a read returns
+   the register values of that cycle and loads them into a read-hold
+   register. At the end of that cycle the clk side raises its acknowledge
+   level, which crosses back through a two-flop synchronizer. reg_ack rises
+   at the second reg_clk edge after the first edge that samples it, N or
+   N + 1 reg_clk cycles after the starting edge (see Timing against the clk
+   period), with reg_rdata holding the read value for a read and 0 for a
+   write.
 3. Release. You lower reg_req once reg_ack is high.
 4. End. reg_ack and reg_rdata fall at the first reg_clk edge that samples
    reg_req low. You may raise the next request once reg_ack is low. The front
-   end starts it once the clk side's acknowledge level has fallen back, at
-   the earliest 4 or 5 reg_clk cycles after reg_ack rose, and until then
-   reg_req simply waits.
+   end starts it once the clk side's acknowledge level has fallen back. The
+   fall takes the same way through both synchronizers as the rise, so the
+   next starting edge comes at the earliest N or N + 1 reg_clk cycles after
+   reg_ack rose, and until then reg_req simply waits.
 
 reg_rdata is 0 whenever reg_ack is low. Lowering reg_req before reg_ack rises
 is a protocol error. The access is then still performed, but whether it is
 acknowledged, and how a request raised again soon after is answered, is not
 specified.
+
+Timing against the clk period
+-----------------------------
+
+The handshake crosses a two-flop synchronizer each way, so the number of
+reg_clk cycles that an access takes depends on the clk period T, which is
+10.0 ns in the level blr and 8.0 ns in the level blr_125. reg_clk has a
+20 ns period in both.
+
+The first clk edge that samples the request comes within one clk period of
+the starting edge, and two more edges follow, so the access cycle ends
+between 2T and 3T after the starting edge. That window is shorter than a
+reg_clk period and holds at most one reg_clk edge. The acknowledge level is
+therefore first sampled at the first reg_clk edge more than 2T after the
+starting edge or at the one after it, and reg_ack rises two edges later.
+reg_ack rises N or N + 1 reg_clk cycles after the starting edge, with::
+
+    N = 3 + floor(2T / 20 ns)
+
+Which of the two it is depends on the phase between the clocks, and on how
+a synchronizer flop resolves a sample taken close to its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Interval in reg_clk cycles
+     - Rule
+     - T = 10.0 ns
+     - T = 8.0 ns
+   * - Starting edge to the rise of reg_ack
+     - N or N + 1
+     - 4 or 5
+     - 3 or 4
+   * - Rise of reg_ack to the next starting edge, at the earliest
+     - N or N + 1
+     - 4 or 5
+     - 3 or 4
+   * - Rise of a reset port to the starting edge of a request that waits
+       for it
+     - 5 or 6
+     - 5 or 6
+     - 5 or 6
+   * - Rise of a reset port to the rise of reg_ack for that request
+     - N + 5 to N + 7
+     - 9 to 11
+     - 8 to 10
+
+At 10.0 ns the access cycle ends 20 to 30 ns after the starting edge, between
+the first and the second reg_clk edge. At 8.0 ns it ends 16 to 24 ns after
+it, and at some phases the first reg_clk edge already samples the
+acknowledge level, so the access is acknowledged one cycle sooner than at
+10.0 ns.
+
+The starting edge after a reset is set by reg_clk alone (see Resets). The
+clk side takes the release of rst_n through two clk edges and that of
+reg_rst_n through four (its reset synchronizer and one more synchronizer),
+at most 40 ns at either period, while the request reaches it at the earliest
+80 ns after the reset port rises.
 
 Resets
 ------
@@ -572,9 +633,10 @@ ended, and is then performed once. When a request is raised in the first
 reg_clk cycle after a reset ends, the front end starts it at the fifth or
 sixth reg_clk edge after the reset port rises (two edges for the reset
 synchronizer, two for the acknowledge synchronizer to refill, and the starting
-edge), and it is acknowledged 4 or 5 cycles after that. After rst_n the access
-sees the reset values. Both resets together reset both domains, and the port
-is idle when both have ended.
+edge), and it is acknowledged N or N + 1 cycles after that, 9 to 11 cycles
+after the reset port rises at a clk period of 10.0 ns and 8 to 10 at 8.0 ns.
+After rst_n the access sees the reset values. Both resets together reset both
+domains, and the port is idle when both have ended.
 
 Where requests meet
 ===================
