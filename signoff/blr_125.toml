@@ -2,6 +2,10 @@
 include = ["signoff/blr_125.limits.toml", "signoff/blr_power.toml", "signoff/blr_implementation.toml"]
 design = "designs/blr_125.json"
 
+# the workload run at this level's own clk period, with its 1,481-cycle lines
+[power]
+workload = "+clk_period_ns=8.0 +test=workload +cases=tests/cases_125"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/blr_func.sdc"]
