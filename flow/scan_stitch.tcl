@@ -194,7 +194,31 @@ for {set sector 0} {$sector < $scan_chains} {incr sector} {
   if {$sector == $lockup_sector} {
     set count [expr {$count - [llength $lockup_flops]}]
   }
-  set sector_flops [lrange $main_flops $first [expr {$first + $count - 1}]]
+  set last_index [expr {$first + $count - 1}]
+  set sector_flops [lrange $main_flops $first $last_index]
+
+  # A sector of flops without a reset, such as a bank's read registers with lane registers, takes
+  # the next flop by angle that has one in exchange for its own last, so that its chain can end on
+  # a flop with a reset. The chains keep their lengths.
+  set ends [lmap entry $sector_flops {expr {[lindex $entry 0] ni $synchronizers && [has_reset [lindex $entry 0]]}}]
+  if {1 ni $ends} {
+    set found -1
+    for {set index [expr {$last_index + 1}]} {$index < [llength $main_flops]} {incr index} {
+      set name [lindex $main_flops $index 0]
+      if {$name ni $synchronizers && [has_reset $name]} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      error "scan: sector $sector holds no flop with a reset and none is left to exchange"
+    }
+    set own [lindex $main_flops $last_index]
+    lset main_flops $last_index [lindex $main_flops $found]
+    lset main_flops $found $own
+    set sector_flops [lrange $main_flops $first $last_index]
+    puts "scan: sector $sector exchanged [lindex $own 0] for [lindex $sector_flops end 0], which has a reset"
+  }
   incr first $count
   set order [shorten [out_and_back $sector_flops]]
   if {$sector == $lockup_sector} {
