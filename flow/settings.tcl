@@ -66,10 +66,10 @@ set scan_synchronizers {u_rst_sync u_reg_rst_sync u_clk_rst_to_reg u_reg_rst_to_
 set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
-# Inverters switch one stage where a buffer switches two, so a tree mostly of inverters costs less
-# power for the same slew. Sizes below 4 are left to the leaves' own repair, because the fanout
-# limit of 8 already keeps each cluster small.
-set cts_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree is built of inverters alone. An inverter switches one stage where a buffer switches
+# two, and offered both, the tree builder took buffers only and cost 1.1 mW more at 100 MHz. Sizes
+# below 4 are left out, because the fanout limit of 8 already keeps each cluster small.
+set cts_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # SRAM clock ahead of the balanced tree at the slow corner, derived in the specification from the read
 # stage (A_CLK to A_DOUT into the read registers) and the address stage (into A_MEN and A_ADDR)
 set sram_clock_skew 0.65
