@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-check function-check ci-early
+.PHONY: ci model-check function-check function-check-125 ci-early ci-early-125
 
 ci:
 	bash scripts/ci.sh
@@ -18,6 +18,14 @@ model-check:
 function-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
+# the 125 MHz level's lock, design file and bench; both levels run the same bench at both periods,
+# so coverage and mutants run once, under blr
+function-check-125:
+	signoff run signoff/$(DESIGN)_125.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function-125
+
 # constraints and taps on the placed design, in both modes
 ci-early: $(LAYOUT_DIR)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/4_global_place.def --out $(SIGNOFF_OUT)/ci-early
+
+ci-early-125: $(LAYOUT_DIR)/4_global_place.def
+	signoff run signoff/$(DESIGN)_125.toml --early $(LAYOUT_DIR)/4_global_place.def --out $(SIGNOFF_OUT)/ci-early-125

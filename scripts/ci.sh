@@ -25,6 +25,7 @@ check() {
 
 check model make model-check
 check function make function-check
+check function-125 make function-check-125
 check identity make identity
 check identity-negative make test-identity
 check reset-start make reset-start
@@ -32,6 +33,7 @@ check reset-start-negative make test-reset-start
 check flow make ci-flow
 check equivalence make equivalence EQUIVALENCE_STAGE=4_global_place
 check early make ci-early
+check early-125 make ci-early-125
 check withdrawn-negative make test-withdrawn
 check floorplan-negative make test-floorplan-check
 check xcheck make xcheck XCHECK_NETLIST=build/blr/layout/4_global_place.v

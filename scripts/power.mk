@@ -78,11 +78,12 @@ POWER_SPLIT = python3 scripts/power_split.py $(foreach lib,$(POWER_LIBS),--lib $
 # POWER_RUN names the sign-off folder of the power check, POWER_NETLIST the netlist it measured,
 # POWER_DUTY a duty table from make duty for the lever estimates, and POWER_REFERENCE the duty
 # table of the netlist's own RTL where POWER_DUTY comes from a later commit.
+POWER_SPLIT_NAME ?= power_split
 power-split:
 	@mkdir -p $(REPORTS)
 	$(POWER_SPLIT) $(if $(POWER_DUTY),--duty $(POWER_DUTY)) $(if $(POWER_REFERENCE),--reference-duty $(POWER_REFERENCE)) \
 	  $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
-	  | tee $(REPORTS)/power_split.txt
+	  | tee $(REPORTS)/$(POWER_SPLIT_NAME).txt
 
 # the split must fail on a flop clocked through logic
 test-power-split:

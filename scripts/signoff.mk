@@ -2,17 +2,26 @@
 
 .PHONY: worst-paths signoff signoff-record signoff-scripts measure-targets test-measure-targets test-rebank-record test-path-groups
 
-# rebuild every view, run the sign-off command, whose record check compares the run's figures with
-# the committed runs/signoff.csv, and then the project's own scripts
-signoff: layout handoff release-1.1
+# sign-off levels: one layout at two grades
+LEVELS := $(DESIGN) $(DESIGN)_125
+
+# rebuild every view, run the sign-off command on each level in turn, whose record check compares
+# the run's figures with the committed runs/signoff.csv, and then the project's own scripts
+signoff: layout handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
 # renew runs/signoff.csv after a change that moves the figures, then commit it
-signoff-record: layout handoff release-1.1
-	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN)
+signoff-record: layout handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $$status
 
 # the checks that the command does not make
 signoff-scripts: layout handoff
@@ -36,8 +45,12 @@ signoff-scripts: layout handoff
 	$(MAKE) test-identity
 	$(MAKE) reset-start
 	$(MAKE) test-reset-start
-	$(MAKE) power-split
+	$(MAKE) power-split POWER_RUN=$(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) power-split POWER_RUN=$(SIGNOFF_OUT)/$(DESIGN)_125 POWER_SPLIT_NAME=power_split_125
 	$(MAKE) test-power-split
+	$(MAKE) ir-sensitivity
+	$(MAKE) test-ir-sensitivity
+	$(MAKE) test-path-groups
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
