@@ -201,12 +201,18 @@ Clocks, resets and modes
      - Contents
    * - clk
      - clk
-     - 10 ns (100 MHz)
+     - 10 ns (100 MHz) or 8.0 ns (125 MHz)
      - Everything except the register port front end
    * - reg_clk
      - reg_clk
      - 20 ns (50 MHz), asynchronous to clk
      - Register port capture and response registers, about 80 flops
+
+The block has two speed grades on one layout: the level blr runs clk at
+10 ns and the level blr_125 at 8.0 ns. Everything else is the same in both,
+including reg_clk, the port budgets in ns and the scan shift clocks. The
+functional constraints take the clk period from ``CLK_PERIOD``, and every
+set_max_delay on a reset or a register port crossing is one clk period.
 
 Setup uncertainty is 300 ps on clk and 600 ps on reg_clk, and hold
 uncertainty 50 ps on both. Setup is closed at the slow corner (1.08 V, 125 C)
@@ -231,7 +237,7 @@ synchronizers are bypassed, so the reset ports drive the flops directly.
    * - func
      - 0
      - 0
-     - 10 ns
+     - 10 ns (blr) or 8.0 ns (blr_125)
      - 20 ns
    * - shift
      - 1
@@ -768,12 +774,50 @@ Clock structure
 ===============
 
 The clk tree is rooted at the channel's centre, directly above the south gap
-where the clk pin enters. It balances the eight SRAM clock pins (A_CLK, in the
-middle of each macro's pin edge) with their read registers, because the read
-path has the least slack. Clock gates (blr_clock_gate, test enable from
+where the clk pin enters. It is balanced over every register, and it clocks
+the eight SRAM clock pins (A_CLK, in the middle of each macro's pin edge)
+earlier than the registers by the SRAM clock skew below. Clock gates (blr_clock_gate, test enable from
 scan_en) gate each bank's read registers, the lane and normalizer pipelines
 outside active lines, and the register file. reg_clk has a small local tree
 near the south gap for its 80 or so flops.
+
+SRAM clock skew
+---------------
+
+The macro's A_CLK to A_DOUT takes 7.27 to 7.58 ns at the slow corner, so at
+8.0 ns the read stage cannot fit with the macro and its read registers on one
+balanced clock. Each A_CLK is therefore clocked earlier than the balanced tree
+by a skew y. The read stage gains the skew on its launch, and the address
+stage into A_MEN, A_ADDR, A_DIN and A_WEN loses it on its capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage at 8.0 ns, slow corner, func
+     - Slack with balanced clocks
+     - Slack with the skew y
+   * - SRAM A_DOUT into the read registers
+     - -0.425 ns (release 1.2) to -0.45 ns (release 1.3)
+     - 1.05 y - 0.45 ns
+   * - bank address and enables into the SRAM pins (A_MEN worst)
+     - +0.733 ns (release 1.2), +1.65 ns (release 1.3)
+     - +1.65 - 0.95 y ns
+
+The factors are the 5% late derate on the launch clock and the 5% early
+derate on the capture clock. The read stage needs y >= 0.52 ns for +0.10 ns,
+and the tree builds each bank's skew within about +-0.05 ns of its aim, so
+the aim is y = 0.65 ns (``sram_clock_skew`` in ``flow/settings.tcl``). The
+address stage keeps more than +1.0 ns at that skew, so the read stage binds.
+
+At the typical and fast corners both stages meet setup by more than 2 ns, and
+the skew scales with the tree's insertion delay (about 0.64 times the slow
+corner's at typical and 0.43 times at fast). Its effect there is on hold: the
+read stage launches earlier, which leaves its hold above +2.0 ns at the fast
+corner, and the address stage captures earlier, which adds hold at the SRAM
+pins. The read registers stay on the balanced tree, so the hold of their scan
+entries and the mean clock arrival that the port budgets count from do not
+move with the skew. ``make clock_arrivals`` reports the A_CLK and
+read-register arrival of every bank at each corner.
 
 Clock gating
 ------------
