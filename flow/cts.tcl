@@ -34,11 +34,11 @@ set_clock_latency -[expr {$sram_clock_skew}] $macro_clock_pins
 
 # build the trees
 # Liberty limits every fanout to 8, clock nets included, so no cluster of sinks takes more. The
-# pin latencies above are built as skew and then removed. The tool settings may add the tree
-# builder's own options, such as a bound on skew.
+# tool settings add the tree builder's own options: a bound on skew, and the option that builds
+# the pin latencies above as skew and then removes them.
 set tree_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_cells -root_buf $cts_root_buffer \
-  -latency_as_skew {*}$tree_options
+  {*}$tree_options
 report_cts -out_file $reports/6_cts_tree.rpt
 
 # give every clock a tree
