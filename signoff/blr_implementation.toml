@@ -264,3 +264,61 @@ name = "gating_count_reset_shut"
 patch = "tests/faults/gating/count_gate_reset_shut.patch"
 command = "make reset-start"
 says = "RESET START FAIL: bench failed"
+
+# deliberate bugs of the register port, each caught by a run at each clk period
+
+[[fault]]
+name = "register_port_restart_before_ack_falls_10ns"
+patch = "tests/faults/register_port/restart_before_ack_falls.patch"
+fails = "bench:run/clk_period_ns=10.0,test=registers,frame_drops_number,cases=cases"
+
+[[fault]]
+name = "register_port_restart_before_ack_falls_8ns"
+patch = "tests/faults/register_port/restart_before_ack_falls.patch"
+fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,cases=cases_125"
+
+[[fault]]
+name = "register_port_ack_from_first_flop_10ns"
+patch = "tests/faults/register_port/ack_from_first_flop.patch"
+fails = "bench:run/clk_period_ns=10.0,test=registers,frame_drops_number,cases=cases"
+
+[[fault]]
+name = "register_port_ack_from_first_flop_8ns"
+patch = "tests/faults/register_port/ack_from_first_flop.patch"
+fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,cases=cases_125"
+
+[[fault]]
+name = "register_port_read_hold_reloaded_10ns"
+patch = "tests/faults/register_port/read_hold_reloaded.patch"
+fails = "bench:run/clk_period_ns=10.0,test=registers,frame_drops_number,cases=cases"
+
+[[fault]]
+name = "register_port_read_hold_reloaded_8ns"
+patch = "tests/faults/register_port/read_hold_reloaded.patch"
+fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,cases=cases_125"
+
+[[fault]]
+name = "register_port_reset_refill_skipped_10ns"
+patch = "tests/faults/register_port/reset_refill_skipped.patch"
+fails = "bench:run/clk_period_ns=10.0,test=resets,line_resets,frame_drops_resets,errors,min_period,cases=cases"
+
+[[fault]]
+name = "register_port_reset_refill_skipped_8ns"
+patch = "tests/faults/register_port/reset_refill_skipped.patch"
+fails = "bench:run/clk_period_ns=8.0,test=resets,line_resets,frame_drops_resets,errors,min_period,cases=cases_125"
+
+[[fault]]
+name = "register_port_clk_reset_not_carried_10ns"
+patch = "tests/faults/register_port/clk_reset_not_carried.patch"
+fails = "bench:run/clk_period_ns=10.0,test=resets,line_resets,frame_drops_resets,errors,min_period,cases=cases"
+
+[[fault]]
+name = "register_port_clk_reset_not_carried_8ns"
+patch = "tests/faults/register_port/clk_reset_not_carried.patch"
+fails = "bench:run/clk_period_ns=8.0,test=resets,line_resets,frame_drops_resets,errors,min_period,cases=cases_125"
+
+# the 8.0 ns runs on a case folder generated for 10 ns
+[[fault]]
+name = "register_port_case_period_mismatch"
+patch = "tests/faults/register_port/case_period_mismatch.patch"
+fails = "bench:run/clk_period_ns=8.0,test=workload,cases=cases_125"
