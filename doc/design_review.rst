@@ -8,8 +8,10 @@ a second reading of the plan. E1-1 to E1-6 come from the review of ECO 1
 (FRAME_DROPS, release 1.1): E1-1 to E1-3 are its faults and E1-4 to E1-6 its
 lesser remarks. The ECO is now part of the sources, so they apply to the RTL
 as it stands. P-1 to P-10 come from the review of release 1.2 (power
-recovery): P-1 to P-5 are its faults and P-6 to P-10 its lesser remarks. Each
-row names the test or run that shows the case on the design as built.
+recovery): P-1 to P-5 are its faults and P-6 to P-10 its lesser remarks.
+S-1 to S-6 come from the review of release 1.3 (the 125 MHz grade): S-1 to S-3
+are its faults and S-4 to S-6 its lesser remarks. Each row names the test or
+run that shows the case on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +284,59 @@ row names the test or run that shows the case on the design as built.
      - low
      - The TopMetal1 feed points are compared with the committed feed list.
      - make check-feed-points and test-feed-points
+   * - S-1
+     - The testbench assumes the 2:1 clock ratio. At clk 8.0 ns reg_ack rises
+       3 reg_clk cycles after the starting edge where the bench requires 4 or
+       5, the 9 to 11 edges after a reset move too, and a read placed 4 clk
+       cycles ahead of a load returns the new value, so every run, the netlist
+       simulations, the mutants and blr_125's power activity fail.
+     - high
+     - The interface states the register port's timing against the clk
+       period for both grades, the testbench derives its windows from the
+       period (every check at 10 ns as before), and the 8.0 ns runs read
+       cases generated for that ratio in tests/cases_125. Both levels run the
+       bench at both periods.
+     - the bench check of signoff/blr.toml and signoff/blr_125.toml (six runs
+       at 10 ns and six at 8.0 ns in each); the faults register_port_* of
+       signoff/blr_implementation.toml, each caught at 10 ns and at 8.0 ns
+   * - S-2
+     - A power goal of 53.75 mW at 125 MHz could never fail on its own,
+       because any layout that meets 43.0 mW at 100 MHz meets it.
+     - medium
+     - blr_125 has no power goal. Its power is reported from its own
+       sign-off with the workload clocked at 8.0 ns, and blr's 43.0 mW at
+       100 MHz binds the layout's energy per cycle.
+     - power figures of both sign-offs (README, Release 1.3;
+       doc/integration.rst, Release 1.3)
+   * - S-3
+     - Skewing the read registers later by 0.5 ns at the slow corner takes
+       about 0.22 ns at the fast corner from the +0.143 ns hold of their scan
+       entries, and moves the mean arrival that the port budgets count from.
+     - medium
+     - The skew is taken on the SRAMs' A_CLK alone, built earlier than the
+       balanced tree by the specification's skew. The read registers stay on
+       the balanced tree.
+     - make clock_arrivals (A_CLK and read-register arrival per bank at each
+       corner); setup and hold of both sign-offs at every corner; the port
+       budgets in both sign-offs
+   * - S-4
+     - The drop count into u_regs is an ordinary clk path, and 134 endpoints
+       lie between +2.0 and +2.3 ns at 10 ns, so they are near at 8.0 ns.
+     - low
+     - Every group below +0.4 ns at 8.0 ns was listed with its cause and fix
+       before the first layout of a change.
+     - runs/r16_grade_measure.rst
+   * - S-5
+     - blr's +1.0 ns margin follows from blr_125's, since every clk path gains
+       2.0 ns between 8.0 and 10 ns, so blr_125 needs a margin of its own.
+     - low
+     - blr_125 is closed to +0.10 ns setup at the slow corner beyond the
+       uncertainty, and hold to +0.10 ns at the fast corner in both levels.
+     - setup and hold figures of both sign-offs
+   * - S-6
+     - The workload at 8.0 ns keeps its 1,481-cycle lines, which carries more
+       pixels per second than 1080p60 at 125 MHz.
+     - low
+     - The integration notes state which load each power figure is for, and
+       give the 1080p60 case at 125 MHz beside the workload.
+     - doc/integration.rst, Release 1.3; tests/cases_125/lines_1080p60

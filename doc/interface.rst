@@ -31,7 +31,7 @@ Ports
      - in
      - south
      -
-     - 10 ns period
+     - 10 ns period (blr) or 8.0 ns (blr_125)
    * - rst_n
      - 1
      - in
