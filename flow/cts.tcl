@@ -60,17 +60,44 @@ foreach clock [all_clocks] {
   }
 }
 
-# delay the clk tree to release 1.1's arrival
-set clk_net [[$block findBTerm clk] getNet]
-insert_buffer -buffer_cell $clk_delay_cell -net [$clk_net getName] -buffer_name clk_delay -net_name clk_delay
-puts "cts: clk delayed by $clk_delay_cell at its port"
-
 # time against the built trees
 # The port budgets count from the registers' mean clock arrival, which the constraints find
 # once the tree is built.
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# delay reg_clk to clk's arrival
+# In scan shift both clocks come from one tester edge, and reg_clk's small tree reached its
+# registers over 1 ns before clk's. Hold repair then padded every path from the register port
+# into the clk domain with delay cells, which left no room for the crossing's bound of one clk
+# period in the functional mode. Buffers at the reg_clk port close the gap.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true"] -filter "direction == input && is_clock == true"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no register on $clock"
+  }
+  expr {$total / $count}
+}
+set clk_arrival [mean_register_arrival clk]
+set reg_clk_arrival [mean_register_arrival reg_clk]
+puts [format "cts: mean arrival clk %.3f ns, reg_clk %.3f ns" $clk_arrival $reg_clk_arrival]
+set delays 0
+while {$clk_arrival - $reg_clk_arrival > $reg_clk_delay_step / 2.0 && $delays < 20} {
+  set port_net [[$block findBTerm reg_clk] getNet]
+  insert_buffer -buffer_cell $reg_clk_delay_cell -net [$port_net getName] -buffer_name reg_clk_delay -net_name reg_clk_delay
+  incr delays
+  estimate_parasitics -placement
+  set reg_clk_arrival [mean_register_arrival reg_clk]
+}
+puts [format "cts: reg_clk delayed by %d %s, mean arrival now %.3f ns" $delays $reg_clk_delay_cell $reg_clk_arrival]
 report_scenes 6_cts_tree
 
 # compare each SRAM's clock with its read registers

@@ -76,10 +76,10 @@ set sram_clock_skew 0.65
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 set sram_hold_uncertainty 0.15
-# The clock gates take most flops off the free branches, and the tree then reaches the port
-# registers about 70 ps earlier at the slow corner than release 1.1's. One buffer at the clk port
-# brings the mean arrival back within 50 ps of release 1.1's at every corner.
-set clk_delay_cell sg13g2_buf_4
+# reg_clk is delayed at its port in steps of one buffer, about 0.15 ns at the slow corner, until its
+# registers' mean arrival is within half a step of clk's
+set reg_clk_delay_cell sg13g2_buf_4
+set reg_clk_delay_step 0.15
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
