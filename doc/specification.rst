@@ -545,6 +545,15 @@ fetching each copy would use bank accesses and drop taps on the commonest
 content. A repeated position is sampled once, with its own weight, and its
 copies take weight 0.
 
+The kernel builder forms the fetch bits, banks and per-bank counts of all
+taps in one cycle, from the registers that hold the direction and the pixel's
+geometry. To fit that cycle at 8.0 ns, every size along A is formed for both
+h and coc and the larger length is chosen after the compare, the tests above
+compare sizes and signs instead of signed offsets, a tap's bank is the bank
+of the centre column on the tap's line moved by the column offset, and the
+taps of each bank are summed in an adder tree. The table equals release
+1.2's in every cycle.
+
 Weights
 =======
 

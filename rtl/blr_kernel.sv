@@ -322,9 +322,10 @@ module blr_kernel
   end
 
   // Semi-axes
+  // length_a is the longer of the reach and the limited circle of confusion. The sizes along the
+  // motion are formed for both and picked by their compare, which then runs beside the size tables.
   logic [2:0] reach_selected;
-  logic [2:0] length_a;
-  logic [2:0] length_b;
+  logic reach_longer;
   logic negative_ax;
   logic negative_bx;
 
@@ -335,8 +336,7 @@ module blr_kernel
     end
   end
 
-  assign length_a = (reach_selected > coc_limited) ? reach_selected : coc_limited;
-  assign length_b = coc_limited;
+  assign reach_longer = reach_selected > coc_limited;
   assign negative_ax = flip;
   assign negative_bx = !flip && (base[1] || base[2] || base[3]);
 
@@ -345,6 +345,8 @@ module blr_kernel
   logic signed [3:0] offset_y [FETCH_TAPS];
   logic [2:0] size_x [FETCH_TAPS];
   logic [2:0] size_y [FETCH_TAPS];
+  logic negative_x [FETCH_TAPS];
+  logic negative_y [FETCH_TAPS];
 
   for (genvar p = 0; p < FETCH_TAPS; p++) begin : g_offset
     localparam int TAP = p + 1;
@@ -352,27 +354,82 @@ module blr_kernel
     localparam bit AXIS_B = TAP_AXIS[TAP];
 
     logic tap_negative;
-    logic negative_x;
-    logic [2:0] length;
+    logic [2:0] reach_x;
+    logic [2:0] reach_y;
+    logic [2:0] circle_x;
+    logic [2:0] circle_y;
 
     assign tap_negative = (TAP == CHECKER_TAP) ? checker_odd : TAP_NEG[TAP];
-    assign length = AXIS_B ? length_b : length_a;
-    assign negative_x = tap_negative ^ (AXIS_B ? negative_bx : negative_ax);
+    assign negative_x[p] = tap_negative ^ (AXIS_B ? negative_bx : negative_ax);
+    assign negative_y[p] = tap_negative;
 
+    // Size the tap for either length
     always_comb begin
-      size_x[p] = '0;
-      size_y[p] = '0;
+      reach_x = '0;
+      reach_y = '0;
+      circle_x = '0;
+      circle_y = '0;
       for (int index = 0; index < 5; index++) begin
         if (base[index]) begin
-          size_x[p] |= scaled(COEF, AXIS_B ? UNIT_Y[index] : UNIT_X[index], length);
-          size_y[p] |= scaled(COEF, AXIS_B ? UNIT_X[index] : UNIT_Y[index], length);
+          reach_x |= scaled(COEF, AXIS_B ? UNIT_Y[index] : UNIT_X[index], reach_selected);
+          reach_y |= scaled(COEF, AXIS_B ? UNIT_X[index] : UNIT_Y[index], reach_selected);
+          circle_x |= scaled(COEF, AXIS_B ? UNIT_Y[index] : UNIT_X[index], coc_limited);
+          circle_y |= scaled(COEF, AXIS_B ? UNIT_X[index] : UNIT_Y[index], coc_limited);
         end
       end
     end
 
-    assign offset_x[p] = negative_x ? -$signed({1'b0, size_x[p]}) : $signed({1'b0, size_x[p]});
-    assign offset_y[p] = tap_negative ? -$signed({1'b0, size_y[p]}) : $signed({1'b0, size_y[p]});
+    // Take length_b, the circle of confusion, across the motion
+    assign size_x[p] = (!AXIS_B && reach_longer) ? reach_x : circle_x;
+    assign size_y[p] = (!AXIS_B && reach_longer) ? reach_y : circle_y;
+
+    assign offset_x[p] = negative_x[p] ? -$signed({1'b0, size_x[p]}) : $signed({1'b0, size_x[p]});
+    assign offset_y[p] = negative_y[p] ? -$signed({1'b0, size_y[p]}) : $signed({1'b0, size_y[p]});
   end
+
+  // Bounds of the offsets, and the bank of the centre column on each line below and above
+  // The signs of the offsets come from the direction registers, so the tests and the bank below
+  // take the sizes and do not wait for the negated offsets.
+  logic signed [5:0] line_low;
+  logic signed [5:0] line_high;
+  logic signed [5:0] column_low_bound;
+  logic signed [5:0] column_high_bound;
+  logic [2:0] bank_below [8];
+  logic [2:0] bank_above [8];
+
+  assign line_low = -$signed({3'b000, room_up});
+  assign line_high = 6'(room_down);
+  assign column_low_bound = left_closed ? -$signed({3'b000, room_left}) : -6'sd8;
+  assign column_high_bound = right_closed ? 6'(room_right) : 6'sd7;
+
+  always_comb begin
+    for (int lines = 0; lines < 8; lines++) begin
+      bank_below[lines] = column_low + BANK_SKEW[3'(center_slot[2:0] + 3'(lines))];
+    end
+    for (int lines = 0; lines < 8; lines++) begin
+      bank_above[lines] = bank_below[(8 - lines) % 8];
+    end
+  end
+
+  // Test low <= offset <= high on the size and sign of the offset
+  function automatic logic offset_within(input logic negative, input logic [2:0] size,
+                                         input logic signed [5:0] low, input logic signed [5:0] high);
+    logic signed [5:0] magnitude;
+    magnitude = $signed({3'b000, size});
+    if (negative) begin
+      return (magnitude <= -low) && (magnitude >= -high);
+    end
+    return (magnitude >= low) && (magnitude <= high);
+  endfunction
+
+  // Compare two offsets on their sizes and signs. Offsets of opposite signs meet only at zero.
+  function automatic logic same_offset(input logic negative_a, input logic [2:0] size_a,
+                                       input logic negative_b, input logic [2:0] size_b);
+    if (negative_a == negative_b) begin
+      return size_a == size_b;
+    end
+    return (size_a == 3'd0) && (size_b == 3'd0);
+  endfunction
 
   // Tap tests, bank, address and distance
   logic [FETCH_TAPS-1:0] fetch_new;
@@ -384,28 +441,29 @@ module blr_kernel
     logic duplicate;
     logic line_ok;
     logic column_ok;
-    logic [3:0] slot;
+    logic [2:0] row_bank;
     logic [2:0] bank;
+    logic [3:0] slot;
     logic signed [4:0] column_sum;
     logic [5:0] word;
 
     // Drop repeats of the centre or of an earlier tap
     always_comb begin
-      duplicate = (offset_x[p] == 4'sd0) && (offset_y[p] == 4'sd0);
+      duplicate = (size_x[p] == 3'd0) && (size_y[p] == 3'd0);
       for (int q = 0; q < p; q++) begin
-        duplicate |= (offset_x[p] == offset_x[q]) && (offset_y[p] == offset_y[q]);
+        duplicate |= same_offset(negative_x[p], size_x[p], negative_x[q], size_x[q])
+                  && same_offset(negative_y[p], size_y[p], negative_y[q], size_y[q]);
       end
     end
 
     // Keep taps inside the frame and the picture
-    assign line_ok = (5'(offset_y[p]) >= -$signed({2'b00, room_up})) && (5'(offset_y[p]) <= room_down);
-    assign column_ok = (!left_closed || (5'(offset_x[p]) >= -$signed({2'b00, room_left})))
-                    && (!right_closed || (5'(offset_x[p]) <= room_right));
+    assign line_ok = offset_within(negative_y[p], size_y[p], line_low, line_high);
+    assign column_ok = offset_within(negative_x[p], size_x[p], column_low_bound, column_high_bound);
     assign fetch_new[p] = !duplicate && line_ok && column_ok;
 
-    // Map the tap onto its bank and address
-    assign slot = center_slot + 4'(offset_y[p]);
-    assign bank = column_low + offset_x[p][2:0] + BANK_SKEW[slot[2:0]];
+    // Map the tap onto its bank, the bank of its line moved by the column offset
+    assign row_bank = negative_y[p] ? bank_above[size_y[p]] : bank_below[size_y[p]];
+    assign bank = negative_x[p] ? row_bank - size_x[p] : row_bank + size_x[p];
 
     always_comb begin
       bank_new[p] = '0;
@@ -413,6 +471,7 @@ module blr_kernel
     end
 
     // Step to the neighbouring word when the offset crosses a word boundary
+    assign slot = center_slot + 4'(offset_y[p]);
     assign column_sum = $signed({2'b00, column_low}) + 5'(offset_x[p]);
 
     always_comb begin
@@ -430,16 +489,25 @@ module blr_kernel
   end
 
   // Count fetched taps per bank and find the lowest
+  // The count is written as a sum of single bits, which synthesis builds as an adder tree, because
+  // a chain of conditional increments put one stage per tap after the last tap test.
   logic [BANK_COUNT_BITS-1:0] count_new [BANKS];
   logic [TAP_INDEX_BITS-1:0] first_new [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       count_new[b] = '0;
+      for (int p = 0; p < FETCH_TAPS; p++) begin
+        count_new[b] = count_new[b] + BANK_COUNT_BITS'(fetch_new[p] && bank_new[p][b]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
       first_new[b] = '0;
       for (int p = FETCH_TAPS - 1; p >= 0; p--) begin
         if (fetch_new[p] && bank_new[p][b]) begin
-          count_new[b] = count_new[b] + 1'b1;
           first_new[b] = TAP_INDEX_BITS'(p);
         end
       end
