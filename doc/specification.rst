@@ -573,6 +573,12 @@ Blur extent and cones
 
 R[e] is 256 / (e + 1) rounded, so a cone falls to 0 or 1 at distance e + 1.
 
+A cone grows with its extent, so the smaller of two cones at one distance is
+the cone of the smaller extent. The lanes look up cm below at
+min(e(s), e(p)), and limit each term of e(s) to 7 before the largest is
+taken, which keeps the weighting stage's first cycle short and gives the same
+values.
+
 Depth order
 -----------
 

@@ -21,31 +21,44 @@ module blr_weight
     return (reach >= 12'd256) ? 9'd0 : 9'(12'd256 - reach);
   endfunction
 
-  // find the tap's extent
+  // Half of one velocity component, rounded up and limited to 7
+  function automatic logic [2:0] half_speed(input logic [4:0] velocity);
+    logic [4:0] speed;
+    logic [3:0] half;
+    speed = velocity[4] ? -velocity : velocity;
+    half = 4'((speed + 5'd1) >> 1);
+    return (half > 4'd7) ? 3'd7 : half[2:0];
+  endfunction
 
-  logic [4:0] speed_x;
-  logic [4:0] speed_y;
-  logic [4:0] speed;
-  logic [3:0] half_speed;
-  logic [3:0] spread;
+  // find the tap's extent
+  // Each term is limited to 7 before the largest is taken, which gives the same extent in fewer
+  // steps than limiting the largest.
+
+  logic [2:0] half_x;
+  logic [2:0] half_y;
+  logic [2:0] coc_limited;
+  logic [2:0] half_larger;
   logic [2:0] tap_extent;
 
-  assign speed_x = tap_vx[4] ? -tap_vx : tap_vx;
-  assign speed_y = tap_vy[4] ? -tap_vy : tap_vy;
-  assign speed = (speed_x > speed_y) ? speed_x : speed_y;
-  assign half_speed = 4'((speed + 5'd1) >> 1);
-  assign spread = (tap_coc > half_speed) ? tap_coc : half_speed;
-  assign tap_extent = (spread > 4'd7) ? 3'd7 : spread[2:0];
+  assign half_x = half_speed(tap_vx);
+  assign half_y = half_speed(tap_vy);
+  assign coc_limited = tap_coc[3] ? 3'd7 : tap_coc[2:0];
+  assign half_larger = (half_x > half_y) ? half_x : half_y;
+  assign tap_extent = (coc_limited > half_larger) ? coc_limited : half_larger;
 
   // look up the cones at the tap's distance
+  // A cone grows with the extent, so the smaller cone is the cone of the smaller extent, which is
+  // chosen before the table instead of comparing two cones after it.
 
   logic [8:0] tap_cone;
   logic [8:0] center_cone;
+  logic [2:0] common_extent;
   logic [8:0] common_cone;
 
   assign tap_cone = cone(tap_dist, tap_extent);
   assign center_cone = cone(tap_dist, center_extent);
-  assign common_cone = (tap_cone < center_cone) ? tap_cone : center_cone;
+  assign common_extent = (tap_extent < center_extent) ? tap_extent : center_extent;
+  assign common_cone = cone(tap_dist, common_extent);
 
   // compare the depths
 
