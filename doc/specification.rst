@@ -851,7 +851,9 @@ output stage, the line writer, the line timer's delay lines, the input
 stage and the register port. The input stage's frame and line registers
 and the register port's request registers load rarely, but their gates took
 their enables straight from the ports and moved the port timing, so they
-stay free (see the integration notes).
+stay free (see the integration notes). Their load conditions are formed from
+held state first, so s_axis_tvalid and s_axis_tuser only select among terms
+that are ready early in the cycle.
 
 The duty is the share of the workload run's 58,611 clk cycles in which the
 enable is high, measured by ``make duty`` at commit 70a020a.

@@ -40,9 +40,26 @@ module blr_input
   logic [8:0]  column_limit;
   logic [10:0] period_limit;
 
-  // acceptance
+  // state ahead of the beat
+  // The port arrives late in the cycle, so every term of the registers is formed first and
+  // s_axis_tvalid and s_axis_tuser only select among them.
   logic port_open;
-  logic beat;
+  logic ready;
+  logic frame_open;
+  logic room;
+  logic next_last;
+  logic line_ready;
+  logic overflow_ready;
+
+  assign port_open      = wake_count == 2'd2;
+  assign ready          = port_open & (since_beat != 2'd1);
+  assign frame_open     = started & ~frame_full;
+  assign room           = line_count < in_lines;
+  assign next_last      = line_count + 11'd1 == in_lines;
+  assign line_ready     = ready & frame_open & ~line_open & room;
+  assign overflow_ready = ready & frame_open & ~line_open & ~room;
+
+  // acceptance
   logic accept;
   logic reject;
   logic sof;
@@ -50,27 +67,19 @@ module blr_input
   logic new_line;
   logic in_line;
 
-  assign port_open = wake_count == 2'd2;
-  assign beat      = s_axis_tvalid & port_open;
-  assign accept    = beat & (since_beat != 2'd1);
-  assign reject    = beat & (since_beat == 2'd1);
-  assign sof       = accept & s_axis_tuser;
-  assign in_frame  = accept & ~s_axis_tuser & started & ~frame_full;
-  assign new_line  = sof | (in_frame & ~line_open);
-  assign in_line   = in_frame & line_open;
+  assign accept   = s_axis_tvalid & ready;
+  assign reject   = s_axis_tvalid & port_open & (since_beat == 2'd1);
+  assign sof      = accept & s_axis_tuser;
+  assign in_frame = accept & ~s_axis_tuser & frame_open;
+  assign new_line = sof | (in_frame & ~line_open);
+  assign in_line  = in_frame & line_open;
 
   // line placement
-  logic       room;
-  logic       next_last;
-  logic       line_stores;
-  logic       stored_start;
-  logic       overflow_start;
+  logic stored_start;
+  logic overflow_start;
 
-  assign room           = line_count < in_lines;
-  assign next_last      = line_count + 11'd1 == in_lines;
-  assign line_stores    = sof | room;
-  assign stored_start   = new_line & line_stores;
-  assign overflow_start = new_line & ~line_stores;
+  assign stored_start   = s_axis_tvalid & (s_axis_tuser ? ready : line_ready);
+  assign overflow_start = s_axis_tvalid & ~s_axis_tuser & overflow_ready;
 
   // column within the line
   logic [8:0] column_next;
@@ -163,6 +172,7 @@ module blr_input
   end
 
   // line slot and line start record
+  // A stored line start with TUSER set is a start of frame, so the port bit selects the index.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_slot   <= 4'd0;
@@ -173,8 +183,8 @@ module blr_input
     end else if (stored_start) begin
       next_slot   <= next_slot + 4'd1;
       line_slot   <= next_slot;
-      line_index  <= sof ? 11'd0 : line_count;
-      line_last   <= ~sof & next_last;
+      line_index  <= s_axis_tuser ? 11'd0 : line_count;
+      line_last   <= ~s_axis_tuser & next_last;
       line_period <= period_count;
     end
   end
