@@ -819,10 +819,13 @@ stage into A_MEN, A_ADDR, A_DIN and A_WEN loses it on its capture:
      - +1.65 - 0.95 y ns
 
 The factors are the 5% late derate on the launch clock and the 5% early
-derate on the capture clock. The read stage needs y >= 0.52 ns for +0.10 ns,
-and the tree builds each bank's skew within about +-0.05 ns of its aim, so
-the aim is y = 0.65 ns (``sram_clock_skew`` in ``flow/settings.tcl``). The
-address stage keeps more than +1.0 ns at that skew, so the read stage binds.
+derate on the capture clock. The read stage needs y >= 0.52 ns for +0.10 ns.
+The tree builds each bank's skew up to 0.1 ns short of its aim, and a tree
+whose registers are delayed for the skew, rather than its macros advanced,
+costs power and the reads' margin through its longer clock paths, so the aim
+is y = 0.75 ns (``sram_clock_skew`` in ``flow/settings.tcl``), which the tree
+builds as 0.67 to 0.77 ns. The address stage keeps more than +0.9 ns at that
+skew, so the read stage binds.
 
 At the typical and fast corners both stages meet setup by more than 2 ns, and
 the skew scales with the tree's insertion delay (about 0.64 times the slow

@@ -72,7 +72,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # SRAM clock ahead of the balanced tree at the slow corner, derived in the specification from the read
 # stage (A_CLK to A_DOUT into the read registers) and the address stage (into A_MEN and A_ADDR)
-set sram_clock_skew 0.65
+set sram_clock_skew 0.75
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 set sram_hold_uncertainty 0.15
