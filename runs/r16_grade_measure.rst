@@ -85,29 +85,111 @@ The address stage loses 0.95 times the SRAM clock skew, which bounds it from abo
 Layouts of the grade
 --------------------
 
+Each layout is ``make layout`` at eight threads, placement seed 1, on the commit that its change
+landed in. The sign-off figures come from ``signoff run ... --only timing`` for blr_125 (setup and
+hold at 8.0 ns) and ``--only timing,power`` for blr (power of the workload run at 100 MHz).
+
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - Change
-     - Flow setup WNS ns (TNS)
+     - Flow setup ns
      - Sign-off setup ns
      - Sign-off hold ns
+     - Power at 100 MHz mW
    * - L0
      - synthesis and layout at 8.0 ns, nothing else
-     - -0.355 (-167.2)
+     - -0.355
+     - not run
      - not run
      - not run
    * - L1
-     - L0 and the SRAMs' A_CLK built 0.55 ns ahead (0.48 to 0.59 ns at the slow corner)
-     - +0.025 (0.0)
+     - SRAM A_CLK aimed 0.55 ns ahead (0.48 to 0.59 ns built)
+     - +0.025
      - +0.053
      - +0.122
+     - not run
+   * - L2
+     - aim 0.65 ns (0.63 to 0.67 ns built)
+     - +0.236
+     - +0.270
+     - +0.123
+     - 42.62
+   * - L3
+     - clk tree of inverters alone
+     - +0.214
+     - +0.249
+     - +0.118
+     - 41.52
+   * - L4
+     - reg_clk delayed at its port to clk's arrival, clk's port buffer removed
+     - +0.225
+     - +0.252
+     - +0.120
+     - 41.58
+   * - L5
+     - the kernel's bank count, the weight's common cone and the input stage's line logic
+       shortened in the RTL
+     - -0.115
+     - +0.104
+     - +0.123
+     - 44.25
+   * - L6
+     - SRAM skew aimed at 0.75 ns (0.67 to 0.77 ns built)
+     - +0.206
+     - +0.294
+     - +0.120
+     - 41.41
 
 In L0 the flow's timing left two groups below +0.1 ns: the SRAM read stage (-0.355 ns, all 512
 registers) and u_kernel.reach to bank_count (-0.301 ns). Synthesis and repair at 8.0 ns took every
 other group of the table above +0.2 ns. In L1 the sign-off's slack check passed at 8.0 ns with every
 group but the SRAM read stage above +0.45 ns. The read stage's slack follows each bank's skew (bank 1,
-0.477 ns ahead, +0.053 ns; bank 2, 0.590 ns ahead, +0.197 ns), so the skew is raised to 0.65 ns.
-The flow's timing reads logic paths about 0.3 ns below the sign-off's, and the read stage within
-30 ps of it.
+0.477 ns ahead, +0.053 ns; bank 2, 0.590 ns ahead, +0.197 ns), so the aim was raised.
+
+L2's tree was built of buffers alone and cost 7.24 mW, 1.15 mW more than release 1.2's, so L3 offered
+the tree builder inverters alone (6.14 mW). In L4 the reg_clk tree, over 1 ns ahead of clk's, was
+delayed at its port: on a placement from seed 4 the scan shift mode's hold repair had padded the
+register port's paths into the clk domain with delay cells until the crossing's bound of one clk
+period was missed by 0.30 ns. L5 took the RTL changes of the kernel, the lane weight and the input
+stage. The tree builder then met the 0.65 ns aim by delaying every register to 2.3 ns through chains
+of inverters, which cost 2.7 mW and 0.15 ns of the read stage's slack to the derates on the longer
+clock paths. At a 0.75 ns aim (L6) it advanced the macros instead, to 0.87 to 0.92 ns against the
+registers' 1.56 to 1.65 ns.
+
+The RTL changes gained, on the flow's own timing before repair over four placements, 0.38 ns on the
+kernel's bank count, 0.25 ns on the weight's common cone and 0.36 ns on the west port's paths into
+the input stage. The sign-off reads every logic group of L6 above +0.5 ns at 8.0 ns.
+
+Run-to-run spread and the ECO margin
+------------------------------------
+
+Layouts of one commit repeat exactly at eight threads. Other placement seeds measure how far a small
+change moves the sign-off's setup at 8.0 ns:
+
+==========================  ==========  ==========  ==========
+Configuration               seed 1      seed 2      seed 3
+==========================  ==========  ==========  ==========
+L1 (aim 0.55 ns)            +0.053      not run     +0.132
+L2 (aim 0.65 ns)            +0.270      +0.249      not run
+==========================  ==========  ==========  ==========
+
+Seed 4 of L2 missed the register port crossing by 0.30 ns, the fault that L4 cured. The largest
+spread of one configuration was 0.08 ns, and between L4 and L5, netlists equal at every port, 0.15
+ns. The ECO stage's setup margin (``eco_setup_margin``) is the grade's +0.10 ns plus that 0.15 ns,
+0.25 ns on the flow's timing, which reads the read stage within 30 ps of the sign-off on L1 to L4
+and 0.22 ns below it on L5.
+
+What failed or was not run
+--------------------------
+
+* With the inverter-only cell list the tree builder stopped on placements from seeds 2, 3 and 4 of
+  L4's configuration (``the tree does not reach its root``); seed 1, which the flow uses, builds. A
+  list with sg13g2_buf_16 added built seed 3, with 0.3 ns more latency. The seeds of L4 to L6 were
+  therefore not measured.
+* Seeds 2 and 4 of L2 stopped the scan stitching on a sector without a flop that has a reset, until
+  the stitching exchanged a flop (commit 4dbc57f).
+* The normalizer's path from u_accumulator.total_y into first_quotient (+0.023 ns on the flow's
+  timing, over +0.5 ns at sign-off) was left as it is: most of it is the final adder of
+  blr_booth_mul, and a copy of the phase flag gained nothing.
