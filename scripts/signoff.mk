@@ -81,10 +81,14 @@ test-rebank-record: $(LAYOUT_DIR)/4_global_place.def
 	  { cat $(BUILD)/rebank_bad.log; echo "test-rebank-record: the record failed for another reason"; exit 1; }
 	@echo "test-rebank-record: the record failed on both bad inputs as it must"
 
-# five worst setup and hold paths of the final timing, for the run record
-worst-paths: $(REPORTS)/11_final_summary.rpt scripts/worst_paths.py
-	python3 scripts/worst_paths.py $(REPORTS)/11_final_setup_func_slow.rpt $(REPORTS)/11_final_hold_func_fast.rpt \
-	  "the final layout" $(REPORTS)/worst_paths.rst
+# five worst setup and hold paths of each level, from the sign-off's own timing reports
+worst-paths: scripts/worst_paths.py
+	@mkdir -p $(REPORTS)
+	for level in $(LEVELS); do \
+	  python3 scripts/worst_paths.py $(SIGNOFF_OUT)/$$level/timing/func/slow_1p08V_125C/setup.rpt \
+	    $(SIGNOFF_OUT)/$$level/timing/func/fast_1p32V_m40C/hold.rpt "the sign-off of $$level" \
+	    $(REPORTS)/worst_paths_$$level.rst; \
+	done
 
 # path groups of a sign-off timing table, for the run records
 test-path-groups:
