@@ -72,7 +72,7 @@ POWER_DUTY ?=
 POWER_REFERENCE ?=
 POWER_SPLIT = python3 scripts/power_split.py $(foreach lib,$(POWER_LIBS),--lib $(lib))
 
-.PHONY: power-split test-power-split duty
+.PHONY: power-split test-power-split duty power-1080p60
 
 # split the power check of a run by unit and class
 # POWER_RUN names the sign-off folder of the power check, POWER_NETLIST the netlist it measured,
@@ -125,3 +125,10 @@ duty:
 	python3 scripts/duty.py --rtl $$dir/src/rtl --commit $$commit --tsv $$dir/duty.tsv $$dir/workload.vcd $$dir/duty.txt; \
 	cp $$dir/duty.txt $$dir/duty.tsv $(REPORTS)/; \
 	echo "duty: report in $(REPORTS)/duty.txt, table for the estimates in $$dir/duty.tsv"
+
+# power at 125 MHz on the 1080p60 lines, beside the workload's
+POWER_1080P60_OUT := $(SIGNOFF_OUT)/power_1080p60
+power-1080p60:
+	signoff run signoff/$(DESIGN)_125_1080p60.toml --only power --out $(POWER_1080P60_OUT)
+	@python3 -c 'import json, sys; print("power-1080p60: %.3f mW" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_1080P60_OUT)/report.json

@@ -51,6 +51,7 @@ signoff-scripts: layout handoff
 	$(MAKE) ir-sensitivity
 	$(MAKE) test-ir-sensitivity
 	$(MAKE) test-path-groups
+	$(MAKE) power-1080p60
 
 measure-targets: $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS)/11_final_summary.rpt $(REPORTS)/fetch_paths.rpt
 	python3 scripts/measure_targets.py $(LAYOUT_DIR)/2_scan.def $(FINAL_STEM).def $(REPORTS) $(REPORTS)/targets.rpt
