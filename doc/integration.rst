@@ -12,6 +12,109 @@ a channel. The register port, the clocks, the resets and the test ports enter
 from the south. The ports and registers are specified in the interface
 specification, and the timing and structure behind them in the specification.
 
+Release 1.3
+===========
+
+Release 1.3 is one layout that the chip can clock at 100 MHz or at 125 MHz. It is signed off as
+the level blr with clk at 10 ns and as the level blr_125 with clk at 8.0 ns, on the same
+netlist, DEF and GDS. The function at the ports is release 1.2's cycle for cycle at either
+frequency, counted in clk cycles: the latency stays seven line periods plus 46 cycles and the
+output one pixel every 3 cycles. The footprint, the supply pins and the feed points are release
+1.2's.
+
+Grades
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 100 MHz (blr)
+     - 125 MHz (blr_125)
+   * - clk period
+     - 10.0 ns
+     - 8.0 ns
+   * - Shortest input line period (3W cycles)
+     - 1,440 cycles, 14.40 us
+     - 1,440 cycles, 11.52 us
+   * - 1080p60 line (14.81 us)
+     - 1,481.48 cycles
+     - 1,851.85 cycles
+   * - Setup slack, slow corner, func
+     - +2.294 ns
+     - +0.294 ns
+   * - Hold slack, fast corner, func
+     - +0.120 ns
+     - +0.120 ns
+   * - Power, workload run (1,481-cycle lines), typical corner
+     - 41.41 mW
+     - 51.69 mW
+   * - Power, 1080p60 lines (1,851 and 1,852 cycles), typical corner
+     - not measured
+     - 49.90 mW, whole run of the case (two 16-line frames), 399.2 mW for eight
+   * - Power of eight instances, workload run
+     - 331.3 mW
+     - 413.5 mW
+   * - Static IR drop, worst rail, assumed chip grid
+     - 0.12%
+     - 0.15% (0.16% with the chip's straps at twice the pitch)
+
+The workload run at 8.0 ns keeps its lines of 1,481 and 1,482 cycles, which carries more pixels
+a second than 1080p60 does at 125 MHz, so it is the upper figure. At 125 MHz a 1080p60 line is
+1,851 or 1,852 cycles and the block idles about a fifth of each line, which the 1080p60 figure
+shows. The register port runs on reg_clk at 20 ns in both grades, and its share of the power does
+not scale with clk.
+
+Register port timing
+--------------------
+
+The number of reg_clk cycles that an access takes depends on the clk period
+(``doc/interface.rst``, Timing against the clk period):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Interval, reg_clk cycles
+     - 100 MHz
+     - 125 MHz
+   * - Starting edge to reg_ack
+     - 4 or 5
+     - 3 or 4
+   * - reg_ack to the next starting edge, earliest
+     - 4 or 5
+     - 3 or 4
+   * - Reset port rising to that request's reg_ack
+     - 9 to 11
+     - 8 to 10
+
+Software that waits for reg_ack is unaffected. Software that counts a fixed number of reg_clk
+cycles must allow the longer figure of the grade it runs at.
+
+What changes for the chip
+-------------------------
+
+* Constraints: the hand-off folder holds ``blr_func.sdc`` (clk 10.0 ns) and ``blr_125_func.sdc``
+  (clk 8.0 ns), which differ in the period and in the three set_max_delay bounds of one clk
+  period, and ``blr_shift.sdc``. The timing models are one set, since the port arcs do not depend
+  on the period.
+* Port arcs: every port group moved by more than 50 ps against release 1.2's models, so re-time
+  the chip with release 1.3's. reg_clk is delayed inside the block to clk's arrival (the mean
+  reg_clk arrival at the port registers is 1.820 ns at the slow corner, against 0.468 ns in
+  release 1.2), which moves the register port's arcs by 1.5 to 1.7 ns. The mean clk arrival at
+  the port registers is 1.586, 1.023 and 0.699 ns at the slow, typical and fast corners (release
+  1.2: 1.570, 1.009 and 0.695 ns), but single arcs of the pixel ports moved by up to 1.3 ns with
+  the tree and the input stage's new line logic. The largest shift of each port group and
+  corner (positive: later output, or a larger setup or hold requirement at the port):
+
+.. include:: port_arc_shifts.rst
+
+* SRAM clocks: the eight A_CLK pins are clocked 0.67 to 0.77 ns ahead of the registers at the
+  slow corner. This is inside the block and needs nothing from the chip.
+* The netlist, LEF pins, outline, supply pins and feed points are release 1.2's; the chip's grid
+  and floorplan need no change.
+
 Release 1.2
 ===========
 
@@ -142,12 +245,10 @@ block and the compositor's setup from it.
      - 1.714
      - +149 ps
 
-The port groups whose arcs moved by more than 50 ps at a corner are these,
-with the largest shift of each (positive: later output, or a larger setup or
-hold requirement at the port). ``make check-port-arcs`` fails when a shift
-grows beyond what the table states.
-
-.. include:: port_arc_shifts.rst
+The port groups of release 1.2 moved by up to 675 ps against release 1.1's
+(run R15). ``doc/port_arc_shifts.rst`` now holds release 1.3's shifts against
+release 1.2, and ``make check-port-arcs`` fails when a shift grows beyond what
+it states.
 
 The port budgets of the table under Port timing are unchanged and met in both
 modes. The hand-off views of release 1.2 are built by ``make handoff`` from its
@@ -228,10 +329,9 @@ Two checks of ``make signoff`` compare the views with the routed block.
 ``make check-timing-model`` times each corner's Liberty model inside the
 functional constraints and compares every port's setup, hold and earliest and
 latest clock-to-output with flat timing of the routed netlist and that corner's
-SPEF. A difference over 50 ps fails, and the reports are in
-``build/blr/reports/timing_model_<corner>.rpt``. On the routed layout that
-these notes describe, the worst differences are 11.2 ps (slow), 8.7 ps
-(typical) and 7.3 ps (fast). ``make check-abstract`` compares every pin of the
+SPEF, at both grades. A difference over 50 ps fails, and the reports are in
+``build/blr/reports/timing_model_<level>_<corner>.rpt``. The worst differences
+are given in the release's run record. ``make check-abstract`` compares every pin of the
 LEF abstract with the routed DEF (layer, edge and position within 0.01 um),
 checks that obstructions and pins cover the whole die on Metal1 to TopMetal1,
 and fails on any shape on TopMetal2. ``make abstract-trial`` routes a scratch
@@ -304,7 +404,7 @@ Clocks, resets and test
      - Uncertainty, setup and hold
      - Use
    * - clk
-     - 10 ns (100 MHz)
+     - 10 ns (100 MHz) or 8.0 ns (125 MHz)
      - 300 ps, 50 ps
      - Everything except the register port front end
    * - reg_clk
@@ -325,7 +425,8 @@ Each domain has an active-low reset, ``rst_n`` for clk and ``reg_rst_n`` for
 reg_clk. Each is asserted asynchronously and released through a two-flop
 reset synchronizer in its own domain, and the interface specification gives
 what a reset of either domain alone does. In the functional mode each reset
-pin is bounded to 10 ns to its synchronizers and has no hold check. The block
+pin is bounded to one clk period (10 ns or 8.0 ns) to its synchronizers and
+has no hold check. The block
 takes no pixel while rst_n is low or in the first four cycles after it rises,
 so the warp engine must not start a frame in that window. With test_mode high
 the synchronizers are bypassed, and the reset pins drive the flops directly.
