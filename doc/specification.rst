@@ -794,7 +794,11 @@ the eight SRAM clock pins (A_CLK, in the middle of each macro's pin edge)
 earlier than the registers by the SRAM clock skew below. Clock gates (blr_clock_gate, test enable from
 scan_en) gate each bank's read registers, the lane and normalizer pipelines
 outside active lines, and the register file. reg_clk has a small local tree
-near the south gap for its 80 or so flops.
+near the south gap for its 80 or so flops, behind a chain of buffers at its
+port that brings its mean arrival to clk's. In scan shift both clocks come
+from one tester edge, and without the chain hold repair pads every path from
+the register port into the clk domain, which leaves no room for the
+crossing's bound of one clk period in the functional mode.
 
 SRAM clock skew
 ---------------
