@@ -1,7 +1,7 @@
-# Rebuilds of releases 1.0, 1.1 and 1.2
+# Rebuilds of releases 1.0 to 1.3
 
 RELEASES := build/releases
-RELEASE_VERSIONS := 1.0 1.1 1.2
+RELEASE_VERSIONS := 1.0 1.1 1.2 1.3
 
 RELEASE_COMMIT_1.0 := 72e24a9
 RELEASE_GOALS_1.0 := layout handoff
@@ -18,6 +18,10 @@ RELEASE_COMMIT_1.2 := 650c25e
 RELEASE_GOALS_1.2 := layout handoff
 RELEASE_BUILD_1.2 := $(RELEASES)/1.2/build/$(DESIGN)
 
+RELEASE_COMMIT_1.3 := ec4e6c1
+RELEASE_GOALS_1.3 := layout handoff
+RELEASE_BUILD_1.3 := $(RELEASES)/1.3/build/$(DESIGN)
+
 # The release trees pin eight threads in their tool settings. A command-line THREADS overrides that,
 # so the rebuilds keep to four.
 RELEASE_THREADS := 4
@@ -25,12 +29,15 @@ RELEASE_THREADS := 4
 RELEASE_DEF_1.0 := $(RELEASE_BUILD_1.0)/final/$(DESIGN)_final.def
 RELEASE_DEF_1.1 := $(RELEASE_BUILD_1.1)/final/$(DESIGN)_final.def
 RELEASE_DEF_1.2 := $(RELEASE_BUILD_1.2)/final/$(DESIGN)_final.def
+RELEASE_DEF_1.3 := $(RELEASE_BUILD_1.3)/final/$(DESIGN)_final.def
 RELEASE_LIBS_1.0 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.0)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_LIBS_1.1 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.1)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_LIBS_1.2 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.2)/handoff/$(DESIGN)_$(corner).lib)
+RELEASE_LIBS_1.3 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.3)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_FILES_1.0 := $(RELEASE_DEF_1.0) $(RELEASE_LIBS_1.0)
 RELEASE_FILES_1.1 := $(RELEASE_DEF_1.1) $(RELEASE_LIBS_1.1)
 RELEASE_FILES_1.2 := $(RELEASE_DEF_1.2) $(RELEASE_LIBS_1.2)
+RELEASE_FILES_1.3 := $(RELEASE_DEF_1.3) $(RELEASE_LIBS_1.3)
 
 # The inner make must not see this make's flags or command-line variables, which would override the
 # release tree's own folders.
@@ -67,7 +74,8 @@ $(RELEASES)/%/build/release.stamp:
 $(RELEASE_FILES_1.0): | $(RELEASES)/1.0/build/release.stamp
 $(RELEASE_FILES_1.1): | $(RELEASES)/1.1/build/release.stamp
 $(RELEASE_FILES_1.2): | $(RELEASES)/1.2/build/release.stamp
-$(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2):
+$(RELEASE_FILES_1.3): | $(RELEASES)/1.3/build/release.stamp
+$(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) $(RELEASE_FILES_1.3):
 	@test -s $@ || { echo "$@ is missing, remove the release's stamp to rebuild it"; exit 1; }
 
 # Report the commit and the time of the rebuild, which the stamp keeps.
@@ -84,13 +92,16 @@ release-1.1: $(RELEASE_FILES_1.1)
 release-1.2: $(RELEASE_FILES_1.2)
 	$(call release_summary,1.2)
 
-# Release 1.2's final DEF is the start of the frozen check of both grades, and its hand-off models
-# the reference of the port arcs.
-signoff signoff-record: release-1.2
+release-1.3: $(RELEASE_FILES_1.3)
+	$(call release_summary,1.3)
 
-# port arcs of the hand-off timing models against release 1.2's, within 50 ps at each corner
-PORT_ARCS_RELEASE := 1.2
-PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.2)/handoff
+# Release 1.3's final DEF is the start of the frozen check of both grades, and its hand-off models
+# the reference of the port arcs.
+signoff signoff-record: release-1.3
+
+# port arcs of the hand-off timing models against release 1.3's, within 50 ps at each corner
+PORT_ARCS_RELEASE := 1.3
+PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.3)/handoff
 PORT_ARCS_BAD_DIR := $(BUILD)/port_arcs_bad
 COMPARE_PORT_ARCS = python3 scripts/compare_port_arcs.py --release $(PORT_ARCS_RELEASE)
 
@@ -101,12 +112,12 @@ COMPARE_PORT_ARCS = python3 scripts/compare_port_arcs.py --release $(PORT_ARCS_R
 # so does a table measured from another release.
 PORT_ARC_SHIFTS := doc/port_arc_shifts.rst
 
-check-port-arcs: $(RELEASE_LIBS_1.2)
+check-port-arcs: $(RELEASE_LIBS_1.3)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	@mkdir -p $(REPORTS)
 	$(COMPARE_PORT_ARCS) --stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) | tee $(REPORTS)/port_arcs.rpt
 
-port-arc-shifts: $(RELEASE_LIBS_1.2)
+port-arc-shifts: $(RELEASE_LIBS_1.3)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	$(COMPARE_PORT_ARCS) --write-stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) || true
 	@test -s $(PORT_ARC_SHIFTS)
@@ -114,7 +125,7 @@ port-arc-shifts: $(RELEASE_LIBS_1.2)
 # The comparison must fail on a slow model whose clk arcs are all 60 ps late, and on nothing else.
 # Stated at their size, those shifts pass; stated 20 ps smaller, or as measured from another release,
 # they fail.
-test-port-arcs: $(RELEASE_LIBS_1.2)
+test-port-arcs: $(RELEASE_LIBS_1.3)
 	@mkdir -p $(PORT_ARCS_BAD_DIR)
 	python3 tests/cases/port_arcs_bad/shift_clock_arcs.py $(PORT_ARCS_REFERENCE)/$(DESIGN)_slow.lib \
 	  $(PORT_ARCS_BAD_DIR)/$(DESIGN)_slow.lib 0.060
