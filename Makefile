@@ -37,6 +37,9 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 # every clk path gains 2.0 ns. Sign-off sets the period of each level itself.
 export CLK_PERIOD := 8.0
 
+# placement seed: the flow's is 1, and the seed runs of a configuration give others
+export PLACEMENT_SEED ?= 1
+
 export KIT
 export RESULTS := $(LAYOUT_DIR)
 export REPORTS
@@ -117,7 +120,7 @@ $(LAYOUT_DIR)/3_grid.odb $(LAYOUT_DIR)/3_grid.def &: $(STAMPS)/grid.sum
 	$(call run_stage,grid,$(PLACE_ROUTE) flow/grid.tcl)
 
 $(STAMPS)/global_place.sum: $(LAYOUT_DIR)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
-	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS) seed $(PLACEMENT_SEED))
 
 $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DIR)/4_global_place.v \
   $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_stitched.v &: $(STAMPS)/global_place.sum
@@ -308,3 +311,41 @@ include scripts/power.mk
 include scripts/handoff.mk
 include scripts/releases.mk
 include scripts/reset_start.mk
+
+# clock arrivals of each layout stage at each corner, and hold padding on the register port's
+# crossings in scan shift
+# CLOCK_REPORT_FROM is a build folder with kit/, layout/ and final/; release 1.3's is
+# build/releases/1.3/build/blr.
+CLOCK_REPORT_FROM ?= $(BUILD)
+CLOCK_REPORT_NAME ?= current
+CLOCK_REPORT_DIR := $(REPORTS)/clock_report/$(CLOCK_REPORT_NAME)
+CLOCK_REPORT_STAGES := 6_cts 7_global_route 8_detail_route 9_finish final
+CLOCK_REPORT_CORNERS := slow typical fast
+
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@from=$(CLOCK_REPORT_FROM); \
+	for stage in $(CLOCK_REPORT_STAGES); do \
+	  for corner in $(CLOCK_REPORT_CORNERS); do \
+	    case $$stage in \
+	      6_cts|7_global_route) layout=$$from/layout/$$stage; parasitics=placement ;; \
+	      8_detail_route) layout=$$from/layout/$$stage; parasitics=extract ;; \
+	      9_finish) layout=$$from/layout/$$stage; parasitics=$$from/layout/9_finish_$$corner.spef ;; \
+	      final) layout=$$from/final/$(DESIGN)_final; parasitics=$$from/final/$(DESIGN)_final_$$corner.spef ;; \
+	    esac; \
+	    KIT=$$from/kit LAYOUT=$$layout STAGE=$$stage CORNER=$$corner PARASITICS=$$parasitics \
+	      OUT=$(CLOCK_REPORT_DIR)/$${stage}_$$corner.rpt $(PLACE_ROUTE) flow/clock_report.tcl \
+	      > $(CLOCK_REPORT_DIR)/$${stage}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	status=0; \
+	for stage in $(CLOCK_REPORT_STAGES); do for corner in $(CLOCK_REPORT_CORNERS); do \
+	  test -s $(CLOCK_REPORT_DIR)/$${stage}_$$corner.rpt || \
+	    { tail -5 $(CLOCK_REPORT_DIR)/$${stage}_$$corner.log; echo "clock-report: $$stage at $$corner failed"; status=1; }; \
+	done; done; \
+	KIT=$$from/kit LAYOUT=$$from/final/$(DESIGN)_final PARASITICS=$$from/final/$(DESIGN)_final_fast.spef \
+	  OUT=$(CLOCK_REPORT_DIR)/crossing_padding.rpt $(PLACE_ROUTE) flow/crossing_padding.tcl \
+	  > $(CLOCK_REPORT_DIR)/crossing_padding.log 2>&1 || { tail -5 $(CLOCK_REPORT_DIR)/crossing_padding.log; status=1; }; \
+	test $$status -eq 0 && python3 scripts/clock_summary.py $(CLOCK_REPORT_DIR) | tee $(CLOCK_REPORT_DIR)/summary.rst

@@ -1,6 +1,7 @@
 # Clock tree synthesis
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] sram_branch.tcl]
 load_stage_corners 5_detail_place
 set block [ord::get_db_block]
 
@@ -21,25 +22,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# clock the SRAMs early
-# The macro's access takes most of the 8.0 ns cycle, so each A_CLK is built earlier than the balanced
-# tree by the skew that the specification derives from the read stage and the address stage. The
-# read registers stay on the balanced tree, which keeps the hold of their scan entries and the mean
-# arrival that the port budgets count from.
-set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_macro"] -filter "name == A_CLK"]
-if {[llength $macro_clock_pins] != 8} {
-  error "cts: [llength $macro_clock_pins] SRAM clock pins found, 8 expected"
+# take the SRAM clock pins out of the tree builder's view
+# A tree builder balances every sink on its nets, so an A_CLK that it sees arrives with the
+# registers or later. The eight pins leave the clk net here, the register tree is built without
+# them, and the SRAM branch below joins them to the clk root net afterwards.
+set macro_clock_iterms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_macro} {
+    lappend macro_clock_iterms [$inst findITerm A_CLK]
+  }
 }
-set_clock_latency -[expr {$sram_clock_skew}] $macro_clock_pins
+if {[llength $macro_clock_iterms] != 8} {
+  error "cts: [llength $macro_clock_iterms] SRAM clock pins found, 8 expected"
+}
+set clk_port_net [[$block findBTerm clk] getNet]
+foreach iterm $macro_clock_iterms {
+  if {[$iterm getNet] ne $clk_port_net} {
+    error "cts: [[$iterm getInst] getName]/A_CLK is not on the clk port's net"
+  }
+  $iterm disconnect
+}
 
-# build the trees
+# build the register trees
 # Liberty limits every fanout to 8, clock nets included, so no cluster of sinks takes more. The
-# tool settings add the tree builder's own options: a bound on skew, and the option that builds
-# the pin latencies above as skew and then removes them.
+# tool settings add the tree builder's own options.
 set tree_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_cells -root_buf $cts_root_buffer \
   {*}$tree_options
 report_cts -out_file $reports/6_cts_tree.rpt
+
+# the SRAM branch
+# The branch joins the eight A_CLK pins to the clk root net: the output of the one cell that the
+# clk port drives. Its cells and their places are given in the settings and in flow/sram_branch.tcl.
+set branch [build_sram_branch [clk_root_net] halves [dict create trunk $sram_branch_trunk_cell \
+  hub $sram_branch_hub_cell column {} leaf $sram_branch_leaf_cell] $sram_branch_leaf_offset]
+puts "cts: SRAM branch of [llength $branch] cells from [[clk_root_net] getName]"
+
+# delay the register tree behind the SRAM branch where the branch alone is not early enough
+# The register tree's latency follows its placement, and on some placements it reaches the read
+# registers too soon after the branch reaches A_CLK for the read stage's window. The ECO stage
+# sets the delay again on the extracted parasitics.
+estimate_parasitics -placement
+delay_register_tree cts 0
 
 # give every clock a tree
 # The tree builder may leave a clock of a few registers on its port, so such a port gets a buffer.
@@ -68,62 +92,14 @@ read_modes
 estimate_parasitics -placement
 
 # delay reg_clk to clk's arrival
-# In scan shift both clocks come from one tester edge, and reg_clk's small tree reached its
-# registers over 1 ns before clk's. Hold repair then padded every path from the register port
-# into the clk domain with delay cells, which left no room for the crossing's bound of one clk
-# period in the functional mode. Buffers at the reg_clk port close the gap.
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true"] -filter "direction == input && is_clock == true"] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
-    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    incr count
-  }
-  if {$count == 0} {
-    error "cts: no register on $clock"
-  }
-  expr {$total / $count}
-}
-set clk_arrival [mean_register_arrival clk]
-set reg_clk_arrival [mean_register_arrival reg_clk]
-puts [format "cts: mean arrival clk %.3f ns, reg_clk %.3f ns" $clk_arrival $reg_clk_arrival]
-set delays 0
-while {$clk_arrival - $reg_clk_arrival > $reg_clk_delay_step / 2.0 && $delays < 20} {
-  set port_net [[$block findBTerm reg_clk] getNet]
-  insert_buffer -buffer_cell $reg_clk_delay_cell -net [$port_net getName] -buffer_name reg_clk_delay -net_name reg_clk_delay
-  incr delays
-  estimate_parasitics -placement
-  set reg_clk_arrival [mean_register_arrival reg_clk]
-}
-puts [format "cts: reg_clk delayed by %d %s, mean arrival now %.3f ns" $delays $reg_clk_delay_cell $reg_clk_arrival]
+# In scan shift both clocks come from one tester edge, and reg_clk's small tree reaches its
+# registers about 1 ns before clk's. Hold repair would then pad every path from the register
+# port into the clk domain with delay cells, and leave no room for the crossing's bound of one
+# clk period in the functional mode. A chain at the reg_clk port brings its mean arrival to
+# clk's at the fast corner, where that hold is checked; the ECO stage matches it again on the
+# extracted parasitics.
+match_reg_clk cts
 report_scenes 6_cts_tree
-
-# compare each SRAM's clock with its read registers
-set balance [open $reports/6_cts_macro_clocks.rpt w]
-puts $balance [format "%-40s %10s %14s %10s" macro "A_CLK ns" "registers ns" "skew ns"]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_macro} continue
-  set name [$inst getName]
-  set clock_pin [get_pins $name/A_CLK]
-  set macro_arrival [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
-  set total 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
-        set register_pin [get_pins [[$load getInst] getName]/CLK]
-        set total [expr {$total + ([get_property $register_pin arrival_max_rise] + [get_property $register_pin arrival_min_rise]) / 2}]
-        incr count
-      }
-    }
-  }
-  set register_arrival [expr {$total / max(1, $count)}]
-  puts $balance [format "%-40s %10.3f %14.3f %10.3f" $name $macro_arrival $register_arrival [expr {$register_arrival - $macro_arrival}]]
-}
-close $balance
 
 # repair slew, capacitance and fanout
 repair_design

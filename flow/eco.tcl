@@ -45,8 +45,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair
+# set the clock delays again on the extracted parasitics
+# The register tree's delay behind the SRAM branch and the reg_clk chain were set on placement
+# parasitics in the clock tree stage. Their cells are added or resized here so that every bank's
+# skew reaches its floor and reg_clk's mean arrival matches clk's at the fast corner on the
+# parasitics that the sign-off reads.
+set ::extracted_parasitics 1
 global_route -start_incremental
+delay_register_tree eco 1
+match_reg_clk eco
+
+# repair
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -49,6 +49,10 @@ set topmetal1_strap_offset 20.0
 # placement
 set placement_density 0.52
 set placement_seed 1
+# The seed runs that measure the spread of a configuration (make seed-runs) give another seed here.
+if {[info exists ::env(PLACEMENT_SEED)] && $::env(PLACEMENT_SEED) ne ""} {
+  set placement_seed $::env(PLACEMENT_SEED)
+}
 
 # scan
 set scan_chains 8
@@ -70,16 +74,31 @@ set cts_root_buffer sg13g2_buf_16
 # two, and offered both, the tree builder took buffers only and cost 1.1 mW more at 100 MHz. Sizes
 # below 4 are left out, because the fanout limit of 8 already keeps each cluster small.
 set cts_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-# SRAM clock ahead of the balanced tree at the slow corner, derived in the specification from the read
-# stage (A_CLK to A_DOUT into the read registers) and the address stage (into A_MEN and A_ADDR)
-set sram_clock_skew 0.75
+# SRAM clock branch
+# The eight A_CLK pins are left out of the tree builder's view and joined to the clk root net by
+# a branch of their own: a trunk cell for each half of the die at the root, a hub cell between
+# the half's four pins in the middle of the channel, and a leaf cell beside each pin, offset into
+# the channel by the leaf offset in microns (the macro halo and 5 um). The specification derives
+# the cells from the SRAM clock window.
+set sram_branch_trunk_cell sg13g2_buf_16
+set sram_branch_hub_cell sg13g2_buf_16
+set sram_branch_leaf_cell sg13g2_buf_8
+set sram_branch_leaf_offset 15.0
+# Where the read stage (A_DOUT into the read registers) keeps less than the floor of setup slack
+# at the slow corner, the whole register tree is delayed at its root by cells of this kind, then
+# resized among the trim cells, until it keeps the floor (register_delay_floor, set below from the
+# ECO stage's setup margin); the specification derives it from the SRAM clock window.
+set register_delay_cell sg13g2_buf_4
+set register_delay_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 set sram_hold_uncertainty 0.15
-# reg_clk is delayed at its port in steps of one buffer, about 0.15 ns at the slow corner, until its
-# registers' mean arrival is within half a step of clk's
+# reg_clk is delayed at its port until its registers' mean arrival matches clk's at the fast
+# corner: sg13g2_buf_4 cells in steps of about 50 ps, then each cell resized among the trim cells
+# in steps of a few ps, to within the tolerance that the specification derives
 set reg_clk_delay_cell sg13g2_buf_4
-set reg_clk_delay_step 0.15
+set reg_clk_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set reg_clk_match_tolerance 0.025
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -90,4 +109,8 @@ set extraction_spread {slow 1.12 typical 1.0 fast 0.88}
 
 # timing ECO on the routed layout
 set eco_setup_margin 0.25
+# The read stage's floor for the register tree's delay: the ECO stage's setup margin, which no
+# repair can give this stage, and the 30 ps by which the final extraction may read it below the
+# ECO stage's timing.
+set register_delay_floor [expr {$eco_setup_margin + 0.03}]
 set eco_hold_margin 0.05
