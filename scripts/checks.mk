@@ -24,3 +24,22 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # the check must fail on a chain list with one flop dropped
 scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	SIMULATE='$(SIMULATE)' tclsh scripts/scan_shift.tcl selftest $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# the clock summary must pass a complete set of reports and fail on an unread line, a missing bank
+# and a missing padding direction, each for its own reason
+CLOCK_SUMMARY_BAD_DIR := $(BUILD)/clock_summary_bad
+CLOCK_SUMMARY_FAULTS := unread_line:cannot.read missing_bank:has.banks missing_direction:lacks.a.direction
+.PHONY: test-clock-summary
+test-clock-summary:
+	python3 tests/cases/clock_summary_bad/write_reports.py $(CLOCK_SUMMARY_BAD_DIR)
+	@python3 scripts/clock_summary.py $(CLOCK_SUMMARY_BAD_DIR)/good > $(CLOCK_SUMMARY_BAD_DIR)/good.log || \
+	  { cat $(CLOCK_SUMMARY_BAD_DIR)/good.log; echo "test-clock-summary: the summary failed on complete reports"; exit 1; }
+	@echo "test-clock-summary: the summary read the complete reports"
+	@for entry in $(CLOCK_SUMMARY_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
+	  if python3 scripts/clock_summary.py $(CLOCK_SUMMARY_BAD_DIR)/$$fault > $(CLOCK_SUMMARY_BAD_DIR)/$$fault.log; then \
+	    echo "test-clock-summary: the summary passed reports with the $$fault fault"; exit 1; fi; \
+	  grep -E "^clock_summary: FAIL, .*$$pattern" $(CLOCK_SUMMARY_BAD_DIR)/$$fault.log || \
+	    { cat $(CLOCK_SUMMARY_BAD_DIR)/$$fault.log; echo "test-clock-summary: the summary failed for another reason"; exit 1; }; \
+	done
+	@echo "test-clock-summary: the summary failed on each bad set as it must"

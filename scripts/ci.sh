@@ -46,6 +46,7 @@ check ir-sensitivity-negative make test-ir-sensitivity
 check feed-points-negative make test-feed-points
 check power-split-negative make test-power-split
 check path-groups-negative make test-path-groups
+check clock-summary-negative make test-clock-summary
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"
