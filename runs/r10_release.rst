@@ -108,7 +108,7 @@ its ``MANIFEST.rst``: ``blr.gds``, ``blr.lef``, ``blr.v``, ``blr_slow.lib``,
 ``blr_typical.lib``, ``blr_fast.lib``, ``blr_slow.spef``, ``blr_typical.spef``,
 ``blr_fast.spef``, ``blr_func.sdc``, ``blr_shift.sdc``, ``blr_pin_order.cfg`` and
 ``blr_rebank.rst``. The rebank record of this build is committed as ``blr_rebank.rst``, and the
-five worst paths of its final timing as ``worst_paths.rst``. The clone's final netlist and
+five worst paths of its final timing, a table that R15 replaced (now ``worst_paths_r15.rst``). The clone's final netlist and
 layout picture are identical byte for byte to those of R9 in the working tree.
 
 The sign-off's notes that limit what it shows:

@@ -65,7 +65,7 @@ power split, and the negative test of each. All passed.
 
 Worst paths: setup at the slow corner starts at a bank's SRAM output and ends at its read
 register (+1.575 ns); hold at the fast corner is the reset synchronizer's path into the scan
-lockup latch (+0.120 ns in func). ``runs/worst_paths.rst`` lists five of each from the flow's
+lockup latch (+0.120 ns in func). ``runs/worst_paths_r15.rst`` lists five of each from the flow's
 final timing.
 
 What was not run: the coarser chip grid's drop (``make ir-sensitivity``) on release 1.2, and a
