@@ -10,8 +10,10 @@ lesser remarks. The ECO is now part of the sources, so they apply to the RTL
 as it stands. P-1 to P-10 come from the review of release 1.2 (power
 recovery): P-1 to P-5 are its faults and P-6 to P-10 its lesser remarks.
 S-1 to S-6 come from the review of release 1.3 (the 125 MHz grade): S-1 to S-3
-are its faults and S-4 to S-6 its lesser remarks. Each row names the test or
-run that shows the case on the design as built.
+are its faults and S-4 to S-6 its lesser remarks. C-1 to C-5 come from the
+review of release 1.4 (the clock structure built by the flow): C-1 to C-3 are
+its faults and C-4 and C-5 its lesser remarks. Each row names the test or run
+that shows the case on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +342,64 @@ run that shows the case on the design as built.
      - The integration notes state which load each power figure is for, and
        give the 1080p60 case at 125 MHz beside the workload.
      - doc/integration.rst, Release 1.3; tests/cases_125/lines_1080p60
+   * - C-1
+     - Aiming the SRAM branch at the middle of a 0.52 to 1.6 ns window needs
+       A_CLK at about 0.53 ns against read registers at 1.56 to 1.65 ns; the
+       earliest A_CLK of release 1.3 was 0.866 ns, and banks 0, 3, 4 and 7 lie
+       about 1,700 um from the root. Delaying the registers instead by 0.34 ns
+       would cost about 1.3 mW and move every port arc. The upper edge rested
+       on address-stage slack measured before the final RTL.
+     - high
+     - The branch is the fastest that keeps a sharp A_CLK edge (candidate B1
+       of run R18), and it aims at the smallest skew that covers the lower
+       edge: the register tree is delayed at its root only until the read
+       stage keeps its floor, by one or two cells whose power and port-arc
+       shift are recorded. The upper edge is derived again from release
+       1.3's layout (specification, SRAM clock skew).
+     - make clock_arrivals and make clock-report (A_CLK and read registers per
+       bank at every corner); the candidates and seed tables of runs R18 and
+       R19; the register delay lines of the clock tree and ECO stages' logs
+   * - C-2
+     - The window's lower edge left out the ECO stage's setup margin: at
+       y = 0.52 ns the read stage keeps +0.10 ns at sign-off but sits under the
+       0.25 ns that the ECO stage repairs to, which no repair can give it, and
+       banks 0, 2 and 4 of release 1.3 sat on that edge.
+     - medium
+     - The lower edge is (m + b) / 1.05 with m the ECO margin and b the read
+       stage's deficit on balanced clocks, measured again on release 1.3
+       (0.47 to 0.54 ns), plus the branch's spread. The flow holds it on the
+       read stage's own slack, with a floor of m + 0.03 ns that follows m, in
+       the clock tree stage and again in the ECO stage on the extracted
+       parasitics.
+     - register_delay_floor in flow/settings.tcl; the read-stage lines of the
+       ECO logs of every seed in run R19; the specification's derivation
+   * - C-3
+     - A branch whose pins the tree builder sees is balanced to the registers,
+       so A_CLK arrives with them or later (y <= 0), and only the
+       latency-as-skew option makes it early.
+     - high
+     - The A_CLK pins leave the clk net before the register tree is built,
+       and the branch is joined to the clk root net afterwards by the flow's
+       own cell insertion, placed by query. No pin of the branch is a sink of
+       the tree builder, and the latency-as-skew option is gone.
+     - flow/cts.tcl and flow/sram_branch.tcl; make clock-report
+   * - C-4
+     - reg_clk was matched at the slow corner, while scan shift's hold is
+       checked at the fast corner, and its buffer chain stepped by about
+       0.11 ns.
+     - low
+     - The chain matches the mean arrival at the fast corner, read from that
+       corner's own timing, in the clock tree stage and again in the ECO stage
+       on the extracted parasitics, by whole cells and then by resizing in
+       steps of a few ps, within the specification's 25 ps tolerance. The hold
+       padding cells on the crossing paths are counted before and after.
+     - make clock-report (reg_clk less clk at every stage and corner, and the
+       padding count); clock arrivals of both sign-offs
+   * - C-5
+     - Timing alone gives no power, and the seeds were to be laid out before
+       the margin that they set.
+     - low
+     - Each seed of the final configuration runs timing and power for blr,
+       timing for blr_125 and the power split, and the ECO margin is derived
+       from that spread.
+     - the seed table of run R19

@@ -12,6 +12,58 @@ a channel. The register port, the clocks, the resets and the test ports enter
 from the south. The ports and registers are specified in the interface
 specification, and the timing and structure behind them in the specification.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's block laid out again with a clock structure that the flow builds. The
+netlist's logic, the function at the ports, the footprint, the supply pins and the feed points are
+release 1.3's (and so release 1.2's), and it is signed off as the levels blr (clk 10 ns) and blr_125
+(clk 8.0 ns) on the same netlist, DEF and GDS, as release 1.3 was. The chip's grid and floorplan need
+no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 100 MHz (blr)
+     - 125 MHz (blr_125)
+   * - Setup slack, slow corner, func
+     - +2.356 ns
+     - +0.356 ns
+   * - Hold slack, fast corner, func
+     - +0.135 ns
+     - +0.135 ns
+   * - Power, workload run (1,481-cycle lines), typical corner
+     - 40.69 mW, 325.5 mW for eight
+     - 50.80 mW, 406.4 mW for eight
+   * - Power, 1080p60 lines, typical corner
+     - not measured
+     - 48.83 mW, 390.7 mW for eight
+   * - Static IR drop, worst rail, assumed chip grid
+     - 0.41%
+     - 0.51% (the same with the chip's straps at twice the pitch)
+
+What changes for the chip
+-------------------------
+
+* Clock arrival. The mean clk arrival at the registers is 1.590, 1.030 and 0.712 ns at the slow, typical and
+  fast corners (release 1.3: 1.586, 1.023 and 0.699 ns), and reg_clk's 1.658, 1.033 and 0.700 ns (release 1.3:
+  1.820, 1.133 and 0.770 ns): reg_clk now matches clk at the fast corner instead of arriving
+  0.07 ns after it. The clk and reg_clk input pins drive one cell each, as before.
+* SRAM clocks. The eight A_CLK pins get a branch of their own inside the block, 0.77 to 0.86 ns
+  ahead of the read registers at the slow corner. It needs nothing from the chip.
+* Port arcs: the largest shift of each port group and corner against release 1.3's models
+  (positive: later output, or a larger setup or hold requirement at the port). The register port's
+  arcs move earlier by up to 0.41 ns with reg_clk's earlier arrival, and single arcs of the pixel
+  and scan ports by up to 0.55 ns with the new tree, its repair cells and placement. Re-time the chip
+  with release 1.4's models.
+
+.. include:: port_arc_shifts.rst
+
+* Constraints: ``blr_func.sdc``, ``blr_125_func.sdc`` and ``blr_shift.sdc`` as in release 1.3.
+* Power: see the table above; the clock tree takes 5.25 mW at 100 MHz (release 1.3: 5.97 mW).
+
 Release 1.3
 ===========
 
@@ -105,10 +157,8 @@ What changes for the chip
   release 1.2), which moves the register port's arcs by 1.5 to 1.7 ns. The mean clk arrival at
   the port registers is 1.586, 1.023 and 0.699 ns at the slow, typical and fast corners (release
   1.2: 1.570, 1.009 and 0.695 ns), but single arcs of the pixel ports moved by up to 1.3 ns with
-  the tree and the input stage's new line logic. The largest shift of each port group and
-  corner (positive: later output, or a larger setup or hold requirement at the port):
-
-.. include:: port_arc_shifts.rst
+  the tree and the input stage's new line logic. The largest shift of each port group and corner
+  is stated in ``doc/port_arc_shifts.rst`` at commit ec4e6c1.
 
 * SRAM clocks: the eight A_CLK pins are clocked 0.67 to 0.77 ns ahead of the registers at the
   slow corner. This is inside the block and needs nothing from the chip.

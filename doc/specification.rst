@@ -788,58 +788,139 @@ fenced.
 Clock structure
 ===============
 
-The clk tree is rooted at the channel's centre, directly above the south gap
-where the clk pin enters. It is balanced over every register, and it clocks
-the eight SRAM clock pins (A_CLK, in the middle of each macro's pin edge)
-earlier than the registers by the SRAM clock skew below. Clock gates (blr_clock_gate, test enable from
-scan_en) gate each bank's read registers, the lane and normalizer pipelines
-outside active lines, and the register file. reg_clk has a small local tree
-near the south gap for its 80 or so flops, behind a chain of buffers at its
-port that brings its mean arrival to clk's. In scan shift both clocks come
-from one tester edge, and without the chain hold repair pads every path from
-the register port into the clk domain, which leaves no room for the
-crossing's bound of one clk period in the functional mode.
+The clk port enters at the south gap, and its one cell, the root
+(sg13g2_buf_16), stands beside the pin at about (1,600, 19) um, where the tree
+builder puts it. (In release 1.3 it stood in the channel's centre.) Its output,
+the clk root net, feeds three things:
+
+* The register tree: every register and clock gate on clk, built by the tree
+  builder of inverters alone (sg13g2_inv_4, inv_8 and inv_16, at most eight
+  sinks a cluster), balanced across the gated and free branches. Clock gates
+  (blr_clock_gate, test enable from scan_en) gate each bank's read registers,
+  the lane and normalizer pipelines outside active lines, and the register
+  file.
+* Zero to a few delay cells ahead of the register tree (``clk_register_delay``),
+  which the flow adds where the register tree reaches the read registers too
+  soon for the read stage's window (SRAM clock skew, below).
+* The SRAM branch, which the tree builder never sees. The eight A_CLK pins
+  leave the clk net before the register tree is built. Afterwards a trunk
+  cell for each half of the die (sg13g2_buf_16) stands at the root cell, a
+  hub (sg13g2_buf_16) in the channel's middle between the half's four pins
+  (at x = 804 and 2,485 um, y = 775 um),
+  and a leaf (sg13g2_buf_8) 15 um into the channel from each pin (the macro
+  halo and 5 um), all placed from the pins' and the root's positions. Each
+  A_CLK net is then about 15 um long, and the long wires are the trunks'
+  (1,550 to 1,650 um from the south gap to the hubs) and the hubs' legs (about
+  850 um each). The cells and the
+  leaf offset are settings of the flow (``flow/settings.tcl``), and the
+  branch is kept as built through every later repair.
+
+reg_clk has a small tree near the south gap for its 61 sinks, behind a chain
+of buffers at its port that brings its registers' mean arrival to clk's at
+the fast corner (reg_clk match, below).
 
 SRAM clock skew
 ---------------
 
 The macro's A_CLK to A_DOUT takes 7.27 to 7.58 ns at the slow corner, so at
 8.0 ns the read stage cannot fit with the macro and its read registers on one
-balanced clock. Each A_CLK is therefore clocked earlier than the balanced tree
-by a skew y. The read stage gains the skew on its launch, and the address
-stage into A_MEN, A_ADDR, A_DIN and A_WEN loses it on its capture:
+balanced clock. A_CLK is clocked earlier than the read registers by a skew y:
+the read registers' mean clock arrival less A_CLK's, per bank, at the slow
+corner. The read stage gains y on its launch, and the address stage into
+A_MEN, A_ADDR, A_DIN and A_WEN loses it on its capture; the factors are the
+5% late derate on the launch clock and the 5% early derate on the capture
+clock.
+
+Window at the slow corner. Measured on release 1.3's layout (``make
+release-1.3``, the flow's extraction, run R18), per bank:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage at 8.0 ns, slow corner, func
-     - Slack with balanced clocks
      - Slack with the skew y
+     - Edge
    * - SRAM A_DOUT into the read registers
-     - -0.425 ns (release 1.2) to -0.45 ns (release 1.3)
-     - 1.05 y - 0.45 ns
-   * - bank address and enables into the SRAM pins (A_MEN worst)
-     - +0.733 ns (release 1.2), +1.65 ns (release 1.3)
-     - +1.65 - 0.95 y ns
+     - 1.05 y - b, b = 0.47 to 0.54 ns
+     - lower: y >= (m + b) / 1.05 = 0.75 ns, plus the branch's spread
+   * - bank address and enables into the SRAM pins
+     - 1.64 - 0.95 y ns or more (worst +0.945 ns at y = 0.734 ns, bank 6)
+     - upper: y <= (1.64 - m) / 0.95 = 1.46 ns
 
-The factors are the 5% late derate on the launch clock and the 5% early
-derate on the capture clock. The read stage needs y >= 0.52 ns for +0.10 ns.
-The tree builds each bank's skew up to 0.1 ns short of its aim, and a tree
-whose registers are delayed for the skew, rather than its macros advanced,
-costs power and the reads' margin through its longer clock paths, so the aim
-is y = 0.75 ns (``sram_clock_skew`` in ``flow/settings.tcl``), which the tree
-builds as 0.67 to 0.77 ns. The address stage keeps more than +0.9 ns at that
-skew, so the read stage binds.
+m is the ECO stage's setup margin (``eco_setup_margin``, 0.25 ns): no repair
+can give the read stage time, so it keeps m on the flow's timing; the address
+stage keeps m too, so that its repair is not asked to make up for the skew.
+The edges are derived again whenever m changes. b is larger than the 0.45 ns that release 1.3's plan took from
+release 1.2, because y counts each bank's mean register arrival and the
+worst read path ends on an earlier register of the bank. The sign-off read
+the read stage 0.05 to 0.09 ns better than the flow on release 1.3, so both
+edges hold at the sign-off with that much to spare. The earlier estimate of
+the upper edge, about 1.2 ns, took only the +0.5 ns that every group but the
+read stage kept at y = 0.77 ns; the address stage itself keeps +0.945 ns or
+more there.
 
-At the typical and fast corners both stages meet setup by more than 2 ns, and
-the skew scales with the tree's insertion delay (about 0.64 times the slow
-corner's at typical and 0.43 times at fast). Its effect there is on hold: the
-read stage launches earlier, which leaves its hold above +2.0 ns at the fast
-corner, and the address stage captures earlier, which adds hold at the SRAM
-pins. The read registers stay on the balanced tree, so the hold of their scan
-entries and the mean clock arrival that the port budgets count from do not
-move with the skew. ``make clock_arrivals`` reports the A_CLK and
-read-register arrival of every bank at each corner.
+The window at the typical and fast corners. Both stages meet setup by more
+than 1.8 ns at the typical corner and 4.9 ns at the fast corner, and y there
+is about 0.64 and 0.43 times the slow corner's. At the fast corner the read
+stage's hold is +2.13 to +2.19 ns at y = 0.30 to 0.32 ns and falls by y, so it
+bounds nothing in practice; the address stage's hold into the macro pins
+(+0.12 to +0.49 ns) rises with y.
+
+The branch. Of the branches that the floorplan allows (run R18's candidates),
+the trunk, hub and leaf branch above is the fastest that keeps a sharp A_CLK
+edge: without leaves it is 0.09 ns earlier but gives a 0.5 ns edge at the
+pins, and a level of column hubs or other cell sizes make it later. Routed,
+it reaches A_CLK at 0.77 to 0.85 ns at the slow corner over the placements of
+run R19, within 0.05 ns between the banks of one layout. Its latency follows
+from its structure, with no aim to tune.
+
+The register tree's delay. The register tree's own latency follows its
+placement (1.55 to 1.80 ns on placement parasitics over seeds 1 to 4), and
+against the branch it leaves y under the lower edge on some placements. The
+flow therefore holds the lower edge on the read stage's own slack rather than
+on y: where the read stage's worst setup slack at the slow corner is below
+``register_delay_floor`` = m + 0.03 ns (the 30 ps by which the final
+extraction may read it below the ECO stage's timing), cells are inserted
+between the root net and the register tree's first level, sg13g2_buf_4 at a
+time, and then resized among sg13g2_buf_2, buf_4, buf_8 and buf_16 to the
+smallest delay that keeps the floor. This runs in the clock tree stage on
+placement parasitics and again in the ECO stage on the extracted ones, where
+the address stage must keep the floor too. Every register then moves by the
+same delay, so internal paths do not change; the read stage gains it, the
+address stage and the port budgets' clock arrival take it. It is the cheapest
+way to delay the registers: one or two cells at the root, where the
+tree builder would have delayed every leaf (2.7 mW for 0.7 ns in release
+1.3's layout L5).
+
+At the typical and fast corners the skew scales with the tree. The read
+registers' scan entries keep their hold, since the whole register tree moves
+together. ``make clock_arrivals`` reports the A_CLK and read-register arrival
+of every bank at each corner, and ``make clock-report`` the same after every
+layout stage.
+
+reg_clk match
+-------------
+
+In scan shift both clocks come from one tester edge and share no path inside
+the block, and hold is checked at the fast corner, where the mean register
+arrival is about 0.73 ns. A path between the two domains launches on the
+early clock (0.95 times its arrival) and is captured on the late one (1.05
+times), with 50 ps of hold uncertainty, so even an exact match asks about
+0.1 x 0.73 + 0.05 = 0.12 ns of each path beyond the flop's hold time, and
+some padding of the crossing paths remains. A mismatch d adds its size to one
+direction. The tolerance is half the hold uncertainty, 25 ps, so that a
+mismatch adds at most a fifth of what an exact match already asks.
+
+The chain at the reg_clk port is built in the clock tree stage and matched
+again in the ECO stage on the extracted parasitics that the final extraction
+reads within a few ps: sg13g2_buf_4 cells (about 50 ps each at the fast
+corner) while reg_clk is early by more than half a cell, then each chain cell
+resized among sg13g2_buf_1, buf_2, buf_4 and buf_8, one swap at a time, to
+the smallest mismatch, which moves in steps of a few ps. Each clock's mean is
+read from the fast corner's own arrival report, since a pin's arrival
+properties in a session with both corners mix the slow corner's late arrival
+with the fast corner's early one. The functional crossings keep their bound
+of one clk period at both grades.
 
 Clock gating
 ------------
