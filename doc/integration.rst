@@ -21,6 +21,9 @@ release 1.3's (and so release 1.2's), and it is signed off as the levels blr (cl
 (clk 8.0 ns) on the same netlist, DEF and GDS, as release 1.3 was. The chip's grid and floorplan need
 no change.
 
+The figures come from the sign-off runs of run R20 (``runs/r20_release.rst``), which the
+declaration run R21 (``runs/r21_release.rst``) reproduced from a clean clone of commit 7920404.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
