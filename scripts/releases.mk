@@ -1,7 +1,7 @@
-# Rebuilds of releases 1.0 to 1.3
+# Rebuilds of releases 1.0 to 1.4
 
 RELEASES := build/releases
-RELEASE_VERSIONS := 1.0 1.1 1.2 1.3
+RELEASE_VERSIONS := 1.0 1.1 1.2 1.3 1.4
 
 RELEASE_COMMIT_1.0 := 72e24a9
 RELEASE_GOALS_1.0 := layout handoff
@@ -22,6 +22,11 @@ RELEASE_COMMIT_1.3 := ec4e6c1
 RELEASE_GOALS_1.3 := layout handoff
 RELEASE_BUILD_1.3 := $(RELEASES)/1.3/build/$(DESIGN)
 
+# Release 1.4 is the design of d29cf9a; the commits after it change documents and records only.
+RELEASE_COMMIT_1.4 := d29cf9a
+RELEASE_GOALS_1.4 := layout handoff
+RELEASE_BUILD_1.4 := $(RELEASES)/1.4/build/$(DESIGN)
+
 # The release trees pin eight threads in their tool settings. A command-line THREADS overrides that,
 # so the rebuilds keep to four.
 RELEASE_THREADS := 4
@@ -30,14 +35,29 @@ RELEASE_DEF_1.0 := $(RELEASE_BUILD_1.0)/final/$(DESIGN)_final.def
 RELEASE_DEF_1.1 := $(RELEASE_BUILD_1.1)/final/$(DESIGN)_final.def
 RELEASE_DEF_1.2 := $(RELEASE_BUILD_1.2)/final/$(DESIGN)_final.def
 RELEASE_DEF_1.3 := $(RELEASE_BUILD_1.3)/final/$(DESIGN)_final.def
+RELEASE_DEF_1.4 := $(RELEASE_BUILD_1.4)/final/$(DESIGN)_final.def
 RELEASE_LIBS_1.0 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.0)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_LIBS_1.1 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.1)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_LIBS_1.2 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.2)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_LIBS_1.3 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.3)/handoff/$(DESIGN)_$(corner).lib)
+RELEASE_LIBS_1.4 := $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_BUILD_1.4)/handoff/$(DESIGN)_$(corner).lib)
 RELEASE_FILES_1.0 := $(RELEASE_DEF_1.0) $(RELEASE_LIBS_1.0)
 RELEASE_FILES_1.1 := $(RELEASE_DEF_1.1) $(RELEASE_LIBS_1.1)
 RELEASE_FILES_1.2 := $(RELEASE_DEF_1.2) $(RELEASE_LIBS_1.2)
 RELEASE_FILES_1.3 := $(RELEASE_DEF_1.3) $(RELEASE_LIBS_1.3)
+RELEASE_FILES_1.4 := $(RELEASE_DEF_1.4) $(RELEASE_LIBS_1.4)
+
+# The views whose SHA-256 the rebuild lists in build/releases/<version>/build/release.sha256, as
+# paths inside the release's build folder, and make build-hashes lists for this tree's build, so that
+# a rebuild can be compared with the build of the release's run by hash.
+RELEASE_HASHED := final/$(DESIGN)_final.def handoff/$(DESIGN).v \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff/$(DESIGN)_$(corner).spef handoff/$(DESIGN)_$(corner).lib)
+
+.PHONY: build-hashes
+build-hashes:
+	@mkdir -p $(REPORTS)
+	cd $(BUILD) && sha256sum $(RELEASE_HASHED) > $(CURDIR)/$(REPORTS)/build.sha256
+	@cat $(REPORTS)/build.sha256
 
 # The inner make must not see this make's flags or command-line variables, which would override the
 # release tree's own folders.
@@ -66,6 +86,7 @@ $(RELEASES)/%/build/release.stamp:
 	for file in $(RELEASE_FILES_$*); do \
 	  test -s $$file || { echo "release-$*: $$file is missing after the rebuild"; exit 1; }; \
 	done; \
+	(cd $(RELEASE_BUILD_$*) && sha256sum $(RELEASE_HASHED)) > $(RELEASES)/$*/build/release.sha256 || exit 1; \
 	printf 'release %s\ncommit %s\ngoals %s\nthreads %s\nseconds %s\n' \
 	  $* $$commit '$(RELEASE_GOALS_$*)' $(RELEASE_THREADS) $$seconds > $@; \
 	echo "release-$*: rebuilt in $$seconds s"
@@ -75,7 +96,8 @@ $(RELEASE_FILES_1.0): | $(RELEASES)/1.0/build/release.stamp
 $(RELEASE_FILES_1.1): | $(RELEASES)/1.1/build/release.stamp
 $(RELEASE_FILES_1.2): | $(RELEASES)/1.2/build/release.stamp
 $(RELEASE_FILES_1.3): | $(RELEASES)/1.3/build/release.stamp
-$(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) $(RELEASE_FILES_1.3):
+$(RELEASE_FILES_1.4): | $(RELEASES)/1.4/build/release.stamp
+$(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) $(RELEASE_FILES_1.3) $(RELEASE_FILES_1.4):
 	@test -s $@ || { echo "$@ is missing, remove the release's stamp to rebuild it"; exit 1; }
 
 # Report the commit and the time of the rebuild, which the stamp keeps.
@@ -94,6 +116,9 @@ release-1.2: $(RELEASE_FILES_1.2)
 
 release-1.3: $(RELEASE_FILES_1.3)
 	$(call release_summary,1.3)
+
+release-1.4: $(RELEASE_FILES_1.4)
+	$(call release_summary,1.4)
 
 # Release 1.3's final DEF is the start of the frozen check of both grades, and its hand-off models
 # the reference of the port arcs.
