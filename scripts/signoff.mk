@@ -6,14 +6,18 @@
 LEVELS := $(DESIGN) $(DESIGN)_125
 
 # rebuild every view, run the sign-off command on each level in turn, whose record check compares
-# the run's figures with the committed runs/signoff.csv, and then the project's own scripts
+# the run's figures with the committed runs/signoff.csv, then the project's own scripts, and fail
+# at the end if any of them failed
+# The scripts' line holds nothing else, since make -n runs every line that names $(MAKE).
 signoff: layout handoff
-	@status=0; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
-	$(MAKE) signoff-scripts || status=1; \
-	exit $$status
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || echo "sign-off run of $$level" >> $(SIGNOFF_OUT)/failed; \
+	done
+	@$(MAKE) signoff-scripts || echo "make signoff-scripts" >> $(SIGNOFF_OUT)/failed
+	@if [ -s $(SIGNOFF_OUT)/failed ]; then \
+	  echo "signoff: failed: $$(paste -s -d, $(SIGNOFF_OUT)/failed)"; exit 1; \
+	fi
 
 # renew runs/signoff.csv after a change that moves the figures, then commit it
 signoff-record: layout handoff
