@@ -263,9 +263,9 @@ that shows the case on the design as built.
        commits.
      - low
      - make release-1.0 and make release-1.1 rebuild both releases from
-       their commits in worktrees, and the README says that their sign-off
-       was judged against the limits and testbench of their time.
-     - [frozen] of signoff/blr.toml; README, Releases
+       their commits in worktrees, and doc/releases.rst says that their
+       sign-off was judged against the limits and testbench of their time.
+     - [frozen] of signoff/blr.toml; doc/releases.rst, Rebuilding a release
    * - P-8
      - The new gates' test enables load scan_en, whose tree once failed its
        slew.
@@ -308,8 +308,8 @@ that shows the case on the design as built.
      - blr_125 has no power goal. Its power is reported from its own
        sign-off with the workload clocked at 8.0 ns, and blr's 43.0 mW at
        100 MHz binds the layout's energy per cycle.
-     - power figures of both sign-offs (README, Release 1.3;
-       doc/integration.rst, Release 1.3)
+     - power figures of both sign-offs (doc/releases.rst, Release 1.3;
+       doc/integration.rst, Changes by release)
    * - S-3
      - Skewing the read registers later by 0.5 ns at the slow corner takes
        about 0.22 ns at the fast corner from the +0.143 ns hold of their scan
@@ -341,7 +341,7 @@ that shows the case on the design as built.
      - low
      - The integration notes state which load each power figure is for, and
        give the 1080p60 case at 125 MHz beside the workload.
-     - doc/integration.rst, Release 1.3; tests/cases_125/lines_1080p60
+     - doc/integration.rst, Power; tests/cases_125/lines_1080p60
    * - C-1
      - Aiming the SRAM branch at the middle of a 0.52 to 1.6 ns window needs
        A_CLK at about 0.53 ns against read registers at 1.56 to 1.65 ns; the

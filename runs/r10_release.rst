@@ -116,7 +116,7 @@ The sign-off's notes that limit what it shows:
 * equiv and rtl: compared with scan_en = 0 and without the scan outputs; 270 of 13,212 compare
   points rest on 20,000 random cycles, not on a proof.
 * mutants: survivor 9, ``u_input.line_start`` without its reset, taken as equivalent (the
-  argument is in the README).
+  argument is in ``tests/cases/README.rst``, Surviving mutants).
 * drc: density was not checked, and the SRAMs are black boxes in DRC and LVS.
 * power: activity from a run without cell delays, so glitch power is left out.
 * crossings: the shift mode was not searched; ``rst_n`` is listed with a reason and not

@@ -210,7 +210,7 @@ the standard-cell area, without fill, plus 2,111,569 um2 of macros.
      - 2,720,440 (seed 1)
      - r19_clock_structure.rst
    * - R20
-     - b08e94c (design files equal to d29cf9a)
+     - a commit not in this history (design files equal to d29cf9a)
      - release 1.4 from a clean clone: make signoff-record (blr and blr_125)
      - +0.356 at 8.0 ns, +2.356 at 10 ns (sign-off)
      - 0.000
