@@ -121,12 +121,15 @@ abstract-trial:
 	$(call abstract_trial,$(ABSTRACT),$(ABSTRACT_TRIAL_OUT))
 
 # the trial must fail on an abstract whose m_axis_tvalid pin lies 20 um inside the die, at that pin alone
+# The inner make is named through TRIAL_MAKE, so that make -n prints the trial instead of running
+# its dry run, which would pass and fail the test.
 ABSTRACT_TRIAL_BAD := $(ABSTRACT_TRIAL_DIR)/bad/$(DESIGN)_inward.lef
+TRIAL_MAKE = $(MAKE)
 test-abstract-trial:
 	$(call require_files,$(HANDOFF_DIR)/$(DESIGN).lef $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef)
 	@mkdir -p $(dir $(ABSTRACT_TRIAL_BAD))
 	tclsh tests/cases/abstract_bad/break_abstract.tcl inward $(HANDOFF_DIR)/$(DESIGN).lef $(ABSTRACT_TRIAL_BAD)
-	@if $(MAKE) --no-print-directory abstract-trial ABSTRACT=$(ABSTRACT_TRIAL_BAD) \
+	@if $(TRIAL_MAKE) --no-print-directory abstract-trial ABSTRACT=$(ABSTRACT_TRIAL_BAD) \
 	    ABSTRACT_TRIAL_OUT=$(ABSTRACT_TRIAL_DIR)/$(DESIGN)_inward; then \
 	  echo "test-abstract-trial: the trial passed an abstract with a pin inside the die"; exit 1; fi
 	@grep -Ex 'pins +[0-9]+ signal pins, [0-9]+ connected, 1 failed' $(ABSTRACT_TRIAL_DIR)/$(DESIGN)_inward/summary.rpt && \

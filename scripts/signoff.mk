@@ -14,7 +14,7 @@ signoff: layout handoff
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || echo "sign-off run of $$level" >> $(SIGNOFF_OUT)/failed; \
 	done
-	@$(MAKE) signoff-scripts || echo "make signoff-scripts" >> $(SIGNOFF_OUT)/failed
+	@$(MAKE) signoff-scripts || { mkdir -p $(SIGNOFF_OUT); echo "make signoff-scripts" >> $(SIGNOFF_OUT)/failed; }
 	@if [ -s $(SIGNOFF_OUT)/failed ]; then \
 	  echo "signoff: failed: $$(paste -s -d, $(SIGNOFF_OUT)/failed)"; exit 1; \
 	fi
