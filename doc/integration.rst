@@ -764,7 +764,8 @@ at the slow, typical and fast corners, with the frozen check against release
 checks equal to R20's figures, the project's own scripts passed, the hand-off
 checks among them, and ``signoff run --release`` ended SIGNOFF PASS for both
 levels. Run R22 rebuilt the release with ``make release-1.4`` and found its
-views equal by hash to those of a build of this tree.
+views equal by hash to those of a build of this tree, whose whole sign-off of
+blr ended SIGNOFF PASS with its record check equal to R20's figures.
 
 These limits of what sign-off showed stay open:
 

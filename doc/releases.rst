@@ -1,12 +1,12 @@
-========================
-Ponderosa-BLR's releases
-========================
+======================
+Ponderosa-BLR releases
+======================
 
-This document keeps the history of the block's releases, newest first: what each release
-changed, what it took, and its figures, each with the run that made it. The run records are in
-``runs/`` and the run table is ``runs/runs.rst``. The README gives the current release's figures
-and the open items; the chip's view of each release is in ``doc/integration.rst``, Changes by
-release.
+The block has had five releases, each a commit that ``make release-<version>`` rebuilds. Release
+1.4 is the current one. Below, newest first, are what each release changed, what it took and its
+figures, each with the run that made it. The run records are in ``runs/``, with the run table in
+``runs/runs.rst``. What each release changed for the chip is in ``doc/integration.rst``, Changes
+by release.
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +830,8 @@ compared with a build of the release's run.
 The rebuilds run with four threads. Release 1.2 took 156 s, and its rebuilt final DEF, netlist,
 SPEF and timing models equal those of its clean-clone run R15. Release 1.3 took 315 s, and its
 bank skews equal run R17's. Release 1.4 took 406 s (run R22), and its views equal by hash those
-of a build of this tree at eight threads.
+of a build of this tree at eight threads, whose whole sign-off of blr ended SIGNOFF PASS with its
+record check equal to R20's figures.
 
 Release 1.3's final DEF is the start of the sign-off's frozen check of release 1.4 at both
 grades, and its hand-off Liberty the reference of ``make check-port-arcs``. The next change to the
