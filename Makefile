@@ -50,7 +50,7 @@ export HANDOFF := $(HANDOFF_DIR)
 .PHONY: all kit synth floorplan scan grid global_place detail_place flow ci-flow \
 	check-withdrawn test-withdrawn check-floorplan test-floorplan-check check-placed \
 	signoff-early equivalence clean FORCE \
-	cts global_route detail_route finish gds final_timing fetch_paths clock_arrivals picture layout handoff eco
+	cts global_route detail_route finish gds final_timing fetch_paths clock_arrivals picture layout handoff eco spare
 
 all: detail_place
 
@@ -168,8 +168,22 @@ $(REPORTS)/9_finish_summary.rpt $(LAYOUT_DIR)/9_finish_slow.spef $(LAYOUT_DIR)/9
 $(STAMPS)/eco.sum: $(LAYOUT_DIR)/9_finish.odb $(LAYOUT_DIR)/9_finish_slow.spef $(LAYOUT_DIR)/9_finish_fast.spef flow/eco.tcl $(ROUTE_COMMON) FORCE
 	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
 
-$(FINAL_STEM).odb $(FINAL_STEM).def $(FINAL_STEM).v $(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/10_eco.v &: $(STAMPS)/eco.sum
+$(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/10_eco.def $(LAYOUT_DIR)/10_eco.v &: $(STAMPS)/eco.sum
 	$(call run_stage,eco,$(PLACE_ROUTE) flow/eco.tcl)
+
+# spare cell clusters in the filler sites of the ECO stage's routed layout, which write the final
+# database, DEF and netlist; the stage's own comparison fails if a net of the ECO stage was rerouted
+$(STAMPS)/spare.sum: $(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/10_eco.def flow/spare.tcl scripts/spare_sites.py \
+  scripts/compare_routes.py $(LAYOUT_COMMON) FORCE
+	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
+
+$(FINAL_STEM).odb $(FINAL_STEM).def $(FINAL_STEM).v $(LAYOUT_DIR)/11_spare.odb $(LAYOUT_DIR)/11_spare.def \
+  $(LAYOUT_DIR)/11_spare.v $(REPORTS)/spare_sites.rpt $(REPORTS)/spare_routes.rpt &: $(STAMPS)/spare.sum
+	python3 scripts/spare_sites.py $(LAYOUT_DIR)/10_eco.def $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/sg13g2_tech.lef \
+	  $(LAYOUT_DIR)/spare_plan.tcl $(REPORTS)/spare_sites.rpt
+	$(call run_stage,spare,$(PLACE_ROUTE) flow/spare.tcl)
+	python3 scripts/compare_routes.py $(LAYOUT_DIR)/10_eco.def $(LAYOUT_DIR)/11_spare.def $(REPORTS)/spare_routes.rpt \
+	  --added-prefix spare_
 
 # GDS, the cells' and the SRAM's layouts merged into the routed DEF
 $(STAMPS)/gds.sum: $(FINAL_STEM).def scripts/merge_gds.py $(KIT)/manifest.txt $(KLAYOUT_TECH) FORCE
@@ -221,7 +235,8 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 global_route: $(LAYOUT_DIR)/7_global_route.odb
 detail_route: $(LAYOUT_DIR)/8_detail_route.odb
 finish: $(REPORTS)/9_finish_summary.rpt
-eco: $(FINAL_STEM).odb
+eco: $(LAYOUT_DIR)/10_eco.odb
+spare: $(FINAL_STEM).odb
 gds: $(FINAL_STEM).gds
 final_timing: $(REPORTS)/11_final_summary.rpt
 picture: $(FINAL_STEM).png

@@ -2,8 +2,6 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-set final $::env(FINAL)
-file mkdir $final
 read_db $results/9_finish.odb
 set block [ord::get_db_block]
 
@@ -115,11 +113,8 @@ if {$drc_count > 0 || $antenna_nets > 0} {
   error "eco: the routed layout has faults"
 }
 
-# write the final database, DEF and netlist
+# write the database, DEF and netlist, which the spare cell stage takes
 # The DEF is written ahead of any extraction, which would drop the router's patches.
 report_design_area
 save_stage 10_eco
 write_verilog -remove_cells $fill_cells $results/10_eco.v
-write_db $final/${design}_final.odb
-write_def $final/${design}_final.def
-write_verilog -remove_cells $fill_cells $final/${design}_final.v

@@ -31,7 +31,7 @@ signoff-record: layout handoff
 signoff-scripts: layout handoff
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_STEM).v
 	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_STEM).v
-	$(MAKE) equivalence EQUIVALENCE_STAGE=10_eco
+	$(MAKE) equivalence EQUIVALENCE_STAGE=11_spare
 	tclsh scripts/check_withdrawn_macro.tcl $(NETLIST) $(FINAL_STEM).v $(FINAL_STEM).def $(FINAL_STEM).gds $(HANDOFF_DIR)
 	DEF=$(FINAL_STEM).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	$(MAKE) measure-targets
