@@ -1140,6 +1140,188 @@ The SRAMs are outside the chains. The wrapper holds A_MEN low while scan_en is
 high, so shift does not access a macro, and ties A_DLY high, A_BM to all ones,
 A_BIST_EN low and the other BIST inputs low.
 
+Spare cells
+===========
+
+The layout carries clusters of spare cells, so that a fix of a few gates and
+flops after tape-out needs new metal and via masks only. They are added into
+the filler sites of the routed layout by a stage after the timing ECO, and
+nothing of the layout before them moves, changes size or is routed again. The
+chip therefore keeps the port arcs, timing models, abstract, grid and feed
+points of the layout without spares.
+
+Spare cells are a provision of the layout, not logic of the design. The RTL
+and the synthesized netlist do not contain them, so "every cell serves the
+function" is read of those, and the synthesized netlist keeps its 35,026
+cells. The layout holds 43,567 standard cells without spares and 44,783 with
+them. Full scan is read of the design's flops. An unused spare flop has its
+clock held low and its reset asserted, and it stays off the chains. A fix that
+brings a spare flop into use stitches it into a chain in the same metal
+change. The floorplan and scan script counts spare flops apart and fails on a
+flop with a live clock off the chains, and on an unused spare flop that is on
+a chain or has its reset released.
+
+Grid
+----
+
+Every standard cell should lie within 200 um (Manhattan) of a cluster, so that
+a fix net stays short enough for one spare buffer. The cells lie in the
+channel between the macro rows, 3,279.8 x 865.5 um (x from 10.08 to
+3,289.92 um, y from 347.80 to 1,213.34 um), and in the south pin gap. With
+clusters at the centres of a grid of c columns and r rows, the farthest point
+of a grid cell lies (3,279.8 / c + 865.5 / r) / 2 from its centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Columns x rows
+     - Pitch (um)
+     - Reach (um)
+     - Clusters
+   * - 16 x 4
+     - 205.0 x 216.4
+     - 210.7
+     - 64
+   * - 18 x 4
+     - 182.2 x 216.4
+     - 199.3
+     - 72
+   * - 14 x 5
+     - 234.3 x 173.1
+     - 203.7
+     - 70
+   * - 15 x 5
+     - 218.7 x 173.1
+     - 195.9
+     - 75
+   * - 13 x 6
+     - 252.3 x 144.3
+     - 198.3
+     - 78
+
+The grid is 15 x 5. It leaves 4 um of the reach for the cells of a cluster,
+which spread around its grid point, where 18 x 4 would leave less than 1 um.
+Columns are numbered 0 to 14 from west to east and rows 0 to 4 from south to
+north.
+
+The south pin gap, 119.8 um wide and 336.5 um deep between banks 5 and 6,
+holds the port buffers of the south pins, the clk root, the register port
+front end and reg_clk's registers. Its cells lie up to 430 um from the
+nearest grid point, so the gap has a cluster of its own. It stands where the
+largest distance from a cell of the gap to its nearest cluster is least,
+searched on a 5 um grid clear of the macros' 10 um halos and at least 60 um
+above the die edge, which keeps it off the pin column and the port buffers.
+That point is (1,634.92, 131.34) um.
+
+Sites
+-----
+
+A spare cell is placed only where all of these hold:
+
+* filler of the routed layout covers its whole width in its row;
+* no signal or clock wire or via lies on Metal1 over it, widened by the
+  Metal1 spacing of 0.18 um on each side;
+* each of its signal pins has a free access point, which is a Metal2 track over
+  the pin with no Metal2 wire or via within 0.31 um of the track (half its
+  width and the Metal2 spacing) for 0.42 um on each side of the pin's middle;
+* its 20 um tile is not among the 5% most crowded tiles of the routing density
+  map.
+
+The routing density map is read from the routed wires. Each 20 um tile of the
+channel gets the mean of its Metal2 and Metal3 wire length over the length of
+those layers' tracks in the tile, and the most crowded 5% of the 7,260 tiles
+(above 0.370) take no spare cell. Four grid points fall in such tiles: c01r2,
+c07r3, c08r3 and c06r4. Their clusters move to the nearest qualifying sites.
+
+A cluster is placed tie by tie. The largest cell that a tie holds goes to the
+qualifying site nearest the grid point, the tie to the site nearest that cell,
+and the tie's other cells to the sites nearest the tie. The search widens in
+5 um steps and gives up at 100 um. Short tie nets keep the new wires out of
+the routes around them, and the spare stage fails if any net of the layout
+before it was routed again.
+
+Cluster contents
+----------------
+
+Each cluster holds 16 cells, whose functions follow the final netlist's use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 10 45
+
+   * - Cell
+     - Master
+     - Count
+     - Use in the netlist
+   * - dff0, dff1
+     - sg13g2_sdfrbpq_1
+     - 2
+     - the design's scan flop with reset, 3,724 of 3,771 flops
+   * - mux0
+     - sg13g2_mux2_1
+     - 1
+     - 2:1 multiplexer
+   * - nand0, nor0
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2
+     - 3,432 and 2,493 instances
+   * - aoi0, oai0
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 2
+     - 2,112 and 3,172 instances
+   * - xnor0
+     - sg13g2_xnor2_1
+     - 1
+     - 2,312 instances, twice as many as XOR2
+   * - inv0, inv1
+     - sg13g2_inv_1
+     - 2
+     - 4,608 instances
+   * - buf0
+     - sg13g2_buf_8
+     - 1
+     - drives a fix net of up to 200 um
+   * - diode0
+     - sg13g2_antennanp
+     - 1
+     - protects a long fix net, since a metal fix cannot add a diode
+   * - tielo0, tielo1, tiehi0, tiehi1
+     - sg13g2_tielo, sg13g2_tiehi
+     - 4
+     - the cluster's own ties
+
+The 76 clusters hold 1,216 cells of 19,857 um^2, 2.7% of the layout's
+standard cells and 3.3% of their area. The kit's fanout limit of 8 binds tie
+cells too, so the 28 tied inputs of a cluster need four ties, two more than
+one of each kind.
+
+Ties and names
+--------------
+
+Every input is tied to a constant that holds the cell still. A flop's clock is
+held low and its reset asserted, so its output is a known 0. Outputs are left
+open, and so is the diode's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tie
+     - Pins
+   * - tielo0
+     - dff0 CLK, RESET_B, D, SCD, SCE; inv0 A; inv1 A; buf0 A
+   * - tielo1
+     - dff1 CLK, RESET_B, D, SCD, SCE; xnor0 A, B
+   * - tiehi0
+     - mux0 A0, A1, S; nand0 A, B; nor0 A, B
+   * - tiehi1
+     - aoi0 A1, A2, B1; oai0 A1, A2, B1
+
+A spare cell is named spare_<cluster>_<cell>, for example spare_c07r2_dff0,
+where the cluster is c<column>r<row> or gap, and a tie's net is
+spare_<cluster>_<tie>_net. A fix picks its cells by name and place.
+
 Memory change
 =============
 
