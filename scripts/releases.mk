@@ -120,9 +120,18 @@ release-1.3: $(RELEASE_FILES_1.3)
 release-1.4: $(RELEASE_FILES_1.4)
 	$(call release_summary,1.4)
 
-# Release 1.3's final DEF is the start of the frozen check of both grades, and its hand-off models
-# the reference of the port arcs.
-signoff signoff-record: release-1.3
+# Release 1.4's final DEF is the start of the frozen check of both grades, and its hand-off models
+# the reference of the spare cells' port-arc check.
+signoff signoff-record: release-1.4
+
+# port arcs of the hand-off timing models against release 1.4's, within 10 ps at each corner
+# The spare cells load no net of release 1.4, so its arcs must stand.
+.PHONY: check-port-arcs-1.4
+check-port-arcs-1.4: $(RELEASE_LIBS_1.4)
+	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
+	@mkdir -p $(REPORTS)
+	python3 scripts/compare_port_arcs.py --release 1.4 --limit-ps 10 $(RELEASE_BUILD_1.4)/handoff $(HANDOFF_DIR) \
+	  | tee $(REPORTS)/port_arcs_1.4.rpt
 
 # port arcs of the hand-off timing models against release 1.3's, within 50 ps at each corner
 PORT_ARCS_RELEASE := 1.3
