@@ -12,7 +12,9 @@ recovery): P-1 to P-5 are its faults and P-6 to P-10 its lesser remarks.
 S-1 to S-6 come from the review of release 1.3 (the 125 MHz grade): S-1 to S-3
 are its faults and S-4 to S-6 its lesser remarks. C-1 to C-5 come from the
 review of release 1.4 (the clock structure built by the flow): C-1 to C-3 are
-its faults and C-4 and C-5 its lesser remarks. Each row names the test or run
+its faults and C-4 and C-5 its lesser remarks. SC-1 to SC-7 come from the
+review of release 1.5 (spare cells for metal-only fixes): SC-1 to SC-4 are its
+faults and SC-5 to SC-7 its lesser remarks. Each row names the test or run
 that shows the case on the design as built.
 
 .. list-table::
@@ -215,9 +217,15 @@ that shows the case on the design as built.
        spare gates fail the scan count, the every-flop-scanned rule, the
        constrained check and both equivalence proofs.
      - medium
-     - The base carries no spare cells.
-     - sign-off structure, constrained, equiv and rtl checks; the floorplan
-       script's chain count
+     - Release 1.2's base carried no spare cells, because a new layout for
+       power recovery did not need them. Release 1.5 carries them, because a
+       fix after tape-out should need metal masks only, and they go into the
+       routed layout's filler so that release 1.4 stays as it is. Spare cells
+       are read as a layout provision outside the RTL and its netlist, full
+       scan as a property of the design's flops, and the floorplan script
+       counts spare flops apart (SC-1).
+     - sign-off structure, constrained, equiv and rtl checks of release 1.5;
+       the floorplan script and make test-floorplan-spares
    * - P-3
      - From a random start with rst_n low from time zero, the synchronized
        reset never falls, so a gated group with reset (DROPS, FRAME_DROPS)
@@ -403,3 +411,69 @@ that shows the case on the design as built.
        timing for blr_125 and the power split, and the ECO margin is derived
        from that spread.
      - the seed table of run R19
+   * - SC-1
+     - The floorplan script counted every scan flop and failed unless the
+       chains held them all, so 152 spare flops off the chains would fail
+       make signoff, and P-2's fix no longer held.
+     - high
+     - Spare flops are counted apart. The script fails on a flop with a live
+       clock off the chains, a used spare included, and on an unused spare
+       flop (clock tied low) that is on a chain or has its reset released.
+       P-2 is revised with the reason.
+     - the floorplan script on the final layout; make test-floorplan-spares,
+       one bad layout for each case
+   * - SC-2
+     - With four grid rows and the south gap left free, the gap's cells lie
+       about 440 um from the nearest cluster, and the trial's read-data net
+       ends there. Sixteen columns by four rows reach 211 um at the grid
+       points.
+     - high
+     - 15 x 5 grid points over the channel (195.9 um at the points) and one
+       cluster in the gap, placed where the gap's largest distance is least
+       and at least 60 um above the die edge.
+     - the spare stage's site report: 199.4 um from any standard cell to its
+       nearest cluster (run R23); the trial
+   * - SC-3
+     - Nothing showed that a spare flop can be brought into use: its clock
+       from a tree leaf up to 200 um away, its reset, its place in a chain
+       and the chain list.
+     - high
+     - The trial takes an inverter pair and one spare flop, clocked from the
+       nearest ungated clk leaf, reset from the synchronized reset and
+       stitched into the shortest chain, and is checked by a frozen table,
+       timing at every corner in both modes, the scan shift simulation and
+       the floorplan script.
+     - make spare-trial (run R23)
+   * - SC-4
+     - Sites chosen by filler alone put spare pins under release 1.4's Metal1
+       wires, and the router then rips up release 1.4 nets. The planned keeps
+       allowed resizing and rerouting, and the port-arc check sees only port
+       paths.
+     - high
+     - A site needs filler, no Metal1 wire over it and a free Metal2 access
+       point for each pin, and ties sit next to their loads. The frozen check
+       against release 1.4 keeps placement, clock tree and logic, with goals
+       of no cell moved or resized and nets_rerouted at the 304 new tie nets.
+       The stage compares every net's wiring with release 1.4 and fails on a
+       rerouted one.
+     - the frozen check and its goals at both grades; the stage's route
+       comparison (0 of 43,584 nets rerouted)
+   * - SC-5
+     - The port-arc check compared with release 1.3 at 50 ps, and make
+       signoff needed release 1.3.
+     - low
+     - make check-port-arcs-1.4 compares with release 1.4's Liberty at 10 ps,
+       and make signoff depends on release 1.4.
+     - make check-port-arcs-1.4 (worst 4.1 ps)
+   * - SC-6
+     - The project's equivalence proof read the ECO stage's netlist, not the
+       final one.
+     - low
+     - It reads the spare stage's netlist, which is the final netlist.
+     - make equivalence EQUIVALENCE_STAGE=11_spare in make signoff-scripts
+   * - SC-7
+     - A metal-only fix cannot add a diode, so a long fix net could break
+       the antenna rule.
+     - low
+     - Each cluster carries an sg13g2_antennanp.
+     - the cluster table of the specification; the spare stage's plan
