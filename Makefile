@@ -50,7 +50,7 @@ export HANDOFF := $(HANDOFF_DIR)
 .PHONY: all kit synth floorplan scan grid global_place detail_place flow ci-flow \
 	check-withdrawn test-withdrawn check-floorplan test-floorplan-check check-placed \
 	signoff-early equivalence clean FORCE \
-	cts global_route detail_route finish gds final_timing fetch_paths clock_arrivals picture layout handoff eco spare
+	cts global_route detail_route finish gds final_timing fetch_paths clock_arrivals picture layout handoff eco spare spare-picture
 
 all: detail_place
 
@@ -225,6 +225,12 @@ PICTURE_WIDTH := 480
 $(FINAL_STEM).png: $(FINAL_STEM).def scripts/layout_picture.tcl
 	DEF=$< PNG=$@ WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
+# map of the spare cell clusters: the macros and spare cells alone
+$(FINAL_DIR)/$(DESIGN)_spares.png: $(FINAL_STEM).def scripts/spare_def.py scripts/layout_picture.tcl
+	python3 scripts/spare_def.py $< $(FINAL_DIR)/$(DESIGN)_spares.def
+	DEF=$(FINAL_DIR)/$(DESIGN)_spares.def PNG=$@ WIDTH=960 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
 grid: $(LAYOUT_DIR)/3_grid.odb
@@ -240,6 +246,7 @@ spare: $(FINAL_STEM).odb
 gds: $(FINAL_STEM).gds
 final_timing: $(REPORTS)/11_final_summary.rpt
 picture: $(FINAL_STEM).png
+spare-picture: $(FINAL_DIR)/$(DESIGN)_spares.png
 fetch_paths: $(REPORTS)/fetch_paths.rpt
 layout: gds final_timing fetch_paths clock_arrivals picture
 
