@@ -86,8 +86,10 @@ proc near {a b} {
 set macros [dict create]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
 set plain_flops 0
-set scan_flops 0
+set design_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -101,11 +103,25 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     # Fill cells are left out, so that a routed DEF reads the cells' own utilization.
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set spare [string match spare_* [$inst getName]]
+
+    # count spare cells apart
+    if {$spare} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+
+    # sort flops into plain, design and spare
     if {[regexp {^sg13g2_dfrbp} [$master getName]]} {
       incr plain_flops
     } elseif {[regexp {^sg13g2_sdfrbp} [$master getName]]} {
-      incr scan_flops
+      if {$spare} {
+        lappend spare_flops $inst
+      } else {
+        lappend design_flops $inst
+      }
     }
   }
 }
@@ -253,18 +269,22 @@ if {$misplaced == 0} {
 
 # utilization
 set core_area [expr {[um [expr {$core_urx - $core_llx}]] * [um [expr {$core_ury - $core_lly}]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+set without_spares [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set figures "[format %.1f $without_spares]% without spare cells; cells [format %.0f $cell_area] um2, spare cells [format %.0f $spare_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2"
+
+# hold the band with the spare cells in
 if {abs($utilization - $utilization_target) > $utilization_band} {
-  fail "utilization [format %.1f $utilization]%, outside $utilization_target +- $utilization_band%"
+  fail "utilization [format %.1f $utilization]% with spare cells, outside $utilization_target +- $utilization_band% ($figures)"
 } else {
-  pass "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
+  pass "utilization [format %.1f $utilization]% with spare cells ($figures)"
 }
 
 # scan
-if {$plain_flops > 0 || $scan_flops == 0} {
-  fail "$plain_flops plain flops and $scan_flops scan flops"
+if {$plain_flops > 0 || [llength $design_flops] == 0} {
+  fail "$plain_flops plain flops and [llength $design_flops] design scan flops"
 } else {
-  pass "every flop is a scan flop ($scan_flops)"
+  pass "every flop is a scan flop ([llength $design_flops] design, [llength $spare_flops] spare)"
 }
 # Follow each chain from its scan input through buffers, inverters, hold delay cells and lockup
 # latches to the next scan flop, and on to the scan output of the same index.
@@ -302,7 +322,7 @@ proc next_in_chain {net seen} {
 }
 set lengths {}
 set lockups 0
-set stitched 0
+set on_chain [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -322,6 +342,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set seen [$object getName] 1
     if {$kind eq "flop"} {
       incr length
+      dict set on_chain [$object getName] $chain
     } else {
       incr lockups
     }
@@ -331,16 +352,75 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     fail "chain $chain from scan_in\[$chain\] ends after $length flops [expr {$end eq "" ? "without reaching a scan output" : "at $end"}]"
   }
   lappend lengths $length
-  incr stitched $length
 }
 if {[llength $lengths] != $scan_chains} {
   fail "[llength $lengths] scan chains, planned $scan_chains"
 } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains unbalanced: $lengths"
-} elseif {$stitched != $scan_flops} {
-  fail "the chains hold $stitched of $scan_flops scan flops"
 } else {
   pass "$scan_chains scan chains of $lengths flops, lockup latches: $lockups"
+}
+
+# A spare flop is unused while a tie-low cell drives its clock; any other clock net, or none,
+# counts as live, and a flop with a live clock belongs on a chain.
+proc tied_low {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_tielo" && [[$load getMTerm] getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net eq "NULL" ? "no net" : "net [$net getName]"}
+}
+
+# find design flops off the chains
+set before $failures
+set off_chain {}
+set chained_design 0
+foreach inst $design_flops {
+  if {[dict exists $on_chain [$inst getName]]} {
+    incr chained_design
+  } else {
+    lappend off_chain "design flop [$inst getName] ([clock_net $inst])"
+  }
+}
+
+# sort spare flops by clock, chain and reset
+set unused 0
+set in_use {}
+foreach inst $spare_flops {
+  set name [$inst getName]
+  if {![tied_low $inst CLK]} {
+    if {[dict exists $on_chain $name]} {
+      lappend in_use "$name (chain [dict get $on_chain $name])"
+    } else {
+      lappend off_chain "spare flop $name ([clock_net $inst])"
+    }
+  } elseif {[dict exists $on_chain $name]} {
+    fail "unused spare flop $name (clock tied low) sits on chain [dict get $on_chain $name]"
+  } elseif {![tied_low $inst RESET_B]} {
+    fail "unused spare flop $name (clock tied low) has its reset released"
+  } else {
+    incr unused
+  }
+}
+
+# report flops with a live clock off the chains
+foreach flop [lrange $off_chain 0 9] {
+  fail "$flop has a live clock and is off the chains"
+}
+if {[llength $off_chain] > 10} {
+  fail "[llength $off_chain] flops with a live clock are off the chains in all"
+}
+if {$failures == $before} {
+  pass "$chained_design design flops on the chains, $unused unused spare flops off them (clock low, reset asserted), [llength $in_use] spare flops in use on the chains[expr {[llength $in_use] > 0 ? ": [join $in_use {, }]" : ""}]"
 }
 
 if {$failures > 0} {

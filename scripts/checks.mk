@@ -43,3 +43,31 @@ test-clock-summary:
 	    { cat $(CLOCK_SUMMARY_BAD_DIR)/$$fault.log; echo "test-clock-summary: the summary failed for another reason"; exit 1; }; \
 	done
 	@echo "test-clock-summary: the summary failed on each bad set as it must"
+
+# The floorplan check must fail on a spare flop clocked off the chains, an unused spare flop on a
+# chain and one with its reset released, each for its own reason.
+FLOORPLAN_SPARES_BAD_DIR := $(BUILD)/floorplan_spares_bad
+FLOORPLAN_SPARES_FAULTS := live_clock_off_chain:spare.flop.spare_.+_dff...net.clk.+has.a.live.clock.and.is.off.the.chains \
+  unused_on_chain:unused.spare.flop.spare_.+_dff...clock.tied.low..sits.on.chain.. \
+  reset_released:unused.spare.flop.spare_.+_dff...clock.tied.low..has.its.reset.released
+.PHONY: test-floorplan-spares
+test-floorplan-spares:
+	$(call require_files,$(FINAL_STEM).def $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef)
+	@mkdir -p $(FLOORPLAN_SPARES_BAD_DIR)
+	@for entry in $(FLOORPLAN_SPARES_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
+	  echo "test-floorplan-spares: $$fault fault"; \
+	  KIT=$(KIT) DEF=$(FINAL_STEM).def FAULT_DEF=$(FLOORPLAN_SPARES_BAD_DIR)/$$fault.def \
+	    openroad -exit -no_init -no_splash tests/faults/spare_flops/$$fault.tcl > $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.build.log 2>&1 && \
+	    test -s $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.def || \
+	    { cat $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.build.log; echo "test-floorplan-spares: the $$fault layout was not built"; exit 1; }; \
+	  grep '^spare_flops: ' $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.build.log; \
+	  if DEF=$(FLOORPLAN_SPARES_BAD_DIR)/$$fault.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	      > $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.log 2>&1; then \
+	    echo "test-floorplan-spares: the check passed a layout with the $$fault fault"; exit 1; fi; \
+	  test "$$(grep -c '^check_floorplan: FAIL ' $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.log)" = 2 && \
+	  grep -E "^check_floorplan: FAIL $$pattern$$" $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.log && \
+	  grep -E '^check_floorplan: FAIL \(1\)$$' $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.log || \
+	    { cat $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.log; echo "test-floorplan-spares: the check failed for another reason"; exit 1; }; \
+	done
+	@echo "test-floorplan-spares: the check failed on each bad layout as it must"

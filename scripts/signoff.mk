@@ -34,6 +34,7 @@ signoff-scripts: layout handoff
 	$(MAKE) equivalence EQUIVALENCE_STAGE=11_spare
 	tclsh scripts/check_withdrawn_macro.tcl $(NETLIST) $(FINAL_STEM).v $(FINAL_STEM).def $(FINAL_STEM).gds $(HANDOFF_DIR)
 	DEF=$(FINAL_STEM).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(MAKE) test-floorplan-spares
 	$(MAKE) measure-targets
 	$(MAKE) check-timing-model
 	$(MAKE) test-timing-model

@@ -322,3 +322,25 @@ fails = "bench:run/clk_period_ns=8.0,test=resets,line_resets,frame_drops_resets,
 name = "register_port_case_period_mismatch"
 patch = "tests/faults/register_port/case_period_mismatch.patch"
 fails = "bench:run/clk_period_ns=8.0,test=workload,cases=cases_125"
+
+# spare flops brought into use wrongly, each caught by the floorplan check on the final DEF
+[[fault]]
+name = "spare_flops_live_clock_off_chain"
+build = "env KIT=build/blr/kit DEF=build/blr/final/blr_final.def FAULT_DEF=build/blr/final/blr_final.def openroad -exit -no_init -no_splash tests/faults/spare_flops/live_clock_off_chain.tcl"
+command = "env DEF=build/blr/final/blr_final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl"
+says = "has a live clock and is off the chains"
+needs = ["build/blr/final/blr_final.def", "build/blr/kit/lef/sg13g2_tech.lef", "build/blr/kit/lef/sg13g2_stdcell.lef", "build/blr/kit/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
+
+[[fault]]
+name = "spare_flops_unused_on_chain"
+build = "env KIT=build/blr/kit DEF=build/blr/final/blr_final.def FAULT_DEF=build/blr/final/blr_final.def openroad -exit -no_init -no_splash tests/faults/spare_flops/unused_on_chain.tcl"
+command = "env DEF=build/blr/final/blr_final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl"
+says = "(clock tied low) sits on chain"
+needs = ["build/blr/final/blr_final.def", "build/blr/kit/lef/sg13g2_tech.lef", "build/blr/kit/lef/sg13g2_stdcell.lef", "build/blr/kit/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
+
+[[fault]]
+name = "spare_flops_reset_released"
+build = "env KIT=build/blr/kit DEF=build/blr/final/blr_final.def FAULT_DEF=build/blr/final/blr_final.def openroad -exit -no_init -no_splash tests/faults/spare_flops/reset_released.tcl"
+command = "env DEF=build/blr/final/blr_final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl"
+says = "(clock tied low) has its reset released"
+needs = ["build/blr/final/blr_final.def", "build/blr/kit/lef/sg13g2_tech.lef", "build/blr/kit/lef/sg13g2_stdcell.lef", "build/blr/kit/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
