@@ -106,10 +106,25 @@ proc read_instances {path} {
     stop "$path holds no module blr"
   }
   set instances [dict create]
-  foreach {- cell name} [regexp -all -inline {\n\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
-    dict set instances [plain_name $name] $cell
+  set ::tied_low_nets [dict create]
+  set ::flop_clocks [dict create]
+  foreach {- cell name body} [regexp -all -inline {\n\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(([^;]*);} $text] {
+    set name [plain_name $name]
+    dict set instances $name $cell
+
+    # note tie-low outputs and scan flop clocks
+    if {$cell eq "sg13g2_tielo" && [regexp {\.L_LO\(\s*([^\s()]+)\s*\)} $body - net]} {
+      dict set ::tied_low_nets [plain_name $net] 1
+    } elseif {[string match sg13g2_sdf* $cell] && [regexp {\.CLK\(\s*([^\s()]+)\s*\)} $body - net]} {
+      dict set ::flop_clocks $name [plain_name $net]
+    }
   }
   return $instances
+}
+
+# An unused spare flop has its clock tied low and belongs on no chain.
+proc clock_tied_low {name} {
+  expr {[dict exists $::flop_clocks $name] && [dict exists $::tied_low_nets [dict get $::flop_clocks $name]]}
 }
 
 # Check the list against the netlist. Returns whether the simulation can be built.
@@ -177,9 +192,16 @@ proc check_structure {chains instances} {
   # full scan and balance
   set missing {}
   set plain 0
+  set unused 0
   dict for {name cell} $instances {
     if {[string match sg13g2_sdf* $cell] && ![dict exists $listed $name]} {
-      lappend missing $name
+      if {[clock_tied_low $name]} {
+        incr unused
+      } else {
+        lappend missing $name
+      }
+    } elseif {[string match sg13g2_sdf* $cell] && [clock_tied_low $name]} {
+      fault "[plain_name $name] has its clock tied low and sits on chain [dict get $listed $name]"
     }
     if {[string match sg13g2_df* $cell]} {
       incr plain
@@ -188,6 +210,7 @@ proc check_structure {chains instances} {
   if {[llength $missing] > 0} {
     fault "[llength $missing] scan flops of the netlist are in no chain, first [lindex $missing 0]"
   }
+  say "$unused unused spare flops (clock tied low) left out of the chains"
   if {$plain > 0} {
     fault "$plain flops of the netlist are not scan flops"
   }
