@@ -333,6 +333,7 @@ include scripts/power.mk
 include scripts/handoff.mk
 include scripts/releases.mk
 include scripts/reset_start.mk
+include scripts/spare_trial.mk
 
 # clock arrivals of each layout stage at each corner, and hold padding on the register port's
 # crossings in scan shift
