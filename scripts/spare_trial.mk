@@ -8,7 +8,7 @@ SPARE_TRIAL_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 SPARE_TRIAL_CHECKS := frozen timing scan-shift scan-shift-negative floorplan
 SPARE_TRIAL_MAKE = $(MAKE) --no-print-directory
 # The comma of a check list would split the arguments of run_stage, so the list is passed by name.
-SPARE_TRIAL_TIMING := slack,clocks
+SPARE_TRIAL_TIMING := slack,clocks,electrical
 
 .PHONY: spare-trial spare-trial-route $(addprefix spare-trial-,$(SPARE_TRIAL_CHECKS)) spare-trial-before
 
@@ -40,7 +40,7 @@ spare-trial-frozen:
 	$(call run_stage,trial_frozen,signoff run signoff/blr_spare_trial.toml -j $(THREADS) --only frozen --out $(SPARE_TRIAL_DIR)/signoff_frozen)
 	@tail -4 $(LOGS)/trial_frozen.log
 
-# setup and hold in both modes at every corner, and the clocks at the port registers
+# setup and hold in both modes at every corner, the clocks at the port registers, and slew, load and fanout
 spare-trial-timing:
 	$(call run_stage,trial_timing,signoff run signoff/blr_spare_trial.toml -j $(THREADS) --only $(SPARE_TRIAL_TIMING) --out $(SPARE_TRIAL_DIR)/signoff_timing)
 	@tail -4 $(LOGS)/trial_timing.log
