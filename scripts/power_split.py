@@ -45,6 +45,7 @@ CLASSES = [
     ("repair", "timing repair buffers"),
     ("port", "port buffers"),
     ("physical", "tie, antenna and filler cells"),
+    ("spare", "spare cells, tied still"),
 ]
 CLASS_TITLE = dict(CLASSES)
 
@@ -295,13 +296,25 @@ def split(cells, ports, instances, power, clock_ports):
                 clock_nets.add(out_net)
                 frontier.append(out_net)
 
+    # A spare cell is still while every input it has is held by a tie cell.
+    def tied_still(name):
+        instance = instances[name]
+        for pin in cells[instance["cell"]]["inputs"]:
+            net = instance["pins"].get(pin)
+            driver = drivers.get(net)
+            if not net or not driver or not instances[driver[0]]["cell"].startswith("sg13g2_tie"):
+                return False
+        return True
+
     # place every instance in a class and a unit
     placed = {}
     for name, instance in instances.items():
         cell = cells[instance["cell"]]
         kind = cell["kind"]
         root = None
-        if kind == "macro":
+        if name.startswith("spare_") and (kind == "physical" or tied_still(name)):
+            group = "spare"
+        elif kind == "macro":
             group = "macro"
         elif kind == "gate":
             if name not in tree:
@@ -375,8 +388,8 @@ def print_tables(placed, power_mw, source):
     print(f"{'total':<36} {len(placed):>7} {total:>8.3f}")
 
     # unit table with the classes as columns
-    columns = ["macro", "tree", "gate", "free", "gated", "logic", "repair", "port", "physical"]
-    heads = ["SRAM", "tree", "gates", "free", "gated", "logic", "repair", "port", "tie"]
+    columns = ["macro", "tree", "gate", "free", "gated", "logic", "repair", "port", "physical", "spare"]
+    heads = ["SRAM", "tree", "gates", "free", "gated", "logic", "repair", "port", "tie", "spare"]
     cells = defaultdict(lambda: defaultdict(float))
     flops = defaultdict(lambda: [0, 0])
     leaves = defaultdict(float)
