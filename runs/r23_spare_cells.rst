@@ -2,7 +2,8 @@ R23: release 1.5, spare cells in release 1.4's routed layout
 =============================================================
 
 Run R23 adds the spare cell stage after the timing ECO, on release 1.4's routed layout, checks
-that nothing of release 1.4 moved, and tries a metal-only fix on a copy of the result. The layout
+that nothing of release 1.4 moved, tries a metal-only fix on a copy of the result, and runs both
+whole sign-offs with ``--record``. Both ended SIGNOFF PASS. The layout
 up to the ECO stage is release 1.4's: the ECO stage's DEF of this build has the SHA-256 of release
 1.4's final DEF (``ca7690b6…``, run R22).
 
@@ -155,3 +156,132 @@ whole run judges. The trial's first full run failed in its scan shift step, beca
 ``scripts/scan_shift.tcl`` counted the unused spare flops as scan flops off the chains (152 in
 release 1.5's own netlist, so ``make signoff-scripts`` would have failed too). The script now leaves
 out a scan flop whose clock a tie-low cell holds (commit afc6fdf).
+
+Both whole sign-offs and the record
+-----------------------------------
+
+``make signoff-record`` ran the whole sign-off of blr and then of blr_125 on this build, with
+``--record``, and wrote their figures to ``runs/signoff.csv``. It was started from the working tree
+of commit 6d299dd, whose sign-off configurations hold the frozen check against release 1.4. The
+three faults of the spare flops (commit f686fca) were committed while blr's run was going, so
+blr's faults check planted the 44 faults before them and blr_125's all 47. The spare stage was
+run again at 21:14, while blr's run was going and just after its routing check, because a make goal found its stamp newer than its
+views; it wrote the final database, DEF and netlist again with the same SHA-256 (``9fd6ef3e…`` for
+the DEF), and no check failed.
+
+.. code-block:: text
+
+   SIGNOFF PASS blr: 31 passed; not applicable: rebuilt, levels, record
+   frozen       8 of 8 items passed; cells_added 1140, cells_removed 0, cells_resized 0, cells_moved 0,
+                nets_rerouted 304
+   goals        12 of 12 items passed: power_mw 40.696 (at most 43), cells_moved 0, cells_resized 0,
+                nets_rerouted 304 (at least 304, at most 304)
+   rtl          3230 of 3767 registers' next states proved; 537 of 13665 compare points rest on
+                20000 random cycles; 0 differences in 64 random runs
+   equiv        3771 of 3771 registers' next states proved equal to the synthesised netlist
+   ir           drop/VDD 0.41042 %, 4.92 mV at clkbuf_0_clk; drop/VSS 0.24208 %, 2.91 mV at output12467
+   lvs          compared 221255 instances, 44802 nets and 207 ports
+   drc          ran 862 KLayout rules, 0 violations
+
+.. code-block:: text
+
+   SIGNOFF PASS blr_125: 31 passed; not applicable: rebuilt, levels, record
+   frozen       8 of 8 items passed; cells_added 1140, cells_moved 0, cells_resized 0, nets_rerouted 304
+   faults       47 of 47 items passed, the three spare flop faults among them
+   ir           drop/VDD 0.50692 %, 6.08 mV at clkbuf_0_clk; drop/VSS 0.29275 %, 3.51 mV at output12467
+   figures      power_mw=50.806 setup_slack_ns=0.35561 hold_slack_ns=0.13466
+
+Every figure of blr against release 1.4's record (run R20); blr_125's moved the same way, power from
+50.8034 to 50.8059 mW and setup from 0.355562 to 0.355606 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R20)
+     - Release 1.5 (R23)
+     - Why it changed
+   * - cell_area_um2
+     - 608,871
+     - 628,728
+     - the 1,216 spare cells, 19,857 um2
+   * - wire_length_um
+     - 3,093,610
+     - 3,099,055
+     - the 304 tie nets, 5,445 um
+   * - power_mw
+     - 40.6936
+     - 40.6957
+     - the spare cells' leakage (0.26 uW, ``power/instances.tsv``) and the tie wires' coupling to
+       the nets beside them, which were not separated
+   * - setup_slack_ns, hold_slack_ns
+     - 2.35556, 0.134658
+     - 2.35561, 0.134657
+     - the same within 0.05 ps
+   * - synth_cells, die and core area, bench figures, timed and excepted endpoints, exceptions,
+       max_delays_ns, period_ns
+     - 
+     - equal
+     - nothing of the RTL, the constraints or the outline changed
+
+The power split of blr (``make power-split``) puts the 1,216 spare cells in a class of their own at
+0.000 mW and the clock tree at 5.252 mW (1,029 cells), and that of blr_125 the tree at 6.544 mW,
+as in R21.
+
+DRC of blr took about 99 minutes of the run. The sign-off's logs give each deck's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Seconds
+   * - main tables
+     - back end
+     - 478
+   * - main tables
+     - front end (activ to thickgateox)
+     - 567
+   * - main tables
+     - nwell, nbulay
+     - 549
+   * - extra 0, one thread
+     - NW.a, NW.c and the rest of the NW rules
+     - 5,440
+   * - extra 1, one thread
+     - LU.a
+     - 753
+   * - extra 2, one thread
+     - LU.d
+     - 865
+   * - extra 3, one thread
+     - LU.d1
+     - 822
+   * - extra 4, one thread
+     - LU.c, LU.c1
+     - 5,843
+   * - extra 5, one thread
+     - M1.c and the rest of the M1 rules
+     - 526
+
+blr_125's DRC took the main tables 543, 522 and 521 s, and the extra decks 4,969 (NW), 707, 803,
+845, 5,714 (LU.c) and 587 s. The decks ran side by side, so the two single-thread decks NW and
+LU.c set the time. R21's record
+gives only the whole check's 2,832 s and R22's 6,578 s, so it cannot be told whether those decks
+took as long then. The cause of the difference was not found.
+
+The project's scripts
+---------------------
+
+``make signoff-scripts`` did not run as one goal in R23. Each of its goals ran on its own on this
+build, and each passed: the scan shift of the final netlist (152 unused spare flops left out, 8
+chains, 600 shifts), the four-state run, the equivalence proof of the spare stage's netlist (231.5
+s), the withdrawn-macro search of 19 files, the floorplan script and ``make test-floorplan-spares``
+(each of the three bad layouts fails for its own reason), the target measurement, the timing models
+against flat timing and their negative test, the abstract, its routing trial and their negative
+tests, the port arcs against release 1.3's and their negative test, the port arcs against release
+1.4's (within 4.1 ps), the feed points and their negative test, the identity run and proofs and
+their negative test, the reset start check and its negative test, the power split of each level and
+its negative test, the static drop on the assumed grid and at twice its pitch (0.507% VDD and
+0.293% VSS at 50.81 mW on both, 1,293 s) and its negative test, the path groups' negative test, and
+the 1080p60 power at 125 MHz, 48.837 mW (release 1.4: 48.834 mW).
