@@ -16,8 +16,10 @@ These notes describe release 1.4, the design of commit d29cf9a. Its figures
 come from the sign-off runs of run R20, which the declaration run R21
 reproduced from a clean clone, and the rows that the sign-off does not record
 come from run R22, which rebuilt the release with ``make release-1.4`` (the
-run records are in ``runs/``). What changed for the chip in each release is
-under Changes by release at the end.
+run records are in ``runs/``). Release 1.5 adds spare cells to release 1.4's
+routed layout and changes nothing else that the chip sees (see Spare cells).
+It is signed off on this tree's build (run R23) but not yet declared. What
+changed for the chip in each release is under Changes by release at the end.
 
 Grades
 ======
@@ -450,7 +452,9 @@ earliest and latest clock-to-output, counted from the clock pin, so they
 include the block's clock arrival. Time the chip with release 1.4's models.
 They differ from release 1.3's by more than 50 ps in every port group, as
 stated under Changes by release, and ``make check-port-arcs`` fails when a
-shift grows beyond that statement.
+shift grows beyond that statement. Release 1.5's models equal release 1.4's
+within 4.1 ps on every arc at every corner, and ``make check-port-arcs-1.4``
+fails on a difference over 10 ps (run R23).
 
 ``make check-timing-model`` times each corner's Liberty model inside the
 functional constraints and compares every port's setup, hold and earliest and
@@ -814,6 +818,14 @@ What the chip must provide
 Status and open items
 =====================
 
+Release 1.5 has passed both whole sign-offs on one build of this tree (run
+R23), with the frozen check against release 1.4 and the goals on its figures,
+and ``runs/signoff.csv`` holds its figures. It is not yet declared: the whole
+sign-off from a clean clone of the commit that holds that record, the release
+runs and ``make release-1.5`` are still to run, so take release 1.4's views
+for tape-out until then. The trial of a metal-only fix passed every check it
+ran (see Spare cells).
+
 Release 1.4 is the design of commit d29cf9a. Run R20 signed it off from a
 clean clone of a commit with the same design files and recorded its figures.
 Run R21 declared it from a clean clone of commit 7920404: ``make signoff`` ran
@@ -847,6 +859,23 @@ These limits of what sign-off showed stay open:
 
 Changes by release
 ==================
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's routed layout with 76 clusters of spare cells in
+its filler sites (see Spare cells). No cell of release 1.4 moved or changed
+size, and none of its nets was routed again, which the frozen check against
+release 1.4's final DEF holds at both grades. For the chip:
+
+* Port arcs and timing models: equal to release 1.4's within 4.1 ps at every
+  corner (limit 10 ps). The models serve both grades, as before.
+* Pins, pin order, outline, LEF abstract, supply pins and feed points: release
+  1.4's.
+* Power: 40.70 mW at 100 MHz against 40.69 mW. The spare cells draw 0.26 uW of
+  leakage at the typical corner and nothing else.
+* Netlist: 1,216 more cells, named spare_*, with their tie nets. The SPEF adds
+  the tie wires.
 
 Release 1.4
 -----------

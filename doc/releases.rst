@@ -2,11 +2,11 @@
 Ponderosa-BLR releases
 ======================
 
-The block has had five releases, each a commit that ``make release-<version>`` rebuilds. Release
-1.4 is the current one. Below, newest first, are what each release changed, what it took and its
-figures, each with the run that made it. The run records are in ``runs/``, with the run table in
-``runs/runs.rst``. What each release changed for the chip is in ``doc/integration.rst``, Changes
-by release.
+The block has had five releases, each a commit that ``make release-<version>`` rebuilds, and
+release 1.5 is signed off on this tree's build but not yet declared. Release 1.4 is the current
+one. Below, newest first, are what each release changed, what it took and its figures, each with
+the run that made it. The run records are in ``runs/``, with the run table in ``runs/runs.rst``.
+What each release changed for the chip is in ``doc/integration.rst``, Changes by release.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,11 @@ by release.
      - Content
      - Runs
      - Rebuild
+   * - 1.5
+     - not yet declared
+     - release 1.4's routed layout with 76 clusters of spare cells for metal-only fixes
+     - R23 (record)
+     - 
    * - 1.4
      - d29cf9a
      - release 1.3's block with a clock structure built by the flow
@@ -41,6 +46,95 @@ by release.
      - the block
      - R10
      - ``make release-1.0``
+
+Release 1.5
+===========
+
+Release 1.5 adds clusters of spare cells into the filler sites of release 1.4's routed layout, so
+that a logic fix after tape-out needs new metal and via masks only. It moves, resizes and
+reroutes nothing of release 1.4, so the chip keeps release 1.4's port arcs, models, abstract,
+grid and feed points. The RTL, the function, both levels (blr at 10.0 ns with its 43.0 mW goal,
+blr_125 at 8.0 ns) and their limits are release 1.4's. The specification describes the spare
+cells (Spare cells), and the integration notes how a metal-only fix is made and checked.
+
+What it took:
+
+* A stage after the timing ECO (``flow/spare.tcl``, with ``scripts/spare_sites.py`` for the
+  sites). It takes a site only where filler stood, no Metal1 wire runs over it, each pin has a
+  free Metal2 access point and the tile is not among the most crowded 5%. It places 76 clusters of
+  16 cells, ties their inputs, routes the tie nets and fills the rows again in 14 s. Its own
+  comparison of every net's wiring fails on a rerouted net of release 1.4.
+* Ties placed beside their loads. The first try, with each cell nearest its grid point, rerouted
+  one release 1.4 net where a 27 um tie net crossed it.
+* A cluster of its own in the south pin gap, placed where the gap's largest distance is least.
+* The frozen check of both levels against release 1.4's final DEF (``make release-1.4``), keeping
+  ports, pins, pin order, outline, placement, clock tree and logic, with goals on its figures.
+* The floorplan script, the scan shift check and the power split count spare flops and cells
+  apart (design review SC-1), and each is seen to fail on a spare flop used wrongly.
+* A trial of a metal-only fix on a copy of the result (``make spare-trial``).
+
+The figures come from run R23 (``runs/r23_spare_cells.rst``), which renewed ``runs/signoff.csv``
+with both whole sign-offs on one build of the design files of commit 7185c67, which added the spare
+stage. The later commits change checks, documents and make targets only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 100 MHz
+     - Release 1.5, 100 MHz (blr)
+     - Release 1.5, 125 MHz (blr_125)
+   * - Sign-off
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup, slow corner / hold, fast corner, func
+     - +2.356 / +0.135 ns
+     - +2.356 / +0.135 ns
+     - +0.356 / +0.135 ns
+   * - Power, workload run, typical corner
+     - 40.694 mW
+     - 40.696 mW (spare cells 0.26 uW of leakage)
+     - 50.806 mW (release 1.4: 50.803 mW)
+   * - Port-register skew; clk mean arrival slow / typical / fast
+     - 0.108 ns; 1.590 / 1.030 / 0.712 ns
+     - the same
+     - the same
+   * - Static IR drop, VDD, assumed chip grid
+     - 0.41%
+     - 0.41%
+     - 0.51%
+   * - Standard cells (placed, without fill); their area
+     - 43,567; 608,871 um2
+     - 44,783 with 1,216 spare cells; 628,728 um2 (utilization 53.9% without, 54.3% with spares)
+     - the same
+   * - Signal wire length
+     - 3,093,610 um
+     - 3,099,055 um (304 tie nets)
+     - the same
+   * - Frozen against release 1.4: cells moved, resized; nets rerouted
+     - 
+     - 0, 0; 304 (the new tie nets; none of release 1.4's 43,584)
+     - the same
+   * - Port arcs against release 1.4's models, 716 arcs a corner
+     - 
+     - within 4.1 ps at every corner (limit 10 ps)
+     - one set of models for both grades
+   * - Largest distance from a standard cell to its nearest cluster
+     - 
+     - 199.4 um
+     - the same
+   * - DRC, LVS
+     - clean
+     - clean (SRAMs as the kit's black boxes)
+     - clean
+
+Release 1.5 is not yet declared: the whole sign-off from a clean clone of the commit that holds the
+record (``scripts/declare_release.sh``), the release runs of both levels and ``make release-1.5``
+are still to run.
+
+Addressed in release 1.5's design: the four findings of its review and the lesser remarks (rows
+SC-1 to SC-7 of ``doc/design_review.rst``), and P-2 revised.
 
 Release 1.4
 ===========
