@@ -64,7 +64,7 @@ set scan_port_buffer sg13g2_buf_2
 set scan_band 60.0
 set scan_window 60
 # synchronizer instances, whose flops never end a chain
-set scan_synchronizers {u_rst_sync u_reg_rst_sync u_clk_rst_to_reg u_reg_rst_to_clk u_reg_front.u_ack_sync u_regs.u_req_sync u_regs.u_link_sync}
+set scan_synchronizers {u_rst_sync u_reg_rst_sync u_clk_rst_to_reg u_reg_rst_to_clk u_reg_front.u_ack_sync u_reg_front.u_link_sync u_regs.u_req_sync u_regs.u_link_sync}
 
 # clock tree
 set port_buffer sg13g2_buf_2

@@ -82,10 +82,23 @@ module blr_frame_drops (
 
   // follow the last input line of the frame
   // The start of input line H - 1 arms the frame's last output line, which takes effect at the next
-  // pixel 0 of any output line. A line already running then, such as a late last line of the
-  // frame before, cannot close the frame. In an 8-line frame that pixel is the frame's own first
-  // pixel, which otherwise clears what the frame before left pending.
-  assign tail_set = line_start && line_last;
+  // pixel 0 of an output line launched after it. The arm waits the 11 cycles from a launch to the
+  // drops of its pixel 0, so a line launched before it, such as a late last line of the frame
+  // before, cannot take it. In an 8-line frame that pixel is the frame's own first pixel, which
+  // otherwise clears what the frame before left pending.
+  localparam int ARM_DELAY = 11;
+
+  logic [ARM_DELAY:1] arm_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_stage <= '0;
+    end else begin
+      arm_stage <= {arm_stage[ARM_DELAY-1:1], line_start & line_last};
+    end
+  end
+
+  assign tail_set = arm_stage[ARM_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

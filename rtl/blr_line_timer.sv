@@ -124,27 +124,51 @@ module blr_line_timer
     end
   end
 
-  // last seven lines, paced by the periods of lines H-8 .. H-2
+  // last seven lines, each at the earlier of its replayed time and the next frame's line
+  // The replay paces the lines by the periods of lines H-8 .. H-2. A line start of the next
+  // frame claims the tail line of its own index when that line's replay is due later, and
+  // launches it after the anchor delay, as an anchor line would be.
   logic [2:0]  tail_left;
+  logic [2:0]  tail_sent;
   logic [COUNT_BITS-1:0] tail_count;
   logic [PERIOD_BITS-1:0] tail_queue [HISTORY];
   logic [10:0] tail_y;
   logic [3:0]  tail_slot;
+  logic [4:0]  force_wait;
+  logic [3:0]  tail_order;
+  logic        tail_start;
+  logic        replay_due;
+  logic        replay_launch;
+  logic        force_due;
+  logic        claim;
   logic        tail_due;
   logic        tail_soon;
 
-  // With a queued period of 2 the next tail line is due two cycles after this one.
-  assign tail_due  = (tail_left != 3'd0) & (tail_count == '0);
-  assign tail_soon = (tail_left != 3'd0)
-                   & ((tail_count == COUNT_BITS'(1))
-                   |  (tail_count == COUNT_BITS'(2))
-                   |  ((tail_count == '0) & (tail_left != 3'd1) & (tail_queue[0] == PERIOD_BITS'(2))));
+  // tail_order is 7 while the replay is at the next line to launch, and more once lines ran ahead
+  assign tail_order    = {1'b0, tail_left} + {1'b0, tail_sent};
+  assign tail_start    = line_start & line_last;
+  assign replay_due    = (tail_left != 3'd0) & (tail_count == '0);
+  assign replay_launch = replay_due & (tail_order == 4'd7) & (force_wait == 5'd0);
+  assign force_due     = force_wait == 5'd1;
+  assign tail_due      = replay_launch | force_due;
+
+  assign claim = line_start & ~line_last & (tail_left != 3'd0) & (tail_sent != 3'd7)
+               & (force_wait == 5'd0) & (line_index == {8'd0, tail_sent})
+               & ((tail_order > 4'd7) | (tail_count > COUNT_BITS'(LAUNCH_DELAY)));
+
+  // With a queued period of 2 the next replayed line is due two cycles after this one.
+  assign tail_soon = (force_wait == 5'd2) | (force_wait == 5'd3)
+                   | ((tail_left != 3'd0) & (force_wait == 5'd0) & (tail_order == 4'd7)
+                   &  ((tail_count == COUNT_BITS'(1)) | (tail_count == COUNT_BITS'(2))))
+                   | ((tail_left != 3'd0) & (force_wait == 5'd0) & ~claim
+                   &  (tail_count == '0) & (tail_left != 3'd1) & (tail_queue[0] == PERIOD_BITS'(2))
+                   &  ((tail_order == 4'd7) | (tail_order == 4'd8)));
 
   // gate the tail counters to the last lines of a frame
   logic tail_enable;
   logic tail_clk;
 
-  assign tail_enable = (line_start & line_last) | (tail_left != 3'd0) | ~rst_n;
+  assign tail_enable = tail_start | (tail_left != 3'd0) | (force_wait != 5'd0) | ~rst_n;
 
   blr_clock_gate u_tail_gate (
     .clk         (clk),
@@ -157,28 +181,48 @@ module blr_line_timer
     if (!rst_n) begin
       tail_left  <= 3'd0;
       tail_count <= '0;
-      tail_y     <= 11'd0;
-      tail_slot  <= 4'd0;
-    end else if (line_start && line_last) begin
+    end else if (tail_start) begin
       tail_left  <= 3'(TAIL_LINES);
       tail_count <= {1'b0, history[HISTORY-1]} + COUNT_BITS'(LAUNCH_DELAY - 1);
-      tail_y     <= line_index - 11'(TAIL_LINES - 1);
-      tail_slot  <= line_slot - 4'(TAIL_LINES - 1);
-    end else if (tail_due) begin
+    end else if (replay_due) begin
       tail_left  <= tail_left - 3'd1;
       tail_count <= {1'b0, tail_queue[0]} - COUNT_BITS'(1);
-      tail_y     <= tail_y + 11'd1;
-      tail_slot  <= tail_slot + 4'd1;
     end else if (tail_left != 3'd0) begin
       tail_count <= tail_count - COUNT_BITS'(1);
     end
   end
 
-  // queue the periods that space the remaining tail lines
+  // line and slot of the next tail line to launch, and the claimed launch
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_sent  <= 3'd0;
+      tail_y     <= 11'd0;
+      tail_slot  <= 4'd0;
+      force_wait <= 5'd0;
+    end else if (tail_start) begin
+      tail_sent  <= 3'd0;
+      tail_y     <= line_index - 11'(TAIL_LINES - 1);
+      tail_slot  <= line_slot - 4'(TAIL_LINES - 1);
+      force_wait <= 5'd0;
+    end else begin
+      if (tail_due) begin
+        tail_sent <= tail_sent + 3'd1;
+        tail_y    <= tail_y + 11'd1;
+        tail_slot <= tail_slot + 4'd1;
+      end
+      if (claim) begin
+        force_wait <= 5'(LAUNCH_DELAY);
+      end else if (force_wait != 5'd0) begin
+        force_wait <= force_wait - 5'd1;
+      end
+    end
+  end
+
+  // queue the periods that space the remaining replayed lines
   logic queue_enable;
   logic queue_clk;
 
-  assign queue_enable = (line_start & line_last) | tail_due;
+  assign queue_enable = tail_start | replay_due;
 
   blr_clock_gate u_queue_gate (
     .clk         (clk),
@@ -188,12 +232,12 @@ module blr_line_timer
   );
 
   always_ff @(posedge queue_clk) begin
-    if (line_start && line_last) begin
+    if (tail_start) begin
       for (int i = 0; i < HISTORY - 1; i++) begin
         tail_queue[i] <= history[HISTORY-2-i];
       end
       tail_queue[HISTORY-1] <= line_period;
-    end else if (tail_due) begin
+    end else if (replay_due) begin
       for (int i = 0; i < HISTORY - 1; i++) begin
         tail_queue[i] <= tail_queue[i+1];
       end

@@ -17,28 +17,38 @@ module blr_reg_front (
   output logic [31:0] req_wdata
 );
 
-  logic link_rst_n;
+  logic link_stop;
+  logic link_run;
   logic ack_seen;
   logic [1:0] ready;
   logic start;
   logic done;
 
-  // A reset of either domain clears the request and the acknowledge synchronizer,
-  // so an acknowledge already in flight can never reach reg_ack.
-  assign link_rst_n = reg_rst_n & clk_side_rst_n;
+  // The clk-side reset arrives with an asynchronous assertion. Pass it through two more flops
+  // and use it only as a synchronous clear, so reg_ack and reg_rdata never load from a flop
+  // that a reset of clk clears between their clock edges. The flops hold its complement, so a
+  // reset of reg_clk alone leaves the link running.
+  blr_sync u_link_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (~clk_side_rst_n),
+    .q     (link_stop)
+  );
+
+  assign link_run = ~link_stop;
 
   // synchronize the acknowledge level
   blr_sync u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (link_rst_n),
+    .rst_n (reg_rst_n),
     .d     (ack_level),
     .q     (ack_seen)
   );
 
   // Wait two cycles after a reset for the synchronizer to refill. Then a stale
   // acknowledge level still high from before the reset holds off the next request.
-  always_ff @(posedge reg_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       ready <= 2'b00;
     end else begin
       ready <= {ready[0], 1'b1};
@@ -47,11 +57,14 @@ module blr_reg_front (
 
   // start a request or finish the current one
   assign start = reg_req & ~reg_ack & ~req_level & ~ack_seen & ready[1];
-  assign done = req_level & ack_seen;
+  assign done = req_level & ack_seen & link_run;
 
-  // request level
-  always_ff @(posedge reg_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // A reset of clk withdraws the request level, so an acknowledge from before it
+  // never completes once the link has stopped.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      req_level <= 1'b0;
+    end else if (!link_run) begin
       req_level <= 1'b0;
     end else if (start) begin
       req_level <= 1'b1;

@@ -76,15 +76,24 @@ module blr_regs
   );
 
   // start one access per request level
-  assign start = request & ~ack_level & link_run;
+  // ack_idle is the complement of ack_level but clears with it in reset. Every term of start then
+  // only falls when rst_n is asserted, so the read gate sees no glitch and read_data holds while
+  // the reg_clk side may still take it.
+  logic ack_next;
+  logic ack_idle;
+
+  assign start = request & ack_idle & link_run;
   assign write_start = start & req_write;
+  assign ack_next = link_run & (start | (ack_level & request));
 
   // acknowledge level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_level <= 1'b0;
+      ack_idle <= 1'b0;
     end else begin
-      ack_level <= link_run & (start | (ack_level & request));
+      ack_level <= ack_next;
+      ack_idle <= ~ack_next;
     end
   end
 

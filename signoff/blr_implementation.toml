@@ -28,7 +28,7 @@ reason = "scan flops are swapped in and stitched by placement after global place
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through two-flop reset synchronizers in each domain"
+reason = "asynchronous resets, each asserted at once in its own domain and released through a two-flop reset synchronizer there. The other domain sees it only through two more flops, as a synchronous clear of the register handshake (u_regs.u_link_sync, u_reg_front.u_link_sync), so a reset asserted at a clock edge of the other domain never reaches a flop that loads there"
 
 # in scan shift test_mode bypasses the reset synchronizers
 [[crossing]]
@@ -51,7 +51,7 @@ reason = "held stable while the request level is high; the clk side uses them on
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
-reason = "loaded before the acknowledge level rises and held until the handshake ends; reg_rdata loads it only when the synchronized acknowledge rises"
+reason = "loaded before the acknowledge level rises and held until the handshake ends; reg_rdata loads it only when the synchronized acknowledge rises. Every term of its load enable only falls when rst_n is asserted, so a reset of clk never reloads it while reg_rdata may still take it"
 
 # cells and ports that the checks would otherwise reject
 [[allow]]
