@@ -1,28 +1,34 @@
 # Block abstract, constraints and pin order
 
 source [file join [file dirname [info script]] corners.tcl]
-set ::clock_tree_built 1
 set final $::env(FINAL)
 set handoff $::env(HANDOFF)
 file mkdir $handoff
 read_db $final/${design}_final.odb
-read_modes
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 
-# constraints as timed, with the port budgets fixed to this layout's clock tree
-# The functional constraints take the clk period from CLK_PERIOD, so each speed grade is read into
-# a mode of its own and written under its level's name.
-foreach {level period} {blr 10.0 blr_125 8.0} {
-  set ::CLK_PERIOD $period
-  set_mode func_$level
-  setup_design
-  write_sdc $handoff/${level}_func.sdc
+# constraints of each mode and grade
+# The layout stages' set-up frees scan_en and test_mode for repair, so constraints written after it
+# would time scan paths that sign-off never judged. Each file is written by a fresh session that
+# reads one mode's constraints alone, the functional ones at the grade's clk period.
+set session [list [info nameofexecutable] -exit -no_init -no_splash -threads [thread_count] \
+  [file join $flow_dir handoff_sdc.tcl]]
+set grade_period $::env(CLK_PERIOD)
+foreach {file mode period} [list ${design}_func func 10.0 ${design}_125_func func 8.0 ${design}_shift shift {}] {
+  set ::env(HANDOFF_SDC_MODE) $mode
+  set ::env(HANDOFF_SDC) $handoff/$file.sdc
+  if {$period ne ""} {
+    set ::env(CLK_PERIOD) $period
+  }
+  file delete $handoff/$file.sdc
+  exec {*}$session >@ stdout 2>@ stderr
+  if {![file exists $handoff/$file.sdc]} {
+    error "abstract: the session for $file.sdc wrote nothing"
+  }
 }
-unset ::CLK_PERIOD
-write_sdc -mode shift $handoff/${design}_shift.sdc
-set_mode func
+set ::env(CLK_PERIOD) $grade_period
 
 # pin order
 # Pins are listed by edge, south and north from west to east, west and east from south to north,

@@ -71,3 +71,31 @@ test-floorplan-spares:
 	    { cat $(FLOORPLAN_SPARES_BAD_DIR)/$$fault.log; echo "test-floorplan-spares: the check failed for another reason"; exit 1; }; \
 	done
 	@echo "test-floorplan-spares: the check failed on each bad layout as it must"
+
+# reset domains on the RTL in the functional mode: no flop with an asynchronous reset loads,
+# through logic, from a flop that a reset of its own does not clear, but the first stage of a
+# synchronizer that the script lists with its reason. Flops without an asynchronous reset are
+# left out as destinations.
+RESET_DOMAINS = python3 scripts/check_reset_domains.py --kit $(KIT)
+RESET_DOMAINS_BAD := tests/cases/reset_domains_bad/blr_reg_front.sv
+RESET_DOMAINS_BAD_DIR := $(BUILD)/reset_domains_bad
+.PHONY: check-reset-domains test-reset-domains
+
+check-reset-domains: $(KIT)/manifest.txt
+	$(RESET_DOMAINS) --work $(BUILD)/reset_domains
+
+# the check must fail on the register port front end of d114a2f, whose clk-side reset clears the
+# flops that reg_ack and reg_rdata load from, on those two registers alone
+test-reset-domains: $(KIT)/manifest.txt
+	@mkdir -p $(RESET_DOMAINS_BAD_DIR)
+	@if $(RESET_DOMAINS) --work $(RESET_DOMAINS_BAD_DIR) --replace rtl/blr_reg_front.sv=$(RESET_DOMAINS_BAD) \
+	    > $(RESET_DOMAINS_BAD_DIR)/check.log; then \
+	  cat $(RESET_DOMAINS_BAD_DIR)/check.log; echo "test-reset-domains: the check passed the bad front end"; exit 1; fi
+	@grep -E '^check_reset_domains: FAIL u_reg_front\.reg_ack loads from u_reg_front\.req_level,' \
+	    $(RESET_DOMAINS_BAD_DIR)/check.log && \
+	  grep -E '^check_reset_domains: FAIL u_reg_front\.reg_rdata\[31:0\] loads from u_reg_front\.req_level,' \
+	    $(RESET_DOMAINS_BAD_DIR)/check.log && \
+	  ! grep -E '^check_reset_domains: FAIL ' $(RESET_DOMAINS_BAD_DIR)/check.log | \
+	    grep -v -E 'FAIL (u_reg_front\.reg_(ack|rdata\[31:0\]) loads from|, [0-9]+ pairs load across)' || \
+	  { cat $(RESET_DOMAINS_BAD_DIR)/check.log; echo "test-reset-domains: the check failed for another reason"; exit 1; }
+	@echo "test-reset-domains: the check failed on reg_ack and reg_rdata alone, as it must"

@@ -30,6 +30,8 @@ check identity make identity
 check identity-negative make test-identity
 check reset-start make reset-start
 check reset-start-negative make test-reset-start
+check reset-domains make check-reset-domains
+check reset-domains-negative make test-reset-domains
 check flow make ci-flow
 check equivalence make equivalence EQUIVALENCE_STAGE=4_global_place
 check early make ci-early
@@ -47,6 +49,7 @@ check feed-points-negative make test-feed-points
 check power-split-negative make test-power-split
 check path-groups-negative make test-path-groups
 check clock-summary-negative make test-clock-summary
+check handoff-sdc-negative make test-handoff-sdc
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed checks: ${failures[*]}"

@@ -9,7 +9,7 @@ ABSTRACT_BAD_DIR := $(BUILD)/abstract_bad
 .PHONY: check-timing-model test-timing-model check-abstract test-abstract abstract-trial test-abstract-trial
 
 # functional constraints of the 125 MHz grade
-# The abstract session writes those of both grades, blr_func.sdc at 10.0 ns and blr_125_func.sdc
+# The abstract stage writes those of both grades, blr_func.sdc at 10.0 ns and blr_125_func.sdc
 # at 8.0 ns.
 HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_125_func.sdc
 $(HANDOFF_DIR)/$(DESIGN)_125_func.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
@@ -136,3 +136,54 @@ test-abstract-trial:
 	  grep -Ex 'failed +m_axis_tvalid' $(ABSTRACT_TRIAL_DIR)/$(DESIGN)_inward/summary.rpt || \
 	  { echo "test-abstract-trial: the trial failed for another reason"; exit 1; }
 	@echo "test-abstract-trial: the trial failed on the inward pin alone, as it must"
+
+# hand-off constraints: each mode's case analysis, every clock at its level's period and every
+# set_max_delay within its level's longest
+# make handoff runs the check through its report. Each entry is the file, its mode and its level.
+HANDOFF_SDC_CHECK := python3 scripts/check_handoff_sdc.py
+HANDOFF_SDC_FILES := $(DESIGN)_func.sdc:func:$(DESIGN) $(DESIGN)_125_func.sdc:func:$(DESIGN)_125 \
+  $(DESIGN)_shift.sdc:shift:$(DESIGN)
+handoff_sdc_argument = --sdc $(HANDOFF_DIR)/$(word 1,$(1)) $(word 2,$(1)) signoff/$(word 3,$(1)).limits.toml
+HANDOFF_SDC_ARGUMENTS := $(foreach entry,$(HANDOFF_SDC_FILES),$(call handoff_sdc_argument,$(subst :, ,$(entry))))
+
+.PHONY: check-handoff-sdc test-handoff-sdc
+
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: flow/handoff_sdc.tcl
+
+$(REPORTS)/handoff_sdc.rpt: $(foreach entry,$(HANDOFF_SDC_FILES),$(HANDOFF_DIR)/$(firstword $(subst :, ,$(entry)))) \
+  scripts/check_handoff_sdc.py design.json signoff/$(DESIGN).limits.toml signoff/$(DESIGN)_125.limits.toml
+	@mkdir -p $(@D)
+	$(HANDOFF_SDC_CHECK) $(HANDOFF_SDC_ARGUMENTS) | tee $@
+
+handoff: $(REPORTS)/handoff_sdc.rpt
+
+check-handoff-sdc:
+	$(call require_files,$(foreach entry,$(HANDOFF_SDC_FILES),$(HANDOFF_DIR)/$(firstword $(subst :, ,$(entry)))))
+	$(HANDOFF_SDC_CHECK) $(HANDOFF_SDC_ARGUMENTS)
+
+# the check must pass a good functional file and fail on a functional file with the test ports
+# freed, a 125 MHz file at 10 ns, a shift file with test_mode at 0, a file without reg_clk and a
+# file with a command cut short, each for its own reason
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad
+HANDOFF_SDC_BAD_DIR := $(BUILD)/handoff_sdc_bad
+HANDOFF_SDC_FAULTS := $(DESIGN)_func_freed.sdc:func:$(DESIGN):scan_en.has.no.case.analysis,.0.expected \
+  $(DESIGN)_125_func_period.sdc:func:$(DESIGN)_125:clock.clk.has.period.10.0.ns,.8.0.ns.expected \
+  $(DESIGN)_shift_test_mode.sdc:shift:$(DESIGN):test_mode.is.held.at.0,.1.expected \
+  $(DESIGN)_func_no_reg_clk.sdc:func:$(DESIGN):clock.reg_clk.is.missing \
+  $(DESIGN)_func_cut.sdc:func:$(DESIGN):cannot.read.line.45:
+test-handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_BAD_DIR)
+	@$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_SDC_BAD)/$(DESIGN)_func_good.sdc func signoff/$(DESIGN).limits.toml \
+	  > $(HANDOFF_SDC_BAD_DIR)/good.log || \
+	  { cat $(HANDOFF_SDC_BAD_DIR)/good.log; echo "test-handoff-sdc: the check failed on the good file"; exit 1; }
+	@echo "test-handoff-sdc: the check passed the good file"
+	@for entry in $(HANDOFF_SDC_FAULTS); do \
+	  file=$${entry%%:*}; rest=$${entry#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; \
+	  level=$${rest%%:*}; pattern=$${rest#*:}; \
+	  if $(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_SDC_BAD)/$$file $$mode signoff/$$level.limits.toml \
+	      > $(HANDOFF_SDC_BAD_DIR)/$$file.log; then \
+	    echo "test-handoff-sdc: the check passed $$file"; exit 1; fi; \
+	  grep -E "^check_handoff_sdc: FAIL $$file: $$pattern" $(HANDOFF_SDC_BAD_DIR)/$$file.log || \
+	    { cat $(HANDOFF_SDC_BAD_DIR)/$$file.log; echo "test-handoff-sdc: the check failed on $$file for another reason"; exit 1; }; \
+	done
+	@echo "test-handoff-sdc: the check failed on each bad file as it must"

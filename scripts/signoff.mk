@@ -38,6 +38,8 @@ signoff-scripts: layout handoff
 	$(MAKE) measure-targets
 	$(MAKE) check-timing-model
 	$(MAKE) test-timing-model
+	$(MAKE) check-handoff-sdc
+	$(MAKE) test-handoff-sdc
 	$(MAKE) check-abstract
 	$(MAKE) test-abstract
 	$(MAKE) abstract-trial
@@ -51,6 +53,8 @@ signoff-scripts: layout handoff
 	$(MAKE) test-identity
 	$(MAKE) reset-start
 	$(MAKE) test-reset-start
+	$(MAKE) check-reset-domains
+	$(MAKE) test-reset-domains
 	$(MAKE) power-split POWER_RUN=$(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) power-split POWER_RUN=$(SIGNOFF_OUT)/$(DESIGN)_125 POWER_SPLIT_NAME=power_split_125
 	$(MAKE) test-power-split
