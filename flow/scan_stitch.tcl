@@ -222,7 +222,24 @@ for {set sector 0} {$sector < $scan_chains} {incr sector} {
   incr first $count
   set order [shorten [out_and_back $sector_flops]]
   if {$sector == $lockup_sector} {
-    set order [concat [shorten [out_and_back $lockup_flops]] [list lockup] $order]
+    set lockup_order [shorten [out_and_back $lockup_flops]]
+
+    # Keep a synchronizer flop off the lockup latch, whose data input is live in functional mode
+    # and would be a second load on the synchronizer's stage.
+    set last [expr {[llength $lockup_order] - 1}]
+    set plain $last
+    while {$plain >= 0 && [lindex $lockup_order $plain 0] in $synchronizers} {
+      incr plain -1
+    }
+    if {$plain < 0} {
+      error "scan: every $scan_lockup_clock flop belongs to a synchronizer"
+    }
+    if {$plain != $last} {
+      puts "scan: [lindex $lockup_order $plain 0] moved to the lockup latch in place of [lindex $lockup_order $last 0]"
+      set lockup_order [concat [lrange $lockup_order 0 [expr {$plain - 1}]] \
+        [lrange $lockup_order [expr {$plain + 1}] end] [list [lindex $lockup_order $plain]]]
+    }
+    set order [concat $lockup_order [list lockup] $order]
   }
   set names [lmap entry $order {expr {$entry eq "lockup" ? "lockup" : [lindex $entry 0]}}]
 
