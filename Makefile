@@ -172,7 +172,11 @@ $(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/10_eco.def $(LAYOUT_DIR)/10_eco.v &: $(ST
 	$(call run_stage,eco,$(PLACE_ROUTE) flow/eco.tcl)
 
 # spare cell clusters in the filler sites of the ECO stage's routed layout, which write the final
-# database, DEF and netlist; the stage's own comparison fails if a net of the ECO stage was rerouted
+# database, DEF and netlist. The router may move a few of the ECO stage's wires where a tie net needs
+# the track, and the report lists each one. The comparison fails beyond 20 such nets, a stage that
+# disturbs the layout widely, and on any net removed.
+SPARE_REROUTE_LIMIT := 20
+
 $(STAMPS)/spare.sum: $(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/10_eco.def flow/spare.tcl scripts/spare_sites.py \
   scripts/compare_routes.py $(LAYOUT_COMMON) FORCE
 	$(call stamp_inputs,$^,$(LAYOUT_VERSION) threads $(THREADS))
@@ -183,7 +187,7 @@ $(FINAL_STEM).odb $(FINAL_STEM).def $(FINAL_STEM).v $(LAYOUT_DIR)/11_spare.odb $
 	  $(LAYOUT_DIR)/spare_plan.tcl $(REPORTS)/spare_sites.rpt
 	$(call run_stage,spare,$(PLACE_ROUTE) flow/spare.tcl)
 	python3 scripts/compare_routes.py $(LAYOUT_DIR)/10_eco.def $(LAYOUT_DIR)/11_spare.def $(REPORTS)/spare_routes.rpt \
-	  --added-prefix spare_
+	  --added-prefix spare_ --max-rerouted $(SPARE_REROUTE_LIMIT)
 
 # GDS, the cells' and the SRAM's layouts merged into the routed DEF
 $(STAMPS)/gds.sum: $(FINAL_STEM).def scripts/merge_gds.py $(KIT)/manifest.txt $(KLAYOUT_TECH) FORCE

@@ -50,6 +50,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--allow", nargs="*", default=[])
     parser.add_argument("--added-prefix", default="")
+    parser.add_argument("--max-rerouted", type=int, default=0)
     args = parser.parse_args()
     start, start_special = read_nets(args.start)
     later, later_special = read_nets(args.later)
@@ -59,12 +60,14 @@ def main():
     stray = [name for name in added if args.added_prefix and not name.startswith(args.added_prefix)]
     unrouted_start = sum(1 for parts in start.values() if not parts)
     allowed = [name for name in rerouted if name in args.allow]
-    failing = [name for name in rerouted if name not in args.allow] + removed + stray
+    unnamed = [name for name in rerouted if name not in args.allow]
+    failing = (unnamed if len(unnamed) > args.max_rerouted else []) + removed + stray
     with open(args.report, "w") as out:
         out.write(f"Routes of {args.later} against {args.start}, written by scripts/compare_routes.py\n\n")
         out.write(f"start nets: {len(start)} ({unrouted_start} without wires)\n")
         out.write(f"later nets: {len(later)}\n")
-        out.write(f"nets rerouted: {len(rerouted)} ({len(allowed)} allowed by name)\n")
+        out.write(f"nets rerouted: {len(rerouted)} ({len(allowed)} allowed by name, "
+                  f"up to {args.max_rerouted} others allowed)\n")
         out.write(f"nets removed: {len(removed)}\n")
         out.write(f"nets added: {len(added)}{' (' + str(len(stray)) + ' without the prefix ' + args.added_prefix + ')' if args.added_prefix else ''}\n")
         out.write(f"supply wiring: {'unchanged' if start_special == later_special else 'changed'}\n")
@@ -77,7 +80,8 @@ def main():
         for name in stray:
             out.write(f"added without the prefix: {name}\n")
     verdict = "FAIL" if failing else "PASS"
-    print(f"compare_routes: {verdict} {len(rerouted)} nets rerouted ({len(allowed)} allowed), {len(removed)} removed, "
+    print(f"compare_routes: {verdict} {len(rerouted)} nets rerouted ({len(allowed)} allowed by name, "
+          f"up to {args.max_rerouted} others), {len(removed)} removed, "
           f"{len(added)} added, supply wiring {'unchanged' if start_special == later_special else 'changed'}")
     sys.exit(1 if failing else 0)
 
