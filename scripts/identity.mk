@@ -15,14 +15,17 @@ ifeq ($(IDENTITY_COMMIT),)
 $(error IDENTITY_RELEASE=$(IDENTITY_RELEASE) is not a release that the identity checks know (1.1 or 1.2))
 endif
 
-# The differential run takes the 10 ns testbench, its bench runs and cases from release 1.2's commit
-# for every release, so that a bench changed for the 125 MHz grade or new case folders cannot
-# change what is compared.
-IDENTITY_BENCH_COMMIT := 650c25e
+# The repairs of the frame end, the FRAME_DROPS close and the register port's reset change the
+# function of these files on purpose. Both sides take them from the current tree, so the checks
+# compare every other unit with the release, and the testbench judges these.
+IDENTITY_REPAIRED := rtl/blr_line_timer.sv rtl/blr_frame_drops.sv rtl/blr_reg_front.sv rtl/blr_regs.sv
 
 IDENTITY_DIR := build/identity
 IDENTITY_REFERENCE := $(IDENTITY_DIR)/release_$(IDENTITY_RELEASE)
-IDENTITY_BENCH := $(IDENTITY_DIR)/bench_$(IDENTITY_BENCH_COMMIT)
+# The differential run takes the current testbench, its cases and its 10 ns bench runs, copied at
+# every call. Release 1.2's own testbench expects the frame end and the reset window from before
+# the repairs, so its runs no longer reach their end on either side.
+IDENTITY_BENCH := $(IDENTITY_DIR)/bench
 IDENTITY_CURRENT := $(IDENTITY_DIR)/current
 IDENTITY_PLANTED_RUN := $(IDENTITY_DIR)/planted_run
 IDENTITY_PLANTED_PROOF := $(IDENTITY_DIR)/planted_proof
@@ -47,16 +50,9 @@ $(IDENTITY_REFERENCE)/design.json: scripts/identity.mk
 	git archive $(IDENTITY_COMMIT) rtl design.json $(IDENTITY_PATCH) | tar -x -C $(@D)
 	$(if $(IDENTITY_PATCH),patch -s -p1 -d $(@D) < $(@D)/$(IDENTITY_PATCH))
 
-# the testbench with its bench runs and cases
-$(IDENTITY_BENCH)/design.json: scripts/identity.mk
-	@echo "identity: taking the testbench and cases from commit $(IDENTITY_BENCH_COMMIT) into $(@D)"
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	git archive $(IDENTITY_BENCH_COMMIT) tb design.json tests/cases | tar -x -C $(@D)
-
 # Copy the current RTL at every call, so that all checks see one state of a tree that is being edited.
 # The block proof takes every bank as a black box, because the bank has a proof of its own.
-identity-copies: $(IDENTITY_REFERENCE)/design.json $(IDENTITY_BENCH)/design.json
+identity-copies: $(IDENTITY_REFERENCE)/design.json
 	@echo "identity: comparing with release $(IDENTITY_RELEASE) ($(IDENTITY_COMMIT))"
 	@echo "identity: copying the current RTL to $(IDENTITY_CURRENT)"
 	@git status --short -- rtl design.json | sed 's/^/identity: not committed: /'
@@ -64,6 +60,14 @@ identity-copies: $(IDENTITY_REFERENCE)/design.json $(IDENTITY_BENCH)/design.json
 	  $(IDENTITY_PLANTED_BANK)
 	@mkdir -p $(IDENTITY_CURRENT)
 	cp -r rtl design.json $(IDENTITY_CURRENT)/
+	@echo "identity: copying the testbench, its cases and its 10 ns bench runs to $(IDENTITY_BENCH)"
+	@rm -rf $(IDENTITY_BENCH)
+	@mkdir -p $(IDENTITY_BENCH)/tests
+	cp -r tb $(IDENTITY_BENCH)/
+	cp -r tests/cases $(IDENTITY_BENCH)/tests/
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["bench"]["plusargs"] = [r for r in d["bench"]["plusargs"] if "+clk_period_ns=10.0" in r.split()]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $(IDENTITY_BENCH)/design.json
+	@echo "identity: taking the repaired files from the current tree into both sides: $(IDENTITY_REPAIRED)"
+	for file in $(IDENTITY_REPAIRED); do cp $$file $(IDENTITY_REFERENCE)/$$file || exit 1; done
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_RUN)
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_PROOF)
 	cp -r $(IDENTITY_CURRENT) $(IDENTITY_PLANTED_BANK)

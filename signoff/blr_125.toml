@@ -16,25 +16,8 @@ name = "shift"
 sdc = ["flow/constraints/blr_shift.sdc"]
 vars = { CLK_PERIOD = "8.0" }
 
-# release 1.4's layout, kept whole under the spare cells
+# release 1.4's footprint and pins, on which the chip's floorplan rests
 [frozen]
 start = "build/releases/1.4/build/blr/final/blr_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*"]
-reason = "release 1.5 adds clusters of spare cells into the filler sites of release 1.4's routed layout and moves, resizes and reroutes nothing of it, so the chip keeps release 1.4's port arcs, timing models, abstract, grid and feed points. Release 1.4's final layout, which make release-1.4 rebuilds from its commit, is the start. The spare cells (spare_*) are new by design and excepted. The filler, which is taken out and placed again around them, is not held by these keeps. The goals below hold the frozen check's figures: no cell of release 1.4 moved or resized, and no net of release 1.4 rerouted."
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The figure counts every net whose wiring differs from the start, so the 304 tie nets of the
-# spare cells, which release 1.4 does not have, count too. No net of release 1.4 is rerouted: the
-# spare stage compares every net's wiring and fails otherwise (build/blr/reports/spare_routes.rpt).
-[[goal]]
-figure = "nets_rerouted"
-min = 304
-max = 304
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the repairs of the line timer, FRAME_DROPS and the register port are laid out anew from the RTL, so the cells, wires and clock tree are new. The chip's floorplan and its wiring to the block rest on release 1.4's die, core, ports, pin shapes and pin order, which flow/floorplan.tcl and flow/blr_pins.tcl place, and these stay. Release 1.4's final layout, which make release-1.4 rebuilds from its commit, is the start."
