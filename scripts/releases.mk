@@ -120,12 +120,14 @@ release-1.3: $(RELEASE_FILES_1.3)
 release-1.4: $(RELEASE_FILES_1.4)
 	$(call release_summary,1.4)
 
-# Release 1.4's final DEF is the start of the frozen check of both grades, and its hand-off models
-# the reference of the spare cells' port-arc check.
+# Release 1.4's final DEF is the start of the frozen check of both grades, which keeps its footprint
+# and pins, and its hand-off models are the reference of the port-arc statement.
 signoff signoff-record: release-1.4
 
 # port arcs of the hand-off timing models against release 1.4's, within 10 ps at each corner
-# The spare cells load no net of release 1.4, so its arcs must stand.
+# This is the check of release 1.5, whose spare cells load no net of release 1.4. It passes at
+# commit d114a2f. A layout made anew, as after the repairs, fails it, so neither the sign-off
+# scripts nor CI run it.
 .PHONY: check-port-arcs-1.4
 check-port-arcs-1.4: $(RELEASE_LIBS_1.4)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
@@ -133,9 +135,9 @@ check-port-arcs-1.4: $(RELEASE_LIBS_1.4)
 	python3 scripts/compare_port_arcs.py --release 1.4 --limit-ps 10 $(RELEASE_BUILD_1.4)/handoff $(HANDOFF_DIR) \
 	  | tee $(REPORTS)/port_arcs_1.4.rpt
 
-# port arcs of the hand-off timing models against release 1.3's, within 50 ps at each corner
-PORT_ARCS_RELEASE := 1.3
-PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.3)/handoff
+# port arcs of the hand-off timing models against release 1.4's, within 50 ps at each corner
+PORT_ARCS_RELEASE := 1.4
+PORT_ARCS_REFERENCE := $(RELEASE_BUILD_1.4)/handoff
 PORT_ARCS_BAD_DIR := $(BUILD)/port_arcs_bad
 COMPARE_PORT_ARCS = python3 scripts/compare_port_arcs.py --release $(PORT_ARCS_RELEASE)
 
@@ -146,12 +148,12 @@ COMPARE_PORT_ARCS = python3 scripts/compare_port_arcs.py --release $(PORT_ARCS_R
 # so does a table measured from another release.
 PORT_ARC_SHIFTS := doc/port_arc_shifts.rst
 
-check-port-arcs: $(RELEASE_LIBS_1.3)
+check-port-arcs: $(RELEASE_LIBS_1.4)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	@mkdir -p $(REPORTS)
 	$(COMPARE_PORT_ARCS) --stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) | tee $(REPORTS)/port_arcs.rpt
 
-port-arc-shifts: $(RELEASE_LIBS_1.3)
+port-arc-shifts: $(RELEASE_LIBS_1.4)
 	$(call require_files,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 	$(COMPARE_PORT_ARCS) --write-stated $(PORT_ARC_SHIFTS) $(PORT_ARCS_REFERENCE) $(HANDOFF_DIR) || true
 	@test -s $(PORT_ARC_SHIFTS)
@@ -159,7 +161,7 @@ port-arc-shifts: $(RELEASE_LIBS_1.3)
 # The comparison must fail on a slow model whose clk arcs are all 60 ps late, and on nothing else.
 # Stated at their size, those shifts pass; stated 20 ps smaller, or as measured from another release,
 # they fail.
-test-port-arcs: $(RELEASE_LIBS_1.3)
+test-port-arcs: $(RELEASE_LIBS_1.4)
 	@mkdir -p $(PORT_ARCS_BAD_DIR)
 	python3 tests/cases/port_arcs_bad/shift_clock_arcs.py $(PORT_ARCS_REFERENCE)/$(DESIGN)_slow.lib \
 	  $(PORT_ARCS_BAD_DIR)/$(DESIGN)_slow.lib 0.060

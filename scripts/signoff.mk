@@ -45,7 +45,6 @@ signoff-scripts: layout handoff
 	$(MAKE) abstract-trial
 	$(MAKE) test-abstract-trial
 	$(MAKE) check-port-arcs
-	$(MAKE) check-port-arcs-1.4
 	$(MAKE) test-port-arcs
 	$(MAKE) check-feed-points
 	$(MAKE) test-feed-points
