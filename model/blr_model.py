@@ -675,24 +675,64 @@ def frame_kill_cycle(frame, reset_cycles):
     return None
 
 
-def output_line_starts(frame):
+# starts of the stored lines of every frame, by reset epoch and line index
+def stored_line_starts(frames):
+    starts = {}
+    for frame in frames:
+        for n, start in frame.line_start.items():
+            starts.setdefault((frame.epoch, n), []).append(start)
+    for cycles in starts.values():
+        cycles.sort()
+    return starts
+
+
+# The last seven lines replay the frame's last seven-line span, but line y starts no later than
+# on the first stored line of index y + 7 - H that starts after line H - 1. That line comes
+# seven line periods after line y, as the anchor line of any other output line does.
+def output_line_starts(frame, stored):
     lines = []
     height = frame.settings.lines
     for n, start in sorted(frame.line_start.items()):
         if n >= APRON:
             lines.append(OutputLine(frame, n - APRON, start + GRANT_OFFSET))
     if height - 1 in frame.line_start:
-        span = frame.line_start[height - 1] - frame.line_start[height - 8]
+        last = frame.line_start[height - 1]
+        span = last - frame.line_start[height - 8]
         for y in range(height - 7, height):
-            lines.append(OutputLine(frame, y, frame.line_start[y] + span + GRANT_OFFSET))
+            anchor = frame.line_start[y] + span
+            later = stored.get((frame.epoch, y + APRON - height), [])
+            index = bisect.bisect_right(later, last)
+            if index < len(later):
+                anchor = min(anchor, later[index])
+            lines.append(OutputLine(frame, y, anchor + GRANT_OFFSET))
     return lines
+
+
+# The start of input line H - 1 arms the frame's close, and pixel 0 of the first output line
+# launched after it takes the arm. Such a line is anchored 21 cycles before that start or
+# later, so its pixel 0 counts its drops 13 cycles after the start or later.
+CLOSE_ARM_DELAY = GRANT_OFFSET + DROP_OFFSET - 21
+
+
+def close_arm_cycles(frames, reset_cycles):
+    cycles = []
+    for frame in frames:
+        last = frame.settings.lines - 1
+        if last not in frame.line_start:
+            continue
+        cycle = frame.line_start[last] + CLOSE_ARM_DELAY
+        kill = frame_kill_cycle(frame, reset_cycles)
+        if kill is None or cycle < kill:
+            cycles.append(cycle)
+    return cycles
 
 
 def schedule_lines(frames, reset_cycles):
     lines = []
+    stored = stored_line_starts(frames)
     for frame in frames:
         kill = frame_kill_cycle(frame, reset_cycles)
-        for line in output_line_starts(frame):
+        for line in output_line_starts(frame, stored):
             if kill is None or line.start - 6 < kill:
                 lines.append(line)
     lines.sort(key=lambda line: line.start)
@@ -886,10 +926,12 @@ class BlockModel:
                 events.append((access_cycle(record.cycle), 1, "check", record))
         for record in stage.register_writes:
             events.append((access_cycle(record.cycle), 1, "write", record))
+        for cycle in close_arm_cycles(stage.frames, stage.reset_cycles):
+            events.append((cycle, 2, "arm", None))
         for pixel in outputs:
-            events.append((pixel.start + DROP_OFFSET, 2, "pixel", pixel))
+            events.append((pixel.start + DROP_OFFSET, 3, "pixel", pixel))
         for cycle, bits in status_events:
-            events.append((cycle, 2, "status", bits))
+            events.append((cycle, 3, "status", bits))
         for record in records:
             if record.kind == KIND_CHECK and not record.frame_read:
                 cycle = float("inf") if record.is_end else record.cycle
@@ -900,6 +942,8 @@ class BlockModel:
         for cycle, _, kind, value in events:
             if kind == "reset":
                 registers.reset()
+            elif kind == "arm":
+                registers.arm_close()
             elif kind == "pixel":
                 registers.add_drops(value.drops)
                 registers.count_frame_drops(value, cycle)
@@ -928,7 +972,9 @@ class RegisterFile:
         self.running = 0
         self.frame_drops = 0
         self.frame_number = 0
-        self.open_frame = None
+        self.frame_open = False
+        self.close_armed = False
+        self.close_due = False
 
     def write(self, addr, value):
         if addr == REG_DROPS:
@@ -952,20 +998,32 @@ class RegisterFile:
     def set_status(self, bits):
         self.status |= bits
 
-    # Pixel 0 of a frame's output line 0 closes the frame still open and opens its
-    # own. Pixel W - 1 of line H - 1 closes its own frame, unless that frame was
-    # closed already, as when the next frame came early.
+    def arm_close(self):
+        self.close_armed = True
+
+    # Pixel 0 of an output line 0 closes the open frame and opens its own. Pixel 0 of the first
+    # line after an arm takes the arm, and pixel W - 1 of a line H - 1 after it closes the open
+    # frame, unless a line 0 comes first. A line 0 takes the arm too, or drops the close.
     def count_frame_drops(self, pixel, cycle):
         first = pixel.y == 0 and pixel.x == 0
         last = pixel.y == pixel.settings.lines - 1 and pixel.x == pixel.settings.width - 1
-        if first and self.open_frame is not None:
+        if last and self.close_due:
+            self.close_due = False
+            self.running += pixel.drops
+            if self.frame_open:
+                self.load_frame_drops(cycle)
+                self.frame_open = False
+            return
+        if first and self.frame_open:
             self.load_frame_drops(cycle)
         self.running += pixel.drops
         if first:
-            self.open_frame = pixel.frame
-        elif last and self.open_frame == pixel.frame:
-            self.load_frame_drops(cycle)
-            self.open_frame = None
+            self.frame_open = True
+            self.close_due = self.close_armed
+            self.close_armed = False
+        elif pixel.x == 0 and self.close_armed:
+            self.close_due = True
+            self.close_armed = False
 
     def load_frame_drops(self, cycle):
         self.frame_drops = self.running & FRAME_COUNT_MASK

@@ -139,7 +139,7 @@ def check_frame_drops():
     expect("a read in the cycle of a load returns the old value", result.summary[0][2], 0)
     expect("a read after a load returns the new value", result.summary[1][2], 1 << 24 | counts[0])
 
-    # an early frame: frame A's late last line closes nothing
+    # pixel 0 of the first line after the arm takes it, and pixel W - 1 of line H - 1 then closes
     registers = bm.RegisterFile()
     settings = bm.Settings(width=16, lines=10)
 
@@ -150,17 +150,54 @@ def check_frame_drops():
         registers.count_frame_drops(pixel, len(registers.loads))
 
     count(0, 0, 0, 1)
-    count(0, 5, 3, 2)
-    count(1, 0, 0, 4)
-    count(0, 9, 15, 5)
-    count(1, 9, 15, 1)
-    expect("early frame: A closed by B's pixel 0, B by its last pixel", [w for _, w in registers.loads],
-           [0x01000003, 0x0200000a])
+    count(0, 1, 0, 2)
+    registers.arm_close()
+    count(0, 2, 0, 4)
+    count(0, 9, 15, 8)
+    count(1, 0, 0, 16)
+    expect("arm taken by line 2: A closed by its last pixel", [w for _, w in registers.loads], [0x0100000f])
+
+    # a line 0 that comes before the last pixel drops the close and closes the frame itself
+    count(1, 1, 0, 1)
+    registers.arm_close()
+    count(1, 2, 0, 2)
+    count(2, 0, 0, 4)
+    count(1, 9, 15, 8)
+    count(2, 9, 15, 1)
+    expect("line 0 before the last pixel: B closed by C's pixel 0, C never by event 1",
+           [w for _, w in registers.loads], [0x0100000f, 0x02000013])
+
+    # line 0 of a frame of 8 lines takes the arm of its own line 7
+    registers.arm_close()
+    count(3, 0, 0, 2)
+    count(3, 9, 15, 1)
+    expect("arm taken by line 0: D's pixel 0 closes C, D's last pixel closes D", [w for _, w in registers.loads],
+           [0x0100000f, 0x02000013, 0x0300000d, 0x04000003])
     registers.reset()
     expect("rst_n clears FRAME_DROPS", registers.read(bm.REG_FRAME_DROPS), 0)
-    count(2, 0, 0, 3)
-    count(2, 9, 15, 0)
+    registers.arm_close()
+    count(4, 0, 0, 3)
+    count(4, 9, 15, 0)
     expect("the first frame after rst_n loads frame number 1", registers.read(bm.REG_FRAME_DROPS), 0x01000003)
+
+
+# Check the last seven lines against the next frame's lines, worked by hand
+def check_tail_anchors():
+    records = [bm.reg_write(10, bm.REG_WIDTH, 16), bm.reg_write(50, bm.REG_LINES, 8)]
+    starts = {0: [500 + 200 * n for n in range(8)]}
+    starts[1] = [starts[0][7] + 450 + 60 * n for n in range(8)]
+    for frame, cycles in starts.items():
+        for n, line_start in enumerate(cycles):
+            for column in range(30):
+                records.append(bm.beat(line_start + 2 * column, 0, int(n == 0 and column == 0), int(column == 29)))
+    records.append(bm.checkpoint(starts[1][7] + 2000, is_end=True))
+    result = bm.BlockModel().run(records)
+    offsets = {frame: [line.start - bm.GRANT_OFFSET - starts[frame][7] for line in result.lines
+                       if line.frame.index == frame and line.y >= 1]
+               for frame in starts}
+    expect("A's last lines: replayed, then on B's lines 2 to 6", offsets[0], [200, 400, 570, 630, 690, 750, 810])
+    expect("B's last lines replayed, as the input stops", offsets[1], [60, 120, 180, 240, 300, 360, 420])
+    expect("no output line cut", result.summary[-1][1], 0)
 
 
 # Check the vectorized grant rules against the scalar ones
@@ -248,6 +285,7 @@ def main():
     check_booth()
     check_flat()
     check_frame_drops()
+    check_tail_anchors()
     check_grant_rules()
     check_formats()
     check_normalizer()

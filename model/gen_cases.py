@@ -627,18 +627,17 @@ def case_frames(lanes, skew):
     start += 5 * period
     _, start = case.frame(start, blur(12, 78), (period,))
 
-    # frame G (W 16, 20 lines) is followed so closely by frame H (9 lines) that
-    # H's output line 0 comes between G's last two output lines, so G's line 19
-    # runs with H's LINES. Its pixels are static, so that makes no difference.
-    # One late beat in each keeps both out of the bench's latency figures, which
-    # expect every output frame to end before the next one starts.
+    # Frame G (W 16, 20 lines) is followed so closely by frame H (9 lines) that
+    # G's lines 14 to 19 start on H's lines 1 to 6, ahead of their replayed
+    # times, and G's line 19 still keeps its own LINES. One late beat in each
+    # keeps both out of the bench's latency figures.
     cycle = case.settings(start + period, width=16, lines=20)
     words = blur(20, 30)
     words[19] = pack_array(*case.rng.integers(0, 1024, size=(4, 30)), 500, 0, 0, 0)
     starts_g = late_beat_frame(case, cycle + REGISTER_GUARD, words, period)
     case.settings(starts_g[10], lines=9)
-    late_beat_frame(case, starts_g[19] + 200, blur(9, 30), 160)
-    case.checks.append(check_overtaken_line(len(starts_g) - 1))
+    starts_h = late_beat_frame(case, starts_g[19] + 200, blur(9, 30), 160)
+    case.checks.append(check_lines_on_next_frame(range(14, 20), len(starts_g), starts_h))
     case.end()
     return case
 
@@ -655,14 +654,21 @@ def late_beat_frame(case, start, words, period):
     return starts
 
 
-def check_overtaken_line(y):
+# The given last lines of the last frame but one start on the next frame's lines
+# and run, with their own settings, before its output line 0.
+def check_lines_on_next_frame(rows, height, next_starts):
     def check(result):
         frames = sorted({p.frame for p in result.pixels})
-        last = [p for p in result.pixels if p.frame == frames[-2] and p.y == y]
         first = [p for p in result.pixels if p.frame == frames[-1] and p.y == 0]
-        if not last or not first or last[0].start <= first[-1].start or last[0].settings.lines >= y:
-            return [f"line {y} of the last frame but one does not follow the next frame's line 0"]
-        return []
+        problems = []
+        for y in rows:
+            line = [p for p in result.pixels if p.frame == frames[-2] and p.y == y]
+            anchor = next_starts[y + bm.APRON - height] + bm.GRANT_OFFSET
+            if not line or line[0].start != anchor or line[-1].start >= first[0].start:
+                problems.append(f"line {y} of the last frame but one does not start on the next frame's lines")
+            elif line[0].settings.lines != height:
+                problems.append(f"line {y} of the last frame but one runs with LINES {line[0].settings.lines}")
+        return problems
     return check
 
 
@@ -1128,11 +1134,10 @@ def case_frame_drops_early(lanes, skew):
     blur = lambda n: random_words(case.rng, (n, columns), speed=14, coc_max=7)
     cycle = case.settings(LEAD_IN, width=width, lines=16, edges=0, gain=64)
 
-    # Frame G (16 lines, 600 apart) is followed early by frame F (200 apart), whose
-    # output line 0 starts before G's lines 13 to 15. Those lines take F's
-    # settings, so G's line 15 ends on pixel W - 1 of line H - 1 while F is open,
-    # and F's own line 15 starts during it. One late beat in each keeps both out
-    # of the bench's latency figures.
+    # Frame G (16 lines, 600 apart) is followed early by frame F (200 apart), so
+    # G's lines 11 to 15 start on F's lines 2 to 6, before their replayed times,
+    # and end before F's output line 0. G's line 15 closes G, and F's closes F.
+    # One late beat in each keeps both out of the bench's latency figures.
     start = cycle + REGISTER_GUARD
     words = [blur(16), blur(16)]
 
@@ -1141,9 +1146,11 @@ def case_frame_drops_early(lanes, skew):
         starts_f = late_beat_frame(target, starts_g[-1] + 1250, words[1], 200)
         return starts_g, starts_f
 
-    fit_dropping_words(case, build, words, [(0, y, x) for y in (13, 14, 15) for x in (0, width - 1)])
+    # G's pixel W - 1 of line 15 has no busy bank and too few taps to drop any.
+    spots = [(y, x) for y in (13, 14) for x in (0, width - 1)] + [(15, 0), (15, width - 3)]
+    fit_dropping_words(case, build, words, [(0, y, x) for y, x in spots])
     starts_g, starts_f = build(case, words)
-    close_g = first_pixel_load(starts_f)
+    close_g = last_pixel_cycle(starts_f[6], width) + bm.DROP_OFFSET
     case.read_frame_drops(even(close_g + 100))
     case.read_frame_drops(even(starts_f[-1] + 200))
     close_f = last_pixel_load(starts_f, width)
@@ -1153,26 +1160,36 @@ def case_frame_drops_early(lanes, skew):
         problems = []
         pixels_g = frame_pixels(result, 0)
         opening = frame_pixels(result, 1)[(0, 0)].start
-        late = [y for y in range(16) if (y, 0) in pixels_g and pixels_g[(y, 0)].start > opening]
-        if late != [13, 14, 15] or not all(pixels_g[(y, x)].drops for y in late for x in (0, width - 1)):
-            problems.append(f"G's late lines are {late}, planned 13 to 15 with drops")
+        claimed = [y for y in range(16) if (y, 0) in pixels_g and
+                   pixels_g[(y, 0)].start == starts_f[y - 9] + bm.GRANT_OFFSET]
+        if claimed != [11, 12, 13, 14, 15] or not all(pixels_g[spot].drops for spot in spots):
+            problems.append(f"G's lines on F's lines are {claimed}, planned 11 to 15 with drops")
         last = pixels_g.get((15, width - 1))
-        if last is None or not last.start - 3 * (width - 1) < starts_f[-1] < last.start + bm.DROP_OFFSET:
-            problems.append("F's line 15 does not start during G's line 15")
+        if last is None or last.start >= opening:
+            problems.append("G's line 15 does not end before F's output line 0")
         return problems
     case.checks.append(check_late_lines)
 
-    # Frame J (10 lines) is followed by K so closely that K's output line 0
-    # starts 36 cycles after J's line 9, which is cut before its pixel W - 1.
+    # Frame J (10 lines) is followed by K, whose line 6 ends after 11 beats and
+    # whose line 7 starts 36 cycles after it. J's line 9 starts on K's line 6, so
+    # K's output line 0 cuts it before its pixel W - 1, and K's pixel 0 closes J.
     cycle = case.settings(close_f + 600, lines=10)
     starts_j = late_beat_frame(case, cycle + REGISTER_GUARD, blur(10), 200)
-    starts_k, _ = case.frame(starts_j[-1] + 106, blur(10), (190,))
-    close_j = first_pixel_load(starts_k)
+    words_k = blur(10)
+    starts_k = [starts_j[-1] + 106 + 190 * n for n in range(7)]
+    starts_k += [starts_k[6] + 36 + 190 * n for n in range(3)]
+    for n, line_start in enumerate(starts_k):
+        case.line(line_start, words_k[n][:11] if n == 6 else words_k[n], tuser=n == 0)
+    close_j = starts_k[7] + bm.GRANT_OFFSET + bm.DROP_OFFSET
     case.read_frame_drops(even(close_j + 100))
     case.checks.append(check_cut_line(2, 9, 12))
     case.checks.append(check_load_count(4))
     case.end()
     return case
+
+
+def last_pixel_cycle(anchor, width):
+    return anchor + bm.GRANT_OFFSET + 3 * (width - 1)
 
 
 def check_cut_line(frame_index, y, count):
@@ -1286,6 +1303,192 @@ def case_frame_drops_resets(lanes, skew):
     return case
 
 
+# Last seven lines against the next frame
+
+def claimed_anchor(starts_next, height, y):
+    return starts_next[y + bm.APRON - height]
+
+
+def replayed_anchor(starts, y):
+    return starts[y] + starts[-1] - starts[-8]
+
+
+# Each listed last line of a frame starts on the next frame's line of index y + 7 - H,
+# the others on their replayed time, and every line of the frame is whole.
+def check_last_lines(frame_index, starts, starts_next, claimed, width):
+    def check(result):
+        height = len(starts)
+        problems = []
+        for y in range(height - bm.APRON, height):
+            line = [p for p in result.pixels if p.frame == frame_index and p.y == y]
+            if y in claimed:
+                anchor, label = claimed_anchor(starts_next, height, y), "the next frame's line"
+            else:
+                anchor, label = replayed_anchor(starts, y), "its replayed time"
+            if not line or line[0].start != anchor + bm.GRANT_OFFSET:
+                problems.append(f"frame {frame_index} line {y} does not start on {label}")
+        for y in range(height):
+            count = sum(1 for p in result.pixels if p.frame == frame_index and p.y == y)
+            if count != width:
+                problems.append(f"frame {frame_index} line {y} has {count} pixels, planned {width}")
+        return problems
+    return check
+
+
+def check_status(status):
+    def check(result):
+        if result.summary[-1][1] != status:
+            return [f"STATUS 0x{result.summary[-1][1]:02x} at the end, planned 0x{status:02x}"]
+        return []
+    return check
+
+
+def case_frame_end(lanes, skew):
+    case = Case("frame_end", 122, lanes, skew)
+
+    # Frame A (W 480, 16 lines, 1,500 apart) is followed one period after its line 15 by
+    # frame B (1,440 apart). A's line 9 is due on B's line 0 either way, and its lines 10 to
+    # 15 start on B's lines 1 to 6, so that B's output line 0 follows A's line 15 by 3 W.
+    width, lines = 480, 16
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+    start = cycle + REGISTER_GUARD
+    starts_a, _ = case.frame(start, natural_frame(case.rng, lines, width + 14, 0), (1500,))
+    starts_b, _ = case.frame(start + 24000, natural_frame(case.rng, lines, width + 14, 1), (1440,))
+    case.checks.append(check_last_lines(0, starts_a, starts_b, range(10, 16), width))
+    case.checks.append(check_last_lines(1, starts_b, [], [], width))
+    blanking = even(last_output_cycle(starts_b, width) + 100)
+    case.read_frame_drops(blanking)
+
+    # Two frames of 8 lines, whose line periods fall from 1,700 to 1,440 cycles, so that
+    # B's line 7 starts before A's line 7 would have been replayed.
+    lines = 8
+    cycle = case.settings(blanking + 200, lines=lines)
+    start = cycle + REGISTER_GUARD
+    starts_a, start = case.frame(start, natural_frame(case.rng, lines, width + 14, 2), (1700,))
+    starts_b, _ = case.frame(start, natural_frame(case.rng, lines, width + 14, 3), (1440,))
+    case.checks.append(check_last_lines(2, starts_a, starts_b, range(2, 8), width))
+    case.checks.append(check_last_lines(3, starts_b, [], [], width))
+    blanking = even(last_output_cycle(starts_b, width) + 100)
+    case.read_frame_drops(blanking)
+
+    # The seven periods of frame A (W 64, 8 lines) add up to the 65,535-cycle limit, and
+    # frame B starts 12,000 cycles after A's line 7 with lines 3 W apart. A's line 1 is
+    # replayed, and its lines 2 to 7 start on B's lines 1 to 6.
+    width = 64
+    cycle = case.settings(blanking + 200, width=width)
+    start = cycle + REGISTER_GUARD
+    blur = lambda: random_words(case.rng, (lines, width + 14), speed=8, coc_max=5)
+    starts_a, start = case.frame(start, blur(), (9362,) * 6 + (9363,))
+    if starts_a[-1] - starts_a[0] != 65535:
+        raise SystemExit("frame_end: A's last seven periods miss the limit")
+    starts_b, _ = case.frame(starts_a[-1] + 12000, blur(), (3 * width,))
+    case.checks.append(check_last_lines(4, starts_a, starts_b, range(2, 8), width))
+    case.checks.append(check_last_lines(5, starts_b, [], [], width))
+    case.checks.append(check_load_count(6))
+    case.checks.append(check_status(0))
+    case.end()
+    return case
+
+
+# FRAME_DROPS against the arm of the next frame
+
+ARM_WIDTH = 54
+ARM_LINES = 8
+ARM_PERIOD_A = 182
+ARM_PERIOD_B = 162
+ARM_FIRST_GAP = 140
+
+
+def arm_pair(case, start, gap, short_line=None):
+    width, lines = ARM_WIDTH, ARM_LINES
+    blur = lambda: random_words(case.rng, (lines, width + 14), speed=14, coc_max=7)
+    starts_a, _ = case.frame(start, blur(), (ARM_PERIOD_A,))
+    words = blur()
+    starts_b = [starts_a[-1] + ARM_FIRST_GAP + gap + ARM_PERIOD_B * n for n in range(lines)]
+    if short_line is not None:
+        starts_b[7] = starts_b[6] + short_line
+    for n, line_start in enumerate(starts_b):
+        row = words[n]
+        if short_line is not None and n == 6:
+            row = row[:(short_line - 2) // 2 + 1]
+        case.line(line_start, row, tuser=n == 0)
+    return starts_a, starts_b
+
+
+def last_load_on(anchor):
+    return anchor + bm.GRANT_OFFSET + 3 * (ARM_WIDTH - 1) + bm.DROP_OFFSET
+
+
+def check_loads(planned):
+    def check(result):
+        cycles = [cycle for cycle, _ in result.frame_loads]
+        if cycles != planned:
+            return [f"FRAME_DROPS loads in cycles {cycles}, planned {planned}"]
+        return []
+    return check
+
+
+def check_frame_drops(frames):
+    def check(result):
+        return [f"frame {frame} drops no tap" for frame in frames
+                if not sum(p.drops for p in result.pixels if p.frame == frame)]
+    return check
+
+
+def case_frame_drops_arm(lanes, skew):
+    case = Case("frame_drops_arm", 123, lanes, skew)
+    cycle = case.settings(LEAD_IN, width=ARM_WIDTH, lines=ARM_LINES, edges=0, gain=64)
+
+    # Each frame B has its TUSER beat 140 + g cycles after A's line 7 and lines 3 W apart, for g
+    # from 20 to 34. A's last lines start on B's lines 0 to 6, so A's line 7 is launched 3 W
+    # before B's output line 0 and does not take B's arm. Both close at their last pixel, and a
+    # read after B's last pixel gives B's frame number and count.
+    start = cycle + REGISTER_GUARD
+    loads = []
+    for gap in range(20, 35):
+        starts_a, starts_b = arm_pair(case, start, gap)
+        loads += [last_load_on(starts_b[6]), last_pixel_load(starts_b, ARM_WIDTH)]
+        read = even(last_output_cycle(starts_b, ARM_WIDTH) + 100)
+        case.read_frame_drops(read)
+        start = read + 300
+    case.checks.append(check_loads(loads))
+    case.checks.append(check_frame_drops(range(30)))
+    case.end()
+    return case
+
+
+def case_frame_drops_cut(lanes, skew):
+    case = Case("frame_drops_cut", 124, lanes, skew)
+    width, lines = ARM_WIDTH, ARM_LINES
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # A first frame fills the slots that the short lines of the frames B leave partly unwritten,
+    # so that every centre reads a word of some line.
+    starts, _ = case.frame(cycle + REGISTER_GUARD, random_words(case.rng, (lines, width + 14)), (ARM_PERIOD_A,))
+    loads = [last_pixel_load(starts, width)]
+    start = even(last_output_cycle(starts, width) + 300)
+
+    # As in frame_drops_arm with g = 28, but B's line 6 ends early, so that its line 7 starts d
+    # cycles after it, for d from 23 to 32. A's line 7 starts on B's line 6 and is cut by B's
+    # output line 0 after (d - 3) / 3 + 1 pixels. B's pixel 0 closes A, and B's last pixel
+    # closes B.
+    cuts = {}
+    for short_line in range(23, 33):
+        starts_a, starts_b = arm_pair(case, start, 28, short_line)
+        loads += [starts_b[7] + bm.GRANT_OFFSET + bm.DROP_OFFSET, last_pixel_load(starts_b, width)]
+        cuts[2 * len(cuts) + 1] = (short_line - 3) // 3 + 1
+        read = even(last_output_cycle(starts_b, width) + 100)
+        case.read_frame_drops(read)
+        start = read + 300
+    for frame, count in cuts.items():
+        case.checks.append(check_cut_line(frame, lines - 1, count))
+    case.checks.append(check_loads(loads))
+    case.checks.append(check_frame_drops(range(1, 21)))
+    case.checks.append(check_status(bm.STATUS_LINE_LENGTH | bm.STATUS_LINE_PERIOD))
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "shapes": case_shapes,
@@ -1308,6 +1511,9 @@ CASES = {
     "frame_drops_tuser": case_frame_drops_tuser,
     "frame_drops_resets": case_frame_drops_resets,
     "lines_1080p60": case_lines_1080p60,
+    "frame_end": case_frame_end,
+    "frame_drops_arm": case_frame_drops_arm,
+    "frame_drops_cut": case_frame_drops_cut,
 }
 
 # cases that only the 125 MHz grade needs

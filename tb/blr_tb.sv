@@ -46,6 +46,9 @@ module blr_tb;
   // rises: two edges for the reset synchronizer, two to refill the acknowledge synchronizer, then
   // the starting edge.
   localparam int RESET_START_EDGE = 5;
+  // An access that the clk side performed before rst_n fell may still be acknowledged at one of the
+  // first two reg_clk edges after the fall, while the reset crosses into reg_clk.
+  localparam int EARLY_ACK_EDGES = 2;
 
   // ports
   logic clk;
@@ -148,6 +151,7 @@ module blr_tb;
   int checkpoints_done = 0;
   int ack_rise_count = 0;
   int last_rise_edge = -100;
+  int clk_reset_fall_edge = -100;
   realtime reset_end_time = 0.0;
   realtime raise_time = 0.0;
   bit [31:0] held_rdata = '0;
@@ -169,7 +173,9 @@ module blr_tb;
   string frame_reason [0:FRAME_DEPTH-1];
   bit frame_measured [0:FRAME_DEPTH-1];
   int frame_case [0:FRAME_DEPTH-1];
+  int frame_epoch [0:FRAME_DEPTH-1];
   int case_index = 0;
+  int clk_reset_count = 0;
   int line_start [0:LINE_DEPTH-1];
   int line_count = 0;
   int current_frame = -1;
@@ -394,8 +400,14 @@ module blr_tb;
     last_rise_edge = reg_edge_at($realtime);
   end
 
+  always @(negedge rst_n) clk_reset_fall_edge = reg_edge_at($realtime);
+
+  function automatic bit early_ack(input int rise_edge);
+    return rise_edge - clk_reset_fall_edge >= 1 && rise_edge - clk_reset_fall_edge <= EARLY_ACK_EDGES;
+  endfunction
+
   always @(posedge reg_ack) begin
-    if (checks_armed && (rst_n !== 1'b1 || reg_rst_n !== 1'b1))
+    if (checks_armed && (reg_rst_n !== 1'b1 || (rst_n !== 1'b1 && !early_ack(reg_edge_at($realtime)))))
       fail($sformatf("reg_ack rose while a domain is in reset (rst_n %b, reg_rst_n %b)", rst_n, reg_rst_n));
   end
 
@@ -762,10 +774,39 @@ module blr_tb;
     end
     frame_lines[frame]++;
     if (frame_lines[frame] > frame_height[frame]) spoil_frame(frame, "more lines than H");
+    check_paced_lines(frame);
     line_open = 1'b1;
     line_column = 0;
     if (frame_lines[frame] % 120 == 0)
       $display("cycle %0d: input frame %0d line %0d", cycle, frame, frame_lines[frame]);
+  endtask
+
+  // Lines 0 to 6 of a frame can start the last lines of the last whole frame before it, and its line
+  // 7 starts its own output line 0 after them. Spoil that frame when two of these starts come fewer
+  // than 3 W cycles apart, because its line is then cut.
+  task automatic check_paced_lines(input int frame);
+    int index;
+    int earlier;
+    int height;
+    int last;
+    int d7;
+    int current;
+    int previous;
+    index = frame_lines[frame] - 1;
+    if (index > 7) return;
+    earlier = frame - 1;
+    while (earlier >= 0 && frame_epoch[earlier] == frame_epoch[frame] && frame_lines[earlier] < frame_height[earlier]) begin
+      if (frame_lines[earlier] > index) return;
+      earlier--;
+    end
+    if (earlier < 0 || frame_epoch[earlier] != frame_epoch[frame]) return;
+    height = frame_height[earlier];
+    last = frame_first_line[earlier] + height - 1;
+    d7 = line_start[last] - line_start[last - 7];
+    current = index == 7 ? cycle : last_line_anchor(earlier, height - 7 + index, d7);
+    previous = index == 0 ? line_start[last] : last_line_anchor(earlier, height - 8 + index, d7);
+    if (current - previous < PIXEL_SPACING * frame_width[earlier])
+      spoil_frame(earlier, "the next frame's lines start its last lines fewer than 3 W apart");
   endtask
 
   // a reset spoils every frame whose output may still be running
@@ -773,6 +814,7 @@ module blr_tb;
     int last;
     int span;
     int output_end;
+    clk_reset_count++;
     close_frame();
     for (int f = 0; f < frame_count; f++) begin
       last = frame_first_line[f] + frame_lines[f] - 1;
@@ -801,6 +843,7 @@ module blr_tb;
       frame_height[current_frame] = live_lines;
       frame_measured[current_frame] = 1'b0;
       frame_case[current_frame] = case_index;
+      frame_epoch[current_frame] = clk_reset_count;
       frame_ok[current_frame] = 1'b1;
       if (rst_n !== 1'b1 || cycle - clk_reset_release_cycle < 4) spoil_frame(current_frame, "SOF in the reset window");
       if (cycle - geometry_write_cycle < 400) spoil_frame(current_frame, "SOF near a geometry write");
@@ -956,9 +999,29 @@ module blr_tb;
     return best;
   endfunction
 
+  // A last line y of a frame starts no later than the first line of index y + 7 - H that starts
+  // after the frame's line H - 1, in a later frame since the same rst_n.
+  function automatic int last_line_anchor(input int frame, input int y, input int d7);
+    int height;
+    int index;
+    int replayed;
+    int next_line;
+    height = frame_height[frame];
+    index = y + 7 - height;
+    replayed = line_start[frame_first_line[frame] + y] + d7;
+    for (int f = frame + 1; f < frame_count; f++) begin
+      if (frame_epoch[f] != frame_epoch[frame]) break;
+      if (frame_lines[f] > index) begin
+        next_line = line_start[frame_first_line[f] + index];
+        return next_line < replayed ? next_line : replayed;
+      end
+    end
+    return replayed;
+  endfunction
+
   // cases whose run must measure latency and cadence on at least one of their frames
   function automatic bit timing_required(input string name);
-    return name == "workload" || name == "shapes" || name == "lines_1080p60";
+    return name == "workload" || name == "shapes" || name == "lines_1080p60" || name == "frame_end";
   endfunction
 
   function automatic bit case_measured(input int index);
@@ -1034,7 +1097,7 @@ module blr_tb;
             end
           end
           if (y + 7 <= frame_lines[frame] - 1) anchor = line_start[line_base + y + 7];
-          else anchor = line_start[line_base + y] + d7;
+          else anchor = last_line_anchor(frame, y, d7);
           latency = out_cycle[beat] - anchor;
           if (!have_latency) begin
             common_latency = latency;
@@ -1143,19 +1206,31 @@ module blr_tb;
   endtask
 
   // rst_n alone, request raised and not yet acknowledged
-  task automatic clk_reset_while_requested();
+  // An access acknowledged within the first two reg_clk edges after rst_n fell was performed before
+  // the reset, so it returns the value from before it and its write is undone. Any other request
+  // is withdrawn and performed once after the reset, on the reset values.
+  task automatic clk_reset_while_requested(input bit write);
     int rises;
+    int fall_edge;
     bit seen;
+    bit early;
     bit [11:0] value;
+    bit [31:0] early_data;
     string label;
+    string kind;
+    kind = write ? "write" : "read";
     for (int step = 0; step < 60; step++) begin
       value = 12'h100 + 12'(step * 17);
-      label = $sformatf("rst_n with a request in flight, %0.2f ns after reg_req", 0.45 + 2.7 * step);
+      label = $sformatf("rst_n with a %s in flight, %0.2f ns after reg_req", kind, 0.45 + 2.7 * step);
+      if (!write) begin
+        write_register(ADDR_LINES, 32'(value));
+        repeat (ack_edges_max) @(negedge reg_clk);
+      end
       @(negedge reg_clk);
       rises = ack_rise_count;
-      reg_write = 1'b1;
+      reg_write = write;
       reg_addr = ADDR_LINES;
-      reg_wdata = 32'(value);
+      reg_wdata = write ? 32'(value) : $urandom;
       reg_req = 1'b1;
       #(0.45 + 2.7 * step);
       if (ack_rise_count != rises) begin
@@ -1167,8 +1242,21 @@ module blr_tb;
       end
       rst_n = 1'b0;
       note_clk_reset();
+      fall_edge = reg_edge_at($realtime);
       repeat (6) @(negedge clk);
-      if (ack_rise_count != rises) fail($sformatf("%s: acknowledged during the reset", label));
+
+      // check an acknowledge that came during the reset
+      early = ack_rise_count != rises;
+      early_data = reg_rdata;
+      if (early) begin
+        $display("%s: acknowledged at reg_clk edge %0d after rst_n fell", label, last_rise_edge - fall_edge);
+        if (last_rise_edge - fall_edge < 1 || last_rise_edge - fall_edge > EARLY_ACK_EDGES)
+          fail($sformatf("%s: acknowledged during the reset at reg_clk edge %0d after rst_n fell, allowed 1 to %0d",
+                         label, last_rise_edge - fall_edge, EARLY_ACK_EDGES));
+        if (early_data !== (write ? 32'd0 : 32'(value)))
+          fail($sformatf("%s: acknowledged during the reset with reg_rdata 0x%08h, expected 0x%08h", label,
+                         early_data, write ? 32'd0 : 32'(value)));
+      end
       rst_n = 1'b1;
       clk_reset_release_cycle = cycle;
       note_reset_end();
@@ -1181,21 +1269,26 @@ module blr_tb;
         wait_ack(1'b0, seen);
         continue;
       end
-      if (last_rise_edge < reg_edge_at(reset_end_time) + reset_ack_earliest() ||
-          last_rise_edge > reg_edge_at(reset_end_time) + reset_ack_latest())
+      if (!early && (last_rise_edge < reg_edge_at(reset_end_time) + reset_ack_earliest() ||
+                     last_rise_edge > reg_edge_at(reset_end_time) + reset_ack_latest()))
         fail($sformatf("%s: acknowledged %0d reg_clk edges after rst_n rose, specified %0d to %0d", label,
                        last_rise_edge - reg_edge_at(reset_end_time), reset_ack_earliest(), reset_ack_latest()));
+      if (!early && reg_rdata !== (write ? 32'd0 : DEFAULT_LINES))
+        fail($sformatf("%s: reg_rdata 0x%08h after the reset, expected 0x%08h", label, reg_rdata,
+                       write ? 32'd0 : DEFAULT_LINES));
       repeat (3) begin
         @(negedge reg_clk);
         if (reg_ack !== 1'b1) fail($sformatf("%s: reg_ack fell while reg_req is high", label));
       end
+      if (early && reg_rdata !== early_data)
+        fail($sformatf("%s: reg_rdata changed from 0x%08h to 0x%08h after the reset", label, early_data, reg_rdata));
       if (ack_rise_count - rises != 1)
         fail($sformatf("%s: %0d acknowledges for one request", label, ack_rise_count - rises));
       port_idle();
       wait_ack(1'b0, seen);
       if (!seen) fail($sformatf("%s: reg_ack stays high", label));
       expect_no_ack(8, label);
-      check_register(ADDR_LINES, 32'(value), label);
+      check_register(ADDR_LINES, write && !early ? 32'(value) : DEFAULT_LINES, label);
       check_register(ADDR_WIDTH, DEFAULT_WIDTH, label);
     end
   endtask
@@ -1499,7 +1592,8 @@ module blr_tb;
     port_reserved = 1'b1;
     wait_queue_empty();
     $display("cycle %0d: reset checks, rst_n alone", cycle);
-    clk_reset_while_requested();
+    clk_reset_while_requested(1'b1);
+    clk_reset_while_requested(1'b0);
     clk_reset_while_acknowledged();
     clk_reset_while_lowered();
     clk_reset_while_idle();
