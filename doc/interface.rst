@@ -277,8 +277,8 @@ without stalling.
      - Ends the open line and starts a new frame with this beat as column 0
        of line 0
      - LINE_LENGTH
-   * - TUSER before the previous frame delivered H lines (not at the first
-       frame after reset)
+   * - TUSER before line H - 1 of the previous frame has started (not at the
+       first frame after reset)
      - Starts the new frame. Of the old frame only the output lines whose
        anchor line arrived are sent, and its last seven lines are not
      - SHORT_FRAME
@@ -289,13 +289,14 @@ without stalling.
      - Stores columns 0 to W + 13 and discards later beats until TLAST. A
        missing TLAST therefore merges the next line into this one, and the
        frame has one line fewer
-     - LINE_LENGTH, and CADENCE when the merged line's next beat comes more
-       than 2 cycles later
+     - LINE_LENGTH, again at the late TLAST, and CADENCE when the merged
+       line's next beat comes more than 2 cycles later
    * - A line start whose index would be H or more
      - Does not store the line and starts no output line. Discards it and
        every later line of the frame until the next TUSER beat
      - LONG_FRAME
    * - A line start fewer than 3W cycles after the previous line's start
+       (not checked for line 0 of a frame)
      - Stores the line as usual. Output lines may collide (see Pixel output)
      - LINE_PERIOD
 
@@ -320,10 +321,14 @@ Timing
 Output line y is anchored on input line y + 7, and its pixel x (0 to W - 1)
 is on the port with m_axis_tvalid high in cycle::
 
-    T(y + 7) + 46 + 3x              for y = 0 to H - 8
-    T(y) + D7 + 46 + 3x             for y = H - 7 to H - 1
+    T(y + 7) + 46 + 3x                          for y = 0 to H - 8
+    min(T(y) + D7, T'(y + 7 - H)) + 46 + 3x     for y = H - 7 to H - 1
 
-where D7 = T(H - 1) - T(H - 8) is the frame's last measured seven-line span.
+where D7 = T(H - 1) - T(H - 8) is the frame's last measured seven-line span,
+and T'(k) is the start of the first line with index k after T(H - 1), which is
+normally line k of the next frame. A last line therefore follows the next
+frame's lines as soon as they come sooner than the replayed span, and it takes
+T(y) + D7 when the input stops.
 Within a line the pixels are exactly 3 cycles apart. m_axis_tuser is high
 with pixel 0 of output line 0 of a frame, and m_axis_tlast with pixel W - 1
 of every output line. In every cycle in which m_axis_tvalid is low,
@@ -331,19 +336,24 @@ m_axis_tdata, m_axis_tuser and m_axis_tlast are 0.
 
 An output line is sent only when its anchor line has arrived. A frame with n
 stored lines (n < H) sends lines 0 to n - 8, and the last seven lines of a
-frame are sent only when its line H - 1 was stored. W here is the output-side
+frame are sent only when its line H - 1 started. W here is the output-side
 copy of the frame's settings.
 
 If the first slot of an output line begins before the last slot of an
 earlier line has ended, the earlier line is cut. It sends the pixels
 whose slot ended before the new line's first slot, that is those whose cycle
 is at least 3 cycles before the new line's pixel 0, and it carries no TLAST.
-The new line proceeds normally, and STATUS.LINE_PERIOD is set.
+The pixels that are not sent make no fetch and count no drops. Of two lines
+whose first slots begin fewer than 3 cycles apart, the earlier sends no pixel,
+and of two in the same cycle the line of the later frame is sent. The new line
+proceeds normally, and STATUS.LINE_PERIOD is set. With conforming input no
+line is cut.
 
-The output is not specified when the next frame's line H - 1 starts before
-output line H - 1 of the previous frame has started, or when line 7 of two
-frames starts within 22 cycles. Both need lines much shorter than those of
-the frame before, as from a width change to W = 16 or from line length
+The output is not specified when line 7 of two frames starts within 22
+cycles, or when a line of the next frame starts before output line H - 1 of a
+frame has started (23 cycles after its anchor) and two successive line starts
+between line H - 8 of that frame and that output line's start are fewer than
+23 cycles apart. Both need line starts far closer than 3W, as from line length
 errors.
 
 When rst_n is asserted, every m_axis output falls to 0 at once, and no pixel
@@ -360,7 +370,8 @@ word other than its own (see Input errors) is excepted.
 Registers
 =========
 
-The registers live in the clk domain and are reached through the register
+The registers live in the clk domain, so the pixel path runs with reg_clk
+stopped, on the values that they hold. They are reached through the register
 port. Addresses are word addresses on reg_addr, and data is 32 bits.
 
 .. list-table::
@@ -439,15 +450,14 @@ from two copies of them:
   is already arriving. Each output pixel takes the output-side copy in the
   cycle of its centre request, S0(x) - 6, and carries it through its own
   pipeline, so the last pixels of a frame are never weighted with the next
-  frame's settings, even when its output line 0 follows without a gap. A last
-  line of a frame that starts only after the next frame's output line 0 has
-  started (possible only when the next frame comes early) takes the next
-  frame's settings. Such a line can read words that the next frame has
-  already written into the line buffer, and its pixel values are then not
-  specified, as after an input error. Its cycles, flags and drops are.
+  frame's settings, even when its output line 0 follows without a gap. The
+  last lines of a frame start before the next frame's output line 0, because
+  they follow the next frame's lines (see Pixel output).
 
-A write during a frame therefore never changes that frame. It applies to the
-next frame whose TUSER beat is accepted after the write has been performed.
+A frame whose line 7 is ended by the next TUSER beat fewer than 22 cycles
+after its first beat takes the next frame's settings. Apart from that case, a
+write during a frame never changes that frame. It applies to the next frame
+whose TUSER beat is accepted after the write has been performed.
 
 DROPS and STATUS
 ----------------
@@ -483,9 +493,8 @@ FRAME_DROPS[31:24], and restarts the running count for the next frame. An
 output line belongs to the frame whose input lines it is anchored on, and
 the last seven lines to the frame whose line H - 1 started them. A line of a
 frame that is already closed closes nothing, and its drops count toward the
-open frame. This happens only when the next frame comes early, so that some
-of the last seven lines of a frame start after the next frame's output line
-0 (see Pixel output).
+open frame. This happens only where the output is not specified (see Pixel
+output).
 
 The count has 24 bits and never overflows, because a frame has at most
 480 x 2,047 x 12 = 11,790,720 dropped taps. The frame number wraps from 255
@@ -543,16 +552,20 @@ reg_clk cycles that an access takes depends on the clk period T, which is
 
 The first clk edge that samples the request comes within one clk period of
 the starting edge, and two more edges follow, so the access cycle ends
-between 2T and 3T after the starting edge. That window is shorter than a
-reg_clk period and holds at most one reg_clk edge. The acknowledge level is
-therefore first sampled at the first reg_clk edge more than 2T after the
-starting edge or at the one after it, and reg_ack rises two edges later.
-reg_ack rises N or N + 1 reg_clk cycles after the starting edge, with::
+between 2T and 3T after the starting edge. With Tr the reg_clk period, the
+acknowledge level is first sampled at the first reg_clk edge more than 2T
+after the starting edge or at the one after it, and reg_ack rises two edges
+later. reg_ack rises N or N + 1 reg_clk cycles after the starting edge, with::
 
-    N = 3 + floor(2T / 20 ns)
+    N = 3 + floor(2T / Tr)
 
 Which of the two it is depends on the phase between the clocks, and on how
-a synchronizer flop resolves a sample taken close to its edge.
+a synchronizer flop resolves a sample taken close to its edge. At T = 10.0 ns,
+2T equals Tr, so the access cycle can end just before the first reg_clk edge
+after the starting edge. That edge then samples the acknowledge level when
+reg_clk is slightly slower than 20 ns, or when a synchronizer resolves the
+coincident sample as the new value, and reg_ack rises N - 1 cycles after the
+starting edge. The figures at 10.0 ns below include that cycle less.
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +577,11 @@ a synchronizer flop resolves a sample taken close to its edge.
      - T = 8.0 ns
    * - Starting edge to the rise of reg_ack
      - N or N + 1
-     - 4 or 5
+     - 3 to 5
      - 3 or 4
    * - Rise of reg_ack to the next starting edge, at the earliest
      - N or N + 1
-     - 4 or 5
+     - 3 to 5
      - 3 or 4
    * - Rise of a reset port to the starting edge of a request that waits
        for it
@@ -577,7 +590,7 @@ a synchronizer flop resolves a sample taken close to its edge.
      - 5 or 6
    * - Rise of a reset port to the rise of reg_ack for that request
      - N + 5 to N + 7
-     - 9 to 11
+     - 8 to 11
      - 8 to 10
 
 At 10.0 ns the access cycle ends 20 to 30 ns after the starting edge, between
@@ -595,10 +608,14 @@ at most 40 ns at either period, while the request reaches it at the earliest
 Resets
 ------
 
-Each reset acts on its own domain and is carried into the other domain, where
-it only clears that side's half of the handshake. While either domain is in
-reset the port never acknowledges, and it starts no access until both
-domains are out of reset. The phases below are those of the handshake above.
+Each reset acts on its own domain at once. It is carried into the other
+domain through two more flops, where it only clears that side's half of the
+handshake, at a clock edge of that domain. reg_ack and reg_rdata therefore
+change only at reg_clk edges, except that reg_rst_n clears them at once. The
+port starts no access until both domains are out of reset, and while either
+domain is in reset it acknowledges only an access that the clk side performed
+before rst_n fell, as the table says. The phases below are those of the
+handshake above.
 
 .. list-table::
    :header-rows: 1
@@ -608,10 +625,13 @@ domains are out of reset. The phases below are those of the handshake above.
      - rst_n alone
      - reg_rst_n alone
    * - 1, reg_req high, reg_ack low
-     - The request is withdrawn, and the acknowledge synchronizer is cleared.
-       After the reset it is sent again and performed once, on registers
-       that hold their reset values. A write that the clk side had already
-       performed is undone by the reset and performed again
+     - If the clk side performed the access before the reset, reg_ack can
+       still rise at the first or second reg_clk edge after rst_n falls (the
+       third when a synchronizer resolves late), with the read value, and a
+       write acknowledged so is undone by the reset. Otherwise the request is
+       withdrawn, and after the reset it is sent again and performed once, on
+       registers that hold their reset values. A write that the clk side had
+       already performed is then undone by the reset and performed again
      - The front end resets. The access is performed completely or not at
        all, and which one is free. If reg_req is still high after the reset,
        it is taken as a new request and performed once more
@@ -625,16 +645,17 @@ domains are out of reset. The phases below are those of the handshake above.
      - reg_ack falls normally at the next reg_clk edge
      - reg_ack falls at once
    * - 4, both low, before the next request can start
-     - The acknowledge synchronizer is cleared. Nothing is seen at the port
+     - Nothing is seen at the port
      - Nothing is seen at the port
 
 A request raised during a reset waits, with reg_ack low, until the reset has
 ended, and is then performed once. When a request is raised in the first
 reg_clk cycle after a reset ends, the front end starts it at the fifth or
 sixth reg_clk edge after the reset port rises (two edges for the reset
-synchronizer, two for the acknowledge synchronizer to refill, and the starting
-edge), and it is acknowledged N or N + 1 cycles after that, 9 to 11 cycles
-after the reset port rises at a clk period of 10.0 ns and 8 to 10 at 8.0 ns.
+synchronizer, two more for the acknowledge synchronizer to refill after
+reg_rst_n or for the link synchronizer after rst_n, and the starting edge),
+and it is acknowledged as the table above gives, 8 to 11 cycles after the
+reset port rises at a clk period of 10.0 ns and 8 to 10 at 8.0 ns.
 After rst_n the access sees the reset values. Both resets together reset both
 domains, and the port is idle when both have ended.
 
@@ -658,8 +679,8 @@ Where requests meet
      - A write acknowledged before the TUSER beat is at the port applies to
        that frame. A write whose reg_req rises after the TUSER beat applies
        to the next frame. In between it applies to exactly one of the two,
-       and which one is free. In the clk cycle itself the frame set takes the
-       value from before the write
+       and which one is free. A write performed in the clk cycle of the TUSER
+       beat applies to that frame
    * - A write of a setting and the start of output line 0
      - No effect, because the output-side copy loads from the frame set
    * - The start of output line 0 of a frame in the cycle of the next
@@ -691,13 +712,11 @@ Where requests meet
    * - A closing event and reg_rst_n
      - The frame is closed as usual. A read in flight follows Resets, and a
        read after the reset returns the loaded value
-   * - A frame followed early by the next one, so that more than one of its
-       last lines start after the next frame's output line 0
-     - The frame is closed by event 2 with the drops counted until then.
-       The drops of its late lines, line H - 1 included, count toward the
-       next frame, and its line H - 1 closes nothing
+   * - A frame followed early by a frame of shorter lines
+     - Its last lines follow the next frame's line starts and are sent whole,
+       and the frame is closed by event 1
    * - A short frame, or a frame cut by a new TUSER beat before its line
-       H - 1 was stored
+       H - 1 started
      - The frame never reaches output line H - 1 and is closed by event 2
        of the next frame. Until then FRAME_DROPS holds the frame before it
    * - An output line H - 1 cut before pixel W - 1 (LINE_PERIOD)

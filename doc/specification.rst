@@ -131,6 +131,15 @@ measured period would not do, because a 1080p60 line is 1,481.48 cycles at 100
 MHz, line starts come 1,481 or 1,482 cycles apart, and seven copies of one
 period miss the real span by up to 3.5 cycles.
 
+The next frame can follow without blanking and with shorter lines. A line
+start with index y + 7 - H after T(H - 1), normally line y + 7 - H of the next
+frame, is then the anchor of line y if it comes before T(y) + D7. It is seven
+line periods after T(y), as on every other line, so the last lines never run
+into the next frame's output line 0. The line timer keeps one replay counter,
+which paces the seven lines by the queued periods, and a claim counter: a line
+start of the next frame claims the next last line when that line's replay is
+due later, and launches it after the same 22 cycles as an anchor line.
+
 Cycle table
 -----------
 
@@ -186,7 +195,8 @@ slots. Line y + 8 is written into the sixteenth, the slot of line y - 8, which
 output line y - 1 read last in cycle T(y + 6) + 1,470. Line y + 8 writes its
 first word in cycle T(y + 8) + 2, at least 2,882 cycles after T(y + 6), so the
 slot is free for more than 1,400 cycles before it is overwritten. The same
-holds for the last seven lines, whose starts follow the measured span.
+holds for the last seven lines, whose anchors come no later than the next
+frame's line starts.
 
 Clocks, resets and modes
 ========================
@@ -221,8 +231,10 @@ and hold at the slow and fast corners, with 5% OCV derate.
 Each domain has its own active-low reset, ``rst_n`` for clk and ``reg_rst_n``
 for reg_clk. Each is asserted asynchronously and released through a two-flop
 reset synchronizer (blr_reset_sync) in its own domain. Each reset is also
-carried into the other domain through its own reset synchronizer, where it
-clears only that side's half of the register handshake. The interface
+carried into the other domain through its own reset synchronizer and two more
+flops, where it clears only that side's half of the register handshake as a
+synchronous clear. A flop that loads at a clock edge therefore never loads
+from a flop that the other domain's reset clears asynchronously. The interface
 specification gives the behaviour of each reset alone. In test mode the
 synchronizers are bypassed, so the reset ports drive the flops directly.
 
@@ -253,7 +265,8 @@ per word (8,192 words). A line slot needs 64 words in each bank, which covers
 512 columns against the W + 14 = 494 that a line stores.
 
 Line slots are numbered by a 4-bit counter that is 0 after reset, advances at
-every stored line start and is not cleared by a start of frame. Pixel
+every stored line start and is not cleared by a start of frame. The first
+stored line after reset takes slot 0. Pixel
 (slot s, column c) is stored at::
 
     bank    = (c + F[s mod 8]) mod 8
