@@ -275,7 +275,7 @@ fails = "bench:run/clk_period_ns=10.0,test=registers,frame_drops_number,cases=ca
 [[fault]]
 name = "register_port_restart_before_ack_falls_8ns"
 patch = "tests/faults/register_port/restart_before_ack_falls.patch"
-fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,cases=cases_125"
+fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,frame_drops_arm,frame_drops_cut,cases=cases_125"
 
 [[fault]]
 name = "register_port_ack_from_first_flop_10ns"
@@ -285,7 +285,7 @@ fails = "bench:run/clk_period_ns=10.0,test=registers,frame_drops_number,cases=ca
 [[fault]]
 name = "register_port_ack_from_first_flop_8ns"
 patch = "tests/faults/register_port/ack_from_first_flop.patch"
-fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,cases=cases_125"
+fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,frame_drops_arm,frame_drops_cut,cases=cases_125"
 
 [[fault]]
 name = "register_port_read_hold_reloaded_10ns"
@@ -295,7 +295,7 @@ fails = "bench:run/clk_period_ns=10.0,test=registers,frame_drops_number,cases=ca
 [[fault]]
 name = "register_port_read_hold_reloaded_8ns"
 patch = "tests/faults/register_port/read_hold_reloaded.patch"
-fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,cases=cases_125"
+fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,frame_drops_arm,frame_drops_cut,cases=cases_125"
 
 [[fault]]
 name = "register_port_reset_refill_skipped_10ns"
