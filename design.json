@@ -42,12 +42,12 @@
       "+clk_period_ns=10.0 +test=workload +cases=tests/cases",
       "+clk_period_ns=10.0 +test=shapes,frame_drops_back_to_back,frame_drops_stop,frame_drops_arm +cases=tests/cases",
       "+clk_period_ns=10.0 +test=random,flat,depth_edge,diagonal,static,frame_drops_cut,frame_end +cases=tests/cases",
-      "+clk_period_ns=10.0 +test=resets,line_resets,frame_drops_resets,errors,min_period +cases=tests/cases",
+      "+clk_period_ns=10.0 +test=resets,line_resets,frame_drops_resets,errors,min_period,tail_cut +cases=tests/cases",
       "+clk_period_ns=10.0 +test=frames,frame_drops_early,frame_drops_short,frame_drops_tuser +cases=tests/cases",
       "+clk_period_ns=10.0 +test=registers,frame_drops_number +cases=tests/cases",
       "+clk_period_ns=8.0 +test=workload +cases=tests/cases_125",
       "+clk_period_ns=8.0 +test=shapes,frame_drops_back_to_back,frame_drops_stop,frame_end +cases=tests/cases_125",
-      "+clk_period_ns=8.0 +test=lines_1080p60,random,flat,depth_edge,diagonal,static +cases=tests/cases_125",
+      "+clk_period_ns=8.0 +test=lines_1080p60,random,flat,depth_edge,diagonal,static,tail_cut +cases=tests/cases_125",
       "+clk_period_ns=8.0 +test=resets,line_resets,frame_drops_resets,errors,min_period +cases=tests/cases_125",
       "+clk_period_ns=8.0 +test=frame_drops_early,frames,frame_drops_short,frame_drops_tuser +cases=tests/cases_125",
       "+clk_period_ns=8.0 +test=frame_drops_number,registers,frame_drops_arm,frame_drops_cut +cases=tests/cases_125"

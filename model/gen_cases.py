@@ -1390,6 +1390,64 @@ def case_frame_end(lanes, skew):
     return case
 
 
+# Last seven lines after the input stops
+
+# Each line of the frame starts on its anchor or replayed time and sends the planned
+# number of pixels, the full width where none is planned.
+def check_line_counts(frame_index, starts, planned, width):
+    def check(result):
+        height = len(starts)
+        span = starts[-1] - starts[-8]
+        problems = []
+        lines = {line.y: line for line in result.lines if line.frame.index == frame_index}
+        for y in range(height):
+            anchor = starts[y + bm.APRON] if y + bm.APRON < height else starts[y] + span
+            count = sum(1 for p in result.pixels if p.frame == frame_index and p.y == y)
+            if y not in lines or lines[y].start != anchor + bm.GRANT_OFFSET:
+                problems.append(f"frame {frame_index} line {y} does not start on its anchor")
+            if count != planned.get(y, width):
+                problems.append(f"frame {frame_index} line {y} has {count} pixels, "
+                                f"planned {planned.get(y, width)}")
+        return problems
+    return check
+
+
+def case_tail_cut(lanes, skew):
+    case = Case("tail_cut", 125, lanes, skew)
+    width, lines, period = 16, 16, 80
+    blur = lambda: random_words(case.rng, (lines, width + 14), speed=8, coc_max=5)
+    cycle = case.settings(LEAD_IN, width=width, lines=lines, edges=0, gain=64)
+
+    # fill every line slot, so that the short lines below leave words of this frame
+    starts, _ = case.frame(cycle + REGISTER_GUARD, blur(), (period,))
+    case.checks.append(check_last_lines(0, starts, [], [], width))
+    start = last_output_cycle(starts, width) + 300
+
+    # Lines 8, 10, 12, 13 and 14 of frame T carry one beat with TLAST, and the next
+    # line follows 2, 2, 3, 5 and 2 cycles later. No input follows, so output lines 9
+    # to 15 are replayed with these spacings. Of two output lines 2 cycles apart the
+    # earlier sends no pixel, and of two 3 to 5 cycles apart it sends pixel 0 alone.
+    gaps = {8: 2, 10: 2, 12: 3, 13: 5, 14: 2}
+    words = blur()
+    starts = []
+    for n in range(lines):
+        starts.append(start)
+        if n in gaps:
+            case.line(start, words[n][:1])
+            start += gaps[n]
+        else:
+            case.line(start, words[n], tuser=n == 0)
+            start += period
+
+    # check the cut lines, the close and STATUS
+    planned = {1: 0, 3: 0, 5: 1, 6: 1, 7: 0, 8: 0, 10: 0, 12: 1, 13: 1, 14: 0}
+    case.checks.append(check_line_counts(1, starts, planned, width))
+    case.checks.append(check_load_count(2))
+    case.checks.append(check_status(bm.STATUS_LINE_LENGTH | bm.STATUS_LINE_PERIOD))
+    case.end()
+    return case
+
+
 # FRAME_DROPS against the arm of the next frame
 
 ARM_WIDTH = 54
@@ -1514,6 +1572,7 @@ CASES = {
     "frame_end": case_frame_end,
     "frame_drops_arm": case_frame_drops_arm,
     "frame_drops_cut": case_frame_drops_cut,
+    "tail_cut": case_tail_cut,
 }
 
 # cases that only the 125 MHz grade needs
