@@ -101,9 +101,12 @@ says = "SCAN FAIL"
 needs = ["build/blr/layout/scan_stitched.v"]
 
 # deliberate bugs of the FRAME_DROPS logic, each caught by the testbench
+# Three patches of tests/faults/frame_drops are not planted: each lets a last line that runs after
+# the next frame's output line 0 close the next frame, and no input whose output the interface
+# specification defines has such a line (tests/faults/frame_drops/README.rst).
 [[fault]]
-name = "frame_drops_armed_at_line_start"
-patch = "tests/faults/frame_drops/armed_at_line_start.patch"
+name = "frame_drops_arm_undelayed"
+patch = "tests/faults/frame_drops/arm_undelayed.patch"
 fails = "bench"
 
 [[fault]]
@@ -142,11 +145,6 @@ patch = "tests/faults/frame_drops/frame_drops_reset_lost.patch"
 fails = "bench"
 
 [[fault]]
-name = "frame_drops_last_event_unarmed"
-patch = "tests/faults/frame_drops/last_event_unarmed.patch"
-fails = "bench"
-
-[[fault]]
 name = "frame_drops_last_event_when_closed"
 patch = "tests/faults/frame_drops/last_event_when_closed.patch"
 fails = "bench"
@@ -182,11 +180,6 @@ patch = "tests/faults/frame_drops/pending_dropped_at_pixel_0.patch"
 fails = "bench"
 
 [[fault]]
-name = "frame_drops_pending_without_arm"
-patch = "tests/faults/frame_drops/pending_without_arm.patch"
-fails = "bench"
-
-[[fault]]
 name = "frame_drops_read_mux_bit_24"
 patch = "tests/faults/frame_drops/read_mux_bit_24.patch"
 fails = "bench"
@@ -194,6 +187,17 @@ fails = "bench"
 [[fault]]
 name = "frame_drops_read_word_bit_0"
 patch = "tests/faults/frame_drops/read_word_bit_0.patch"
+fails = "bench"
+
+# deliberate bugs of the line timer's last lines, each caught by the testbench
+[[fault]]
+name = "line_timer_claim_never"
+patch = "tests/faults/line_timer/claim_never.patch"
+fails = "bench"
+
+[[fault]]
+name = "line_timer_replay_relaunch"
+patch = "tests/faults/line_timer/replay_relaunch.patch"
 fails = "bench"
 
 # deliberate bugs of the clock gating on the drop counter, FRAME_DROPS and the line timer
@@ -300,7 +304,7 @@ fails = "bench:run/clk_period_ns=8.0,test=frame_drops_number,registers,frame_dro
 [[fault]]
 name = "register_port_reset_refill_skipped_10ns"
 patch = "tests/faults/register_port/reset_refill_skipped.patch"
-fails = "bench:run/clk_period_ns=10.0,test=resets,line_resets,frame_drops_resets,errors,min_period,cases=cases"
+fails = "bench:run/clk_period_ns=10.0,test=resets,line_resets,frame_drops_resets,errors,min_period,tail_cut,cases=cases"
 
 [[fault]]
 name = "register_port_reset_refill_skipped_8ns"
@@ -310,7 +314,7 @@ fails = "bench:run/clk_period_ns=8.0,test=resets,line_resets,frame_drops_resets,
 [[fault]]
 name = "register_port_clk_reset_not_carried_10ns"
 patch = "tests/faults/register_port/clk_reset_not_carried.patch"
-fails = "bench:run/clk_period_ns=10.0,test=resets,line_resets,frame_drops_resets,errors,min_period,cases=cases"
+fails = "bench:run/clk_period_ns=10.0,test=resets,line_resets,frame_drops_resets,errors,min_period,tail_cut,cases=cases"
 
 [[fault]]
 name = "register_port_clk_reset_not_carried_8ns"
