@@ -315,10 +315,27 @@ test-withdrawn:
 	  echo "test-withdrawn: the check passed a netlist with the withdrawn macro"; exit 1; \
 	else echo "test-withdrawn: the check failed as it must"; fi
 
-test-floorplan-check: $(KIT)/manifest.txt
+# The placed design with one of the placer's cells moved into a macro must fail on that item alone,
+# and with one repair buffer moved there instead it must pass, with the buffer counted apart.
+FLOORPLAN_BAD_DIR := $(BUILD)/floorplan_bad
+test-floorplan-check: $(KIT)/manifest.txt $(LAYOUT_DIR)/4_global_place.def
 	@if DEF=tests/cases/floorplan_bad/blr_bad.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
 	  echo "test-floorplan-check: the check passed a bad floorplan"; exit 1; \
 	else echo "test-floorplan-check: the check failed as it must"; fi
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	python3 tests/cases/floorplan_bad/move_into_macro.py $(LAYOUT_DIR)/4_global_place.def $(FLOORPLAN_BAD_DIR)/placer.def placer
+	@if DEF=$(FLOORPLAN_BAD_DIR)/placer.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_BAD_DIR)/placer.log 2>&1; then \
+	  echo "test-floorplan-check: the check passed a placed cell in a macro"; exit 1; fi
+	@grep -q '^check_floorplan: FAIL 1 cells centred deep in a macro' $(FLOORPLAN_BAD_DIR)/placer.log && \
+	  grep -q '^check_floorplan: FAIL (1)' $(FLOORPLAN_BAD_DIR)/placer.log || \
+	  { cat $(FLOORPLAN_BAD_DIR)/placer.log; echo "test-floorplan-check: the check failed for another reason"; exit 1; }
+	@echo "test-floorplan-check: the check failed on the placed cell in a macro alone, as it must"
+	python3 tests/cases/floorplan_bad/move_into_macro.py $(LAYOUT_DIR)/4_global_place.def $(FLOORPLAN_BAD_DIR)/repair.def repair
+	@DEF=$(FLOORPLAN_BAD_DIR)/repair.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_BAD_DIR)/repair.log 2>&1 || \
+	  { cat $(FLOORPLAN_BAD_DIR)/repair.log; echo "test-floorplan-check: the check failed on a repair buffer in a macro"; exit 1; }
+	@echo "test-floorplan-check: the check counted the repair buffer in a macro apart and passed"
 
 # equivalence of a layout stage's netlist with the RTL
 # CI proves the netlist of global placement, its last stage: make equivalence EQUIVALENCE_STAGE=4_global_place

@@ -206,9 +206,26 @@ foreach blockage [expr {$legal ? $blockages : {}}] {
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set intruders 0
+set provisional 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
+
+  # Before legalization, a buffer that the repair after global placement added (source TIMING) sits
+  # where the repair estimated it, between driver and loads, and the placer never saw it. Count it
+  # apart and leave it to detailed placement, which the legal check of a later stage judges.
+  if {!$legal && [$inst getSourceType] eq "TIMING"} {
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach keepout $keepouts {
+      lassign $keepout kllx klly kurx kury
+      if {$centre_x >= $kllx && $centre_x < $kurx && $centre_y >= $klly && $centre_y < $kury} {
+        incr provisional
+        break
+      }
+    }
+    continue
+  }
   if {$legal} {
     set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
@@ -226,6 +243,9 @@ foreach inst [$block getInsts] {
   }
 }
 set scope [expr {$legal ? "inside a halo of $macro_halo um or a blockage" : "centred deep in a macro (cells not yet on rows)"}]
+if {$provisional > 0} {
+  puts "check_floorplan: note $provisional repair buffers centred deep in a macro, left to legalization"
+}
 if {$intruders > 0} {
   fail "$intruders cells $scope"
 } elseif {$failures == $before} {
