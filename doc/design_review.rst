@@ -432,7 +432,8 @@ that shows the case on the design as built.
        cluster in the gap, placed where the gap's largest distance is least
        and at least 60 um above the die edge.
      - the spare stage's site report: 199.4 um from any standard cell to its
-       nearest cluster (run R23); the trial
+       nearest cluster (run R23), 200.6 um on the repaired design's layout
+       (run R24); the trial
    * - SC-3
      - Nothing showed that a spare flop can be brought into use: its clock
        from a tree leaf up to 200 um away, its reset, its place in a chain
@@ -443,7 +444,7 @@ that shows the case on the design as built.
        stitched into the shortest chain, and is checked by a frozen table,
        timing at every corner in both modes, the scan shift simulation and
        the floorplan script.
-     - make spare-trial (run R23)
+     - make spare-trial (run R23), which runs at commit d114a2f
    * - SC-4
      - Sites chosen by filler alone put spare pins under release 1.4's Metal1
        wires, and the router then rips up release 1.4 nets. The planned keeps
@@ -455,16 +456,21 @@ that shows the case on the design as built.
        against release 1.4 keeps placement, clock tree and logic, with goals
        of no cell moved or resized and nets_rerouted at the 304 new tie nets.
        The stage compares every net's wiring with release 1.4 and fails on a
-       rerouted one.
+       rerouted one. On the repaired design's own layout the frozen check
+       keeps release 1.4's footprint and pins only, and the stage may
+       reroute up to 20 nets of that layout.
      - the frozen check and its goals at both grades; the stage's route
-       comparison (0 of 43,584 nets rerouted)
+       comparison (0 of 43,584 nets rerouted in run R23, 0 of 43,430 in run
+       R24)
    * - SC-5
      - The port-arc check compared with release 1.3 at 50 ps, and make
        signoff needed release 1.3.
      - low
      - make check-port-arcs-1.4 compares with release 1.4's Liberty at 10 ps,
        and make signoff depends on release 1.4.
-     - make check-port-arcs-1.4 (worst 4.1 ps)
+     - make check-port-arcs-1.4 (worst 4.1 ps, at commit d114a2f); the
+       repaired design states its shifts from release 1.4 in
+       doc/port_arc_shifts.rst
    * - SC-6
      - The project's equivalence proof read the ECO stage's netlist, not the
        final one.

@@ -12,14 +12,16 @@ a channel. The register port, the clocks, the resets and the test ports enter
 from the south. The ports and registers are specified in the interface
 specification, and the timing and structure behind them in the specification.
 
-These notes describe release 1.4, the design of commit d29cf9a. Its figures
-come from the sign-off runs of run R20, which the declaration run R21
-reproduced from a clean clone, and the rows that the sign-off does not record
-come from run R22, which rebuilt the release with ``make release-1.4`` (the
-run records are in ``runs/``). Release 1.5 adds spare cells to release 1.4's
-routed layout and changes nothing else that the chip sees (see Spare cells).
-It is signed off on this tree's build (run R23) but not yet declared. What
-changed for the chip in each release is under Changes by release at the end.
+These notes describe release 1.4, the design of commit d29cf9a, which is the
+release for tape-out. Its figures come from the sign-off runs of run R20,
+which the declaration run R21 reproduced from a clean clone, and the rows that
+the sign-off does not record come from run R22, which rebuilt the release with
+``make release-1.4`` (the run records are in ``runs/``). This tree holds
+release 1.4's block with four repairs, laid out anew with spare cells and
+signed off at both grades in run R24, but not yet declared as a release. What
+it changes for the chip is under Changes by release at the end, with its
+figures. Release 1.5, release 1.4's layout with spare cells (run R23), was not
+declared and is superseded by it.
 
 Grades
 ======
@@ -98,8 +100,10 @@ from its commit in ``build/releases/1.4/build/blr/handoff/``.
      - Parasitics of the routed block
      - slow, typical, fast
    * - SDC
-     - Constraints of the block: ``blr_func.sdc`` (clk 10.0 ns),
-       ``blr_125_func.sdc`` (clk 8.0 ns) and ``blr_shift.sdc``
+     - Constraints of the block as the sign-off timed them: ``blr_func.sdc``
+       (clk 10.0 ns), ``blr_125_func.sdc`` (clk 8.0 ns) and
+       ``blr_shift.sdc``, each with its mode's case analysis on scan_en and
+       test_mode
      - func at each grade, shift
    * - Pin order
      - Every pin with its edge, layer and position
@@ -114,7 +118,12 @@ corner pairs it with the cells at -40 C. The kit has one extraction rule set,
 and the slow and fast SPEF scale its capacitance by 1.12 and 0.88. The two
 functional SDC files differ in the period and in the three set_max_delay
 bounds of one clk period. The timing models are one set, since the port arcs
-do not depend on the period.
+do not depend on the period. Each SDC file is written by a session that reads
+the final database and that mode's constraints alone, and ``make handoff``
+checks each for its case analysis, clock periods and bounds
+(``build/blr/reports/handoff_sdc.rpt``). Release 1.4's functional files, written
+after the layout's own set-up, lack the case analysis (see Changes by
+release).
 
 ``make handoff`` also writes ``MANIFEST.rst`` beside the views. It lists each
 file with its view, its corner or mode and a checksum, and names the commit
@@ -412,8 +421,9 @@ where T(n) is the cycle of the first pixel of input line n at the west port.
 The first output pixel of line y therefore leaves seven line periods plus 46
 cycles after the first input pixel of line y, identical on every line and
 every kernel shape. For the last seven lines of a frame the block
-starts from the measured span of the frame's last seven lines, so they keep
-the same latency. The compositor must set its key delay line to exactly this
+starts from the measured span of the frame's last seven lines, or from the
+next frame's line starts when these come sooner, so they keep the same
+latency. The compositor must set its key delay line to exactly this
 latency.
 
 Register port timing
@@ -431,13 +441,13 @@ the number of reg_clk cycles that an access takes depends on the clk period
      - 100 MHz
      - 125 MHz
    * - Starting edge to reg_ack
-     - 4 or 5
+     - 3 to 5
      - 3 or 4
    * - reg_ack to the next starting edge, earliest
-     - 4 or 5
+     - 3 to 5
      - 3 or 4
    * - Reset port rising to that request's reg_ack
-     - 9 to 11
+     - 8 to 11
      - 8 to 10
 
 Software that waits for reg_ack works at either grade. Software that counts a
@@ -449,12 +459,14 @@ Port arcs and timing models
 
 The Liberty models give each port's setup and hold requirement and its
 earliest and latest clock-to-output, counted from the clock pin, so they
-include the block's clock arrival. Time the chip with release 1.4's models.
-They differ from release 1.3's by more than 50 ps in every port group, as
-stated under Changes by release, and ``make check-port-arcs`` fails when a
-shift grows beyond that statement. Release 1.5's models equal release 1.4's
-within 4.1 ps on every arc at every corner, and ``make check-port-arcs-1.4``
-fails on a difference over 10 ps (run R23).
+include the block's clock arrival. Time the chip with the models of the
+release that it takes. Release 1.4's differ from release 1.3's by more than
+50 ps in every port group, as stated under Changes by release. The repaired
+design's differ from release 1.4's by the shifts that
+``doc/port_arc_shifts.rst`` states, and ``make check-port-arcs`` fails when a
+shift grows beyond that statement. Release 1.5's models equalled release
+1.4's within 4.1 ps (run R23), which ``make check-port-arcs-1.4`` checks at
+commit d114a2f.
 
 ``make check-timing-model`` times each corner's Liberty model inside the
 functional constraints and compares every port's setup, hold and earliest and
@@ -740,11 +752,11 @@ path report and the views it searches. The record kept in
 Spare cells
 ===========
 
-From release 1.5 the block carries 76 clusters of spare cells, so that a
-logic fix after tape-out needs new metal and via masks only. There are 75
-clusters on a 15 x 5 grid over the channel and one in the south pin gap. Every
-standard cell lies within 199.4 um (Manhattan) of a cluster's centre (run
-R23). ``runs/spare_cells.png`` shows them, and
+The repaired design carries 76 clusters of spare cells, as release 1.5 did, so
+that a logic fix after tape-out needs new metal and via masks only. There are
+75 clusters on a 15 x 5 grid over the channel and one in the south pin gap.
+Every standard cell lies within 200.6 um (Manhattan) of a cluster's centre
+(run R24). ``runs/spare_cells.png`` shows them, and
 ``build/blr/reports/spare_sites.rpt`` gives each cluster's grid point and
 centre.
 
@@ -760,9 +772,9 @@ The spare cells are still. Every input is tied, a flop's clock low and its
 reset asserted, so its output is 0. Outputs and the diode's pin are open, and
 the spare flops are on no chain. They draw leakage only, 0.25 uW at the
 typical corner and 1.1 uW at the slow corner by the kit's Liberty figures.
-They were added into the filler of release 1.4's routed layout without moving,
-resizing or rerouting anything of it, so release 1.4's port arcs, models,
-abstract, pins, grid and feed points stand.
+The flow places them after the timing ECO into the filler of the block's own
+routed layout, and the router may move up to 20 wires of that layout for their
+tie nets (none in run R24).
 
 A metal-only fix
 ----------------
@@ -789,10 +801,12 @@ metal and vias:
    floorplan script and, for a logic change, the equivalence proof against the
    changed RTL.
 
-``make spare-trial`` is a worked example on release 1.5: an inverter pair on
-reg_rdata[6] and one spare flop brought into use on chain 3. It routed with no
-violation, moved no cell, and passed each check above but the equivalence
-proof, which it does not run, since the function is unchanged (run R23). A
+``make spare-trial`` is a worked example on release 1.5's layout: an inverter
+pair on reg_rdata[6] and one spare flop brought into use on chain 3. It routed
+with no violation, moved no cell, and passed each check above but the
+equivalence proof, which it does not run, since the function is unchanged (run
+R23). It names that layout's nets, so it runs at commit d114a2f, and it was not
+run on the repaired layout. A
 metal fix changes the arcs of the ports whose paths it touches, so the chip
 takes new models for that release.
 
@@ -818,13 +832,11 @@ What the chip must provide
 Status and open items
 =====================
 
-Release 1.5 has passed both whole sign-offs on one build of this tree (run
-R23), with the frozen check against release 1.4 and the goals on its figures,
-and ``runs/signoff.csv`` holds its figures. It is not yet declared: the whole
-sign-off from a clean clone of the commit that holds that record, the release
-runs and ``make release-1.5`` are still to run, so take release 1.4's views
-for tape-out until then. The trial of a metal-only fix passed every check it
-ran (see Spare cells).
+The repaired design has passed both whole sign-offs on one build of this tree
+(run R24), with the frozen check of release 1.4's footprint and pins, and
+``runs/signoff.csv`` holds its figures. It is not declared as a release, so
+take release 1.4's views for tape-out until a release of it is declared.
+Release 1.5 (run R23) was not declared and is superseded.
 
 Release 1.4 is the design of commit d29cf9a. Run R20 signed it off from a
 clean clone of a commit with the same design files and recorded its figures.
@@ -836,7 +848,9 @@ checks equal to R20's figures, the project's own scripts passed, the hand-off
 checks among them, and ``signoff run --release`` ended SIGNOFF PASS for both
 levels. Run R22 rebuilt the release with ``make release-1.4`` and found its
 views equal by hash to those of a build of this tree, whose whole sign-off of
-blr ended SIGNOFF PASS with its record check equal to R20's figures.
+blr ended SIGNOFF PASS with its record check equal to R20's figures. Its
+functional SDC files lack the case analysis that its sign-off used (see
+Changes by release).
 
 These limits of what sign-off showed stay open:
 
@@ -847,21 +861,63 @@ These limits of what sign-off showed stay open:
   against the RTL rest on random simulation, not on a proof (run R20). The
   project's own proof of the final netlist against the RTL passes with scan_en
   held at 0.
-* The port arcs differ from release 1.3's as stated under Changes by release,
-  so the chip must be timed again with release 1.4's models.
+* Release 1.4's port arcs differ from release 1.3's, and the repaired
+  design's from release 1.4's, as stated under Changes by release, so the
+  chip must be timed again with the models of the release it takes.
 * Power comes from activity without cell delays, so glitch power is left out.
 * The abstract was tried only with routers that read OpenROAD's commands (see
   The LEF abstract).
-* reg_clk's match to clk is 12 ps at the fast corner in this layout, but the
-  flow missed the 25 ps tolerance on three other placement seeds of the same
+* reg_clk's match to clk at the fast corner is 12 ps in release 1.4's layout
+  and 22 ps in the repaired design's, within the 25 ps tolerance,
+  but the flow missed it on three other placement seeds of release 1.4's
   design (``runs/r19_clock_structure.rst``). A later layout may move reg_clk's
   arrival and the register port's arcs by up to about 55 ps.
 
 Changes by release
 ==================
 
-Release 1.5
------------
+The repaired design (not declared)
+----------------------------------
+
+This tree is release 1.4's block with four repairs, laid out anew from the
+RTL with the spare cells of release 1.5 and signed off at both grades (run
+R24). It is not declared as a release. For the chip:
+
+* Function. The last seven lines of a frame now follow the next frame's line
+  starts when these come sooner than the replayed span, so a next frame of
+  shorter lines no longer cuts them (interface specification, Pixel output).
+  FRAME_DROPS closes every frame by its own last pixel in such streams. Under
+  rst_n alone, an access that the clk side performed can still be
+  acknowledged, with its read value, at the first or second reg_clk edge
+  after rst_n falls, and reg_ack and reg_rdata change only at reg_clk edges
+  (interface specification, Resets). Everything else at the ports is release
+  1.4's.
+* Constraints. The functional SDC files hold scan_en and test_mode at 0 by
+  case analysis, as the sign-off timed them. Release 1.4's delivered
+  functional files lack it, so a chip timing run from them sees scan enable
+  paths and the reset synchronizers' test bypass, which the block's sign-off
+  never judged. Add ``set_case_analysis 0`` on both ports when you time
+  release 1.4.
+* Footprint. Outline, pins and pin order are release 1.4's, which the frozen
+  check holds at both grades, and so are the supply pins and feed points
+  (``make check-feed-points``).
+* Port arcs and timing models. New, and different from release 1.4's by the
+  shifts in ``doc/port_arc_shifts.rst``: at the slow corner up to 0.46 ns on
+  the pixel input ports, 0.39 ns on the register port, 0.20 ns on the pixel
+  output ports and 0.78 ns on scan_out. The models serve both grades and
+  match flat timing within 8.0 ps.
+* Clock arrival. The mean clk arrival at the registers is 1.648, 1.058 and
+  0.725 ns at the slow, typical and fast corners, and reg_clk's 1.655, 1.034
+  and 0.703 ns (reg_clk 22 ps before clk at the fast corner).
+* Power: 40.56 mW at 100 MHz and 50.63 mW at 125 MHz on the workload run
+  (release 1.4: 40.69 and 50.80 mW), and 48.98 mW at 125 MHz on 1080p60
+  lines. Static drop: VDD 0.42% at 100 MHz and 0.51% at 125 MHz.
+* Netlist: 34,990 cells from synthesis, 44,742 placed with the spare cells.
+
+Release 1.5 (not declared)
+--------------------------
+
+Release 1.5 was not declared, and the repaired design supersedes it.
 
 Release 1.5 is release 1.4's routed layout with 76 clusters of spare cells in
 its filler sites (see Spare cells). No cell of release 1.4 moved or changed

@@ -2,9 +2,9 @@
 Ponderosa-BLR releases
 ======================
 
-The block has had five releases, each a commit that ``make release-<version>`` rebuilds, and
-release 1.5 is signed off on this tree's build but not yet declared. Release 1.4 is the current
-one. Below, newest first, are what each release changed, what it took and its figures, each with
+The block has had five releases, each a commit that ``make release-<version>`` rebuilds. Release
+1.4 is the current one. Release 1.5 was signed off but not declared, and the repaired design of
+this tree, signed off in run R24, supersedes it without being declared yet. Below, newest first, are what each release changed, what it took and its figures, each with
 the run that made it. The run records are in ``runs/``, with the run table in ``runs/runs.rst``.
 What each release changed for the chip is in ``doc/integration.rst``, Changes by release.
 
@@ -16,8 +16,13 @@ What each release changed for the chip is in ``doc/integration.rst``, Changes by
      - Content
      - Runs
      - Rebuild
+   * - repaired
+     - not declared
+     - release 1.4's block with four repairs, laid out anew with spare cells
+     - R24 (record)
+     - 
    * - 1.5
-     - not yet declared
+     - not declared
      - release 1.4's routed layout with 76 clusters of spare cells for metal-only fixes
      - R23 (record)
      - 
@@ -46,6 +51,60 @@ What each release changed for the chip is in ``doc/integration.rst``, Changes by
      - the block
      - R10
      - ``make release-1.0``
+
+The repaired design
+===================
+
+The repaired design mends four faults of release 1.4 and is laid out once from its RTL, with the
+spare cell stage of release 1.5. The limits of both levels are release 1.4's.
+
+* The last seven lines of a frame start at the earlier of their replayed time and the next frame's
+  line of the same index, so a conforming next frame of shorter lines no longer cuts them.
+* FRAME_DROPS's arm waits the 11 cycles from a launch to its pixel 0 drops, so a line launched
+  before the start of line H - 1 cannot take it and leave the frame unclosed.
+* The clk-side reset reaches the register port's handshake through two more reg_clk flops as a
+  synchronous clear, so reg_ack and reg_rdata never load from a flop that rst_n clears between their
+  edges. ``make check-reset-domains`` fails on release 1.4's front end.
+* The hand-off SDC files are written from each mode's constraints alone and hold the case analysis
+  that sign-off used. ``make handoff`` checks them.
+
+What it took: the line timer's claim counter, the arm's delay line, a link synchronizer in the
+register front end, new cases and faults for each repair, the identity checks narrowed to the
+unrepaired units, a scan stitch that keeps synchronizer flops off the lockup latch, a spare stage
+that may move a few wires of its own layout, and a frozen check that keeps release 1.4's footprint
+and pins. Run R24 (``runs/r24_repairs.rst``) has the faults, the changed cases and the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 100 MHz
+     - Repaired, 100 MHz (blr)
+     - Repaired, 125 MHz (blr_125)
+   * - Sign-off
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup, slow corner / hold, fast corner, func
+     - +2.356 / +0.135 ns
+     - +2.436 / +0.116 ns
+     - +0.436 / +0.116 ns
+   * - Power, workload run, typical corner
+     - 40.694 mW
+     - 40.561 mW
+     - 50.63 mW (release 1.4: 50.803 mW)
+   * - Port-register skew; clk mean arrival slow / typical / fast
+     - 0.108 ns; 1.590 / 1.030 / 0.712 ns
+     - 0.095 ns; 1.648 / 1.058 / 0.725 ns
+     - the same
+   * - Static IR drop, VDD, assumed chip grid
+     - 0.41%
+     - 0.42%
+     - 0.51%
+   * - Standard cells at synthesis / placed with the spare cells
+     - 35,026 / 43,567 (no spare cells)
+     - 34,990 / 44,742
+     - the same
 
 Release 1.5
 ===========

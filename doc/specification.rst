@@ -1158,16 +1158,16 @@ Spare cells
 
 The layout carries clusters of spare cells, so that a fix of a few gates and
 flops after tape-out needs new metal and via masks only. They are added into
-the filler sites of the routed layout by a stage after the timing ECO, and
-nothing of the layout before them moves, changes size or is routed again. The
-chip therefore keeps the port arcs, timing models, abstract, grid and feed
-points of the layout without spares.
+the filler sites of the routed layout by a stage after the timing ECO. Nothing
+of the layout before them moves or changes size, and the router may move up to
+20 of its wires where a tie net needs the track, each listed in the stage's
+route report.
 
 Spare cells are a provision of the layout, not logic of the design. The RTL
 and the synthesized netlist do not contain them, so "every cell serves the
-function" is read of those, and the synthesized netlist keeps its 35,026
-cells. The layout holds 43,567 standard cells without spares and 44,783 with
-them. Full scan is read of the design's flops. An unused spare flop has its
+function" is read of those, and the synthesized netlist keeps its 34,990
+cells. The layout holds 43,526 standard cells without spares and 44,742 with
+them (run R24). Full scan is read of the design's flops. An unused spare flop has its
 clock held low and its reset asserted, and it stays off the chains. A fix that
 brings a spare flop into use stitches it into a chain in the same metal
 change. The floorplan and scan script counts spare flops apart and fails on a
@@ -1225,7 +1225,7 @@ nearest grid point, so the gap has a cluster of its own. It stands where the
 largest distance from a cell of the gap to its nearest cluster is least,
 searched on a 5 um grid clear of the macros' 10 um halos and at least 60 um
 above the die edge, which keeps it off the pin column and the port buffers.
-That point is (1,634.92, 131.34) um.
+In run R24 that point is (1,624.92, 121.34) um.
 
 Sites
 -----
@@ -1244,15 +1244,15 @@ A spare cell is placed only where all of these hold:
 The routing density map is read from the routed wires. Each 20 um tile of the
 channel gets the mean of its Metal2 and Metal3 wire length over the length of
 those layers' tracks in the tile, and the most crowded 5% of the 7,260 tiles
-(above 0.370) take no spare cell. Four grid points fall in such tiles: c01r2,
-c07r3, c08r3 and c06r4. Their clusters move to the nearest qualifying sites.
+(above 0.357 in run R24) take no spare cell. One grid point falls in such a
+tile, c08r3, and its cluster moves to the nearest qualifying sites.
 
 A cluster is placed tie by tie. The largest cell that a tie holds goes to the
 qualifying site nearest the grid point, the tie to the site nearest that cell,
 and the tie's other cells to the sites nearest the tie. The search widens in
 5 um steps and gives up at 100 um. Short tie nets keep the new wires out of
-the routes around them, and the spare stage fails if any net of the layout
-before it was routed again.
+the routes around them, and the spare stage fails if more than 20 nets of the
+layout before it were routed again.
 
 Cluster contents
 ----------------
