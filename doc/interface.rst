@@ -229,7 +229,8 @@ A conforming stream has these properties:
 * The gap between the last beat of a line and the first beat of the next is
   free, but not shorter than 2 cycles. The first beat of each line is at
   least 3W cycles after the first beat of the previous line (1,440 cycles at
-  W = 480, against 1,481 or 1,482 cycles in a 1080p60 stream).
+  W = 480, against 1,481 or 1,482 cycles in a 1080p60 stream). For lines 0
+  to 7 of a frame, W is the larger of that frame's and the previous frame's.
 * A frame has H lines. The next frame may follow the last line
   directly, without vertical blanking.
 * Among the last eight lines of a frame, line starts are at most 65,535
@@ -560,12 +561,12 @@ later. reg_ack rises N or N + 1 reg_clk cycles after the starting edge, with::
     N = 3 + floor(2T / Tr)
 
 Which of the two it is depends on the phase between the clocks, and on how
-a synchronizer flop resolves a sample taken close to its edge. At T = 10.0 ns,
-2T equals Tr, so the access cycle can end just before the first reg_clk edge
-after the starting edge. That edge then samples the acknowledge level when
-reg_clk is slightly slower than 20 ns, or when a synchronizer resolves the
-coincident sample as the new value, and reg_ack rises N - 1 cycles after the
-starting edge. The figures at 10.0 ns below include that cycle less.
+a synchronizer flop resolves a sample taken close to its edge. At T = 10.0 ns
+and a reg_clk of 20 ns, 2T equals Tr, so the access cycle can end just before
+the first reg_clk edge after the starting edge. That edge then samples the
+acknowledge level when a synchronizer resolves the coincident sample as the
+new value, and reg_ack rises N - 1 cycles after the starting edge. The figures
+at 10.0 ns below include that cycle less.
 
 .. list-table::
    :header-rows: 1
